@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan of ``acr`` was reviewed before any design work by readers who had only the requirements and the plan.
+They worked concrete cases through it and reported only the faults that they could show. The plan was then fixed,
+and the design carries each fix. Rows R1 to R9 come from that review. Rows S1 to S5 are cases found later, which
+were fixed and covered in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With a clean full-scale signal a 1 ms sum reaches 57,600, so re = AI x BI + AQ x BQ reaches 6.6 x 10\ :sup:`9`
+       in one dump. A 32-bit 10 ms sum of AI = BI = 38,400 wraps at the second dump, and the CORDIC reports a phase
+       180 degrees off.
+     - serious
+     - Each 1 ms sum is rounded to a 14-bit dump before the multipliers, and ten dumps stay within 32 bits.
+     - ``full_scale``
+   * - R2
+     - With both sample FIFO pointers at 6, asserting ``rst_smp_n`` alone sets the write pointer to 0. The read side
+       then sees 10 entries in an 8-entry FIFO and replays old samples. Asserting ``rst_core_n`` alone lets the write
+       side keep accepting samples.
+     - serious
+     - A crossing is held clear while either of its sides is in reset, and both FIFO pointers stay at 0 under
+       either reset. The ring port forwards frames unchanged while the core is in reset.
+     - ``reset_smp``, ``reset_core``, ``reset_ring``
+   * - R3
+     - With a registered ``res_ready``, a record that transfers at edge t is still in the output register in the next
+       cycle, because its load enable came from ``res_ready`` one cycle earlier. The record is sent twice.
+     - serious
+     - ``res_ready`` drives the load enable of the ``res_data`` register directly. ``aid_data`` enters through a
+       skid register so that ``aid_ready`` is a register output.
+     - ``backpressure``
+   * - R4
+     - A margin applied inside the top-eight insert, at 8, reports the wrong candidate. Candidate 900 beats candidate
+       100 by 20 in epoch n and by 5 in epoch n + 1, so 100 is reported although 900 scored higher both times.
+     - serious
+     - The best candidate is held across searches and is replaced only when the new top score beats the previous
+       best's new score by more than the margin.
+     - ``search``, and the ECO revision's ``search`` with a margin above 0
+   * - R5
+     - ECO 1 as a plain rounding stage needs 6 to 8 cells an output, because the library has no adder cells. The 32
+       mixer outputs take 192 to 256 cells, over the limit of 150. A comparison of two syntheses hides this, because
+       the truncating base has no logic for the dropped bits.
+     - serious
+     - Every mixer sum is odd, which makes rounding a constant bias. The base adds that bias from the kept tie cell
+       ``u_bias_tie``, and the ECO swaps only that cell. The ECO is measured by applying it to the base database.
+     - ECO 1 script's counts of cells added, removed and moved
+   * - R6
+     - Serial context swaps of 50 cycles a channel add 1,600 cycles, and 32 channels take 40,000 cycles of a
+       segment.
+     - serious
+     - Channel switches are overlapped. Accumulators start each slot at zero, a snapshot bank holds the finished
+       sums, and the next channel's state is prefetched.
+     - ``workload`` (``segment_cycles``)
+   * - R7
+     - With leaf clusters of 8 under the fanout limit of 8, the eight margin flops of ECO 2 would need a leaf of 9 or
+       a new buffer in the frozen tree.
+     - serious
+     - Leaf clusters near the mixers, the register bank and the top-eight list drive at most 6 sinks.
+     - floorplan and scan target check, ECO revision's sign-off
+   * - R8
+     - A segment length in words that is not a multiple of 6 breaks the bank-0 start. With 100 words, segment 1
+       starts in bank 4 but the reader starts at bank 0, four words early.
+     - minor
+     - ``SEG_ROWS`` counts rows of six words.
+     - ``short_segment``
+   * - R9
+     - A ``clk_core`` pin at the middle of the south edge lies under the context RAM, which covers x = 1,400 um
+       wherever it sits between the columns. The trunk detours by 400 um or more.
+     - minor
+     - ``clk_core`` enters on the free stretch of the south edge between the context RAM and the cross-product RAM.
+     - insertion and skew script on the clock tree
+   * - S1
+     - After a gap in the samples (a reset or restart of the sample path), the code replicas cannot be realigned,
+       because the tracking engine and the block do not agree on the number of any sample.
+     - serious
+     - Samples are numbered from the release of ``rst_smp_n``, and ``RESTART_COUNT`` gives ring sample 0. Start words
+       carry a target millisecond, and each channel is unaligned until its start word takes effect.
+     - ``reset_smp``, ``reset_core``, ``aiding``
+   * - S2
+     - ECO 2 needs a path that reads the previous best's score, which the base lacked. Adding it with the margin
+       register exceeds 150 cells.
+     - serious
+     - The base reads the previous best's new score after each search and compares against a margin held by tie
+       cells. The ECO replaces the ties with the register.
+     - ``search``, ECO 2 script's counts on a trial on the base database
+   * - S3
+     - A reset of one domain changed live signals asynchronously in the running core, so flops of another domain
+       could go metastable or take a pointer from before the reset.
+     - serious
+     - Each reset reaches the other domains as a synchronous clear through a synchronizer, and the crossing
+       pointers pass one stage more than that clear.
+     - ``reset_smp``, ``reset_core``, crossings check of the sign-off command
+   * - S4
+     - When ``res_ready`` stays low for longer than a channel slot, the results had no defined outcome. A record of
+       the next epoch could meet one that was not yet sent.
+     - serious
+     - A frame is held in the cross-product memory and sent only when complete. A new frame that meets an unsent
+       one is dropped whole, with ``STATUS.overflow`` set and ``DROPPED_FRAMES`` counted.
+     - ``backpressure``
+   * - S5
+     - Host writes during a search mixed old and new satellite data in one set of scores.
+     - serious
+     - ``CONTROL.search_hold`` keeps the next search from starting, ``STATUS.search_busy`` shows a running one, and
+       an access to the search's memories during a search is refused with ``STATUS.collision`` set.
+     - ``search``

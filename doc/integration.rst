@@ -1,0 +1,134 @@
+Integration
+===========
+
+``acr`` is delivered as a hard block with one flat level, its 12 SRAM macros inside. Its west edge faces the sample
+front end and the tracking engine, its east edge the fabric bridge of the results link, and its north edge the
+register ring. Its signals use Metal1 to Metal5, and its supply pins are TopMetal1 stripes. The outline, the pin
+positions and the pin layers are in the LEF view. You connect it to the chip as described here, and you drive it as
+:doc:`interface` describes.
+
+Ports and pin sides
+-------------------
+
+A port budget below is the time that the chip may spend outside the block. It counts from the mean arrival of the
+clock at the port registers of the block, for both input and output delay, and the minimum delay is 0. The block is
+timed with an ``sg13g2_buf_4`` driving each input and 20 fF on each output. If your driver is weaker or your load
+larger, the port timing of the block must be run again with your values.
+
+=================  ================================================  ============  =====  ======================
+Interface          Ports                                             Clock         Edge   Budget outside
+=================  ================================================  ============  =====  ======================
+samples            ``smp_a_i``, ``smp_a_q``, ``smp_b_i``,            ``clk_smp``   west   21 ns, input
+                   ``smp_b_q``
+sample clock       ``clk_smp``, ``rst_smp_n``                                      west
+aiding link        ``aid_valid``, ``aid_ready``, ``aid_data``        ``clk_core``  west   3.5 ns, each way
+results link       ``res_valid``, ``res_ready``, ``res_data``        ``clk_core``  east   4.3 ns, each way
+register ring      ``ring_in_data``, ``ring_in_valid``,              ``clk_ring``  north  25 ns, each way
+                   ``ring_out_data``, ``ring_out_valid``
+ring clock         ``clk_ring``, ``rst_ring_n``                                    north
+core clock         ``clk_core``, ``rst_core_n``                                    south
+scan               ``scan_en``, ``scan_mode``, ``scan_in``,          per chain     south  10 ns, each way, in
+                   ``scan_out``                                                           ``shift`` only
+=================  ================================================  ============  =====  ======================
+
+The budgets of the functional ports hold in both modes. ``clk_core`` enters between the context RAM and the
+cross-product RAM, near the middle of the south edge, and your clock route should reach it from the south.
+
+Each input is registered next to its pin and each output comes from a register, except ``res_ready``. It drives
+the load enable of the output register directly, because a registered ready would send a record twice. Inside the
+block it has 8.68 - 4.3 - 0.26 = 4.12 ns for its buffers and one mux level. On your side, ``res_ready`` should come
+from a register of the fabric bridge with little logic after it, to meet its 4.3 ns.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and you need not keep any phase relation between them. The aiding
+and results links have the tight budgets, and ``clk_core`` is the clock that you balance with the neighbouring
+logic.
+
+The insertion delay of ``clk_core``, from the pin to the registers of the block, is capped by the clock tree plan
+of :doc:`specification` to let you balance it with the tree of the tracking engine. The Liberty view gives the
+actual insertion at each corner. Your ``clk_core`` must reach the pin of the block earlier than the leaf registers
+of the tracking engine by that insertion, and the registers on both sides of the aiding link then see the same
+edge. The port budgets above count from the mean arrival at the port registers, and they already include the tree
+inside the block.
+
+``clk_smp`` and ``clk_ring`` need no balancing. Their ports have large budgets, and their registers sit near their
+pins.
+
+Resets and modes
+----------------
+
+Each of ``rst_core_n``, ``rst_smp_n`` and ``rst_ring_n`` is active low, and you can assert it at any time without a
+clock. The block releases each one through a synchronizer of its own. You can release them in any order, and no
+reset sequence is needed. A reset of one domain leaves the others running. What each reset alone does at the ports
+is given in :doc:`interface` (Clocks and resets). Note that ``aid_ready`` stays low for a short time after
+``rst_core_n`` is released, while the context memory is cleared. After a reset of the core or sample domain the
+tracking engine realigns the channels with start words.
+
+In normal operation you hold ``scan_en``, ``scan_mode`` and ``scan_in`` at 0. For scan shift you set ``scan_en`` and
+``scan_mode`` to 1 and run all three clocks at the shift period of :doc:`specification`, where the chains are
+listed.
+
+Register ring
+-------------
+
+The block is one node of the register ring of the chip, with the node number 10 (``6'h0A``). It serves the frames
+addressed to it and forwards all others unchanged, with the latency and order that :doc:`interface` (Register ring)
+gives. While ``rst_core_n`` is asserted it forwards all frames unchanged, and a core reset of the block does not
+break the ring for the other nodes. You can place it anywhere in the ring order.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the TopMetal1 stripes of its grid, which run
+north to south over the whole block. You connect them from your TopMetal2 straps with vias wherever a strap crosses
+a stripe of its net. TopMetal2 belongs to the chip, and the block has nothing on it. You can route your own
+TopMetal2 over the block. Metal1 to Metal5 and TopMetal1 over the block belong to the block.
+
+The static IR-drop limit of the block in :doc:`specification` (Power grid) is its share of the drop. It is
+measured from the TopMetal1 pins of the block to its cells. The drop in your TopMetal2 grid, the package and the
+pads adds to it. Your grid must therefore keep to its own share, such that the sum meets the limit of the chip.
+
+The drop analysis of the block does not feed each TopMetal1 stripe along its whole length, which would be
+optimistic. It assumes that your TopMetal2 straps of each net run every 200 um in both directions, and it feeds each
+TopMetal1 stripe where such a strap would cross it, at the same pitch along the stripe. This pitch is an assumption
+that you must confirm. If your straps are farther apart, the drop of the block must be analysed again at your pitch.
+
+Views
+-----
+
+``make views`` builds the hand-off views of both revisions, the base revision into ``build/views/base/`` and the ECO
+revision into ``build/views/eco/``. Each folder holds these files:
+
+======================================  =========================================================================
+File                                    Content
+======================================  =========================================================================
+``acr.gds``                             layout, with the SRAM macros' own layout merged in
+``acr.lef``                             outline, pins and obstructions
+``acr_slow_1p08V_125C.lib``             timing model at the slow corner
+``acr_typ_1p20V_25C.lib``               timing model at the typical corner
+``acr_fast_1p32V_m40C.lib``             timing model at the fast corner
+``acr.v``                               final netlist
+``acr_slow_1p08V_125C.spef``            parasitics with the maximum RC, for the slow corner
+``acr_typ_1p20V_25C.spef``              parasitics with the nominal RC, for the typical corner
+``acr_fast_1p32V_m40C.spef``            parasitics with the minimum RC, for the fast corner
+``acr_func.sdc``, ``acr_shift.sdc``     the block's constraints in each mode
+======================================  =========================================================================
+
+Each timing model is written in a session with only its own corner loaded, from constraints without the port
+driving cell. With several corners loaded, the fast view would take the slow corner's clock-to-output and hide hold
+misses at the chip level, and a driving cell would be counted into each arc.
+
+ECO revision
+------------
+
+The ECO revision carries both late changes of :doc:`specification` on the frozen base. Its outline, pins and
+obstructions are those of the base. Its LEF is the same, and your floorplan does not change. Its GDS, netlist,
+timing models and parasitics differ slightly, and you swap them as a set.
+
+Two things change in operation. The carrier mixers round instead of truncating, which removes a small bias from the
+cross products, so the phases and magnitudes differ a little from those of the base. The ``MARGIN`` register
+becomes an 8-bit register that you can write, with 0 at reset, and the block behaves as the base until you write a
+margin. Software can tell the revisions apart by writing a value to ``MARGIN`` and reading it back, since the base
+always reads 0 there.
