@@ -1,0 +1,274 @@
+// Sample ring
+
+module acr_ring (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        restart,
+  input  logic [7:0]  cfg_seg_rows,
+
+  input  logic        word_valid,
+  input  logic [63:0] word_data,
+
+  input  logic        read_valid,
+  input  logic [8:0]  read_row,
+  input  logic [2:0]  read_bank,
+  output logic        ring_word_valid,
+  output logic [63:0] ring_word,
+
+  output logic        segment_done,
+  output logic [8:0]  segment_first_row
+);
+
+  localparam int BANKS = 6;
+
+  // Write position
+
+  logic [7:0] last_segment_row;
+  logic [2:0] next_bank;
+  logic [8:0] next_row;
+  logic [7:0] next_segment_row;
+  logic [8:0] next_segment_first_row;
+  logic       next_is_last;
+
+  assign next_is_last = (next_bank == 3'd5) && (next_segment_row == last_segment_row);
+
+  // Latch the segment length at restart
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_segment_row <= 8'd199;
+    end else if (restart) begin
+      last_segment_row <= cfg_seg_rows - 8'd1;
+    end
+  end
+
+  // Advance bank, row and segment counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_bank              <= '0;
+      next_row               <= '0;
+      next_segment_row       <= '0;
+      next_segment_first_row <= '0;
+    end else if (restart) begin
+      next_bank              <= '0;
+      next_row               <= '0;
+      next_segment_row       <= '0;
+      next_segment_first_row <= '0;
+    end else if (word_valid) begin
+      if (next_bank == 3'd5) begin
+        next_bank <= '0;
+        next_row  <= next_row + 9'd1;
+        if (next_is_last) begin
+          next_segment_row       <= '0;
+          next_segment_first_row <= next_row + 9'd1;
+        end else begin
+          next_segment_row <= next_segment_row + 8'd1;
+        end
+      end else begin
+        next_bank <= next_bank + 3'd1;
+      end
+    end
+  end
+
+  // Write holding register
+
+  logic        write_pending;
+  logic [63:0] write_data;
+  logic [2:0]  write_bank;
+  logic [8:0]  write_row;
+  logic        write_last;
+  logic [8:0]  write_first_row;
+  logic        write_conflict;
+  logic        write_issue;
+
+  // Defer the write for one cycle when the read takes its bank
+  assign write_conflict = read_valid && (read_bank == write_bank);
+  assign write_issue = write_pending && !write_conflict;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else if (restart) begin
+      write_pending <= 1'b0;
+    end else if (word_valid) begin
+      write_pending <= 1'b1;
+    end else if (write_issue) begin
+      write_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      write_data      <= word_data;
+      write_bank      <= next_bank;
+      write_row       <= next_row;
+      write_last      <= next_is_last;
+      write_first_row <= next_segment_first_row;
+    end
+  end
+
+  // Bank inputs
+
+  logic [BANKS-1:0] bank_enable;
+  logic [BANKS-1:0] bank_write;
+  logic [8:0]       bank_address [BANKS];
+  logic [63:0]      bank_read_data [BANKS];
+  logic [63:0]      bank_capture [BANKS];
+
+  // Register every macro input
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_input
+    logic read_hit;
+    logic write_hit;
+
+    assign read_hit = read_valid && (read_bank == 3'(b));
+    assign write_hit = write_issue && (write_bank == 3'(b));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_enable[b] <= 1'b0;
+        bank_write[b]  <= 1'b0;
+      end else begin
+        bank_enable[b] <= read_hit || write_hit;
+        bank_write[b]  <= write_hit;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bank_address[b] <= read_hit ? read_row : write_row;
+    end
+  end
+
+  // Banks
+  acr_sram_512x64 u_ring_bank0 (
+    .clk        (clk),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (write_data),
+    .write_mask ('1),
+    .read_data  (bank_read_data[0])
+  );
+
+  acr_sram_512x64 u_ring_bank1 (
+    .clk        (clk),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (write_data),
+    .write_mask ('1),
+    .read_data  (bank_read_data[1])
+  );
+
+  acr_sram_512x64 u_ring_bank2 (
+    .clk        (clk),
+    .enable     (bank_enable[2]),
+    .write      (bank_write[2]),
+    .address    (bank_address[2]),
+    .write_data (write_data),
+    .write_mask ('1),
+    .read_data  (bank_read_data[2])
+  );
+
+  acr_sram_512x64 u_ring_bank3 (
+    .clk        (clk),
+    .enable     (bank_enable[3]),
+    .write      (bank_write[3]),
+    .address    (bank_address[3]),
+    .write_data (write_data),
+    .write_mask ('1),
+    .read_data  (bank_read_data[3])
+  );
+
+  acr_sram_512x64 u_ring_bank4 (
+    .clk        (clk),
+    .enable     (bank_enable[4]),
+    .write      (bank_write[4]),
+    .address    (bank_address[4]),
+    .write_data (write_data),
+    .write_mask ('1),
+    .read_data  (bank_read_data[4])
+  );
+
+  acr_sram_512x64 u_ring_bank5 (
+    .clk        (clk),
+    .enable     (bank_enable[5]),
+    .write      (bank_write[5]),
+    .address    (bank_address[5]),
+    .write_data (write_data),
+    .write_mask ('1),
+    .read_data  (bank_read_data[5])
+  );
+
+  // Capture read data next to each bank
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_capture[b] <= bank_read_data[b];
+    end
+  end
+
+  // Read pipeline
+
+  logic [2:0] read_valid_stage;
+  logic [2:0] read_bank_stage [3];
+
+  // Carry the bank select alongside the read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid_stage <= '0;
+    end else begin
+      read_valid_stage <= {read_valid_stage[1:0], read_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank_stage[0] <= read_bank;
+    read_bank_stage[1] <= read_bank_stage[0];
+    read_bank_stage[2] <= read_bank_stage[1];
+  end
+
+  // Select the bank into the word register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_word_valid <= 1'b0;
+    end else begin
+      ring_word_valid <= read_valid_stage[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (read_bank_stage[2])
+      3'd0:    ring_word <= bank_capture[0];
+      3'd1:    ring_word <= bank_capture[1];
+      3'd2:    ring_word <= bank_capture[2];
+      3'd3:    ring_word <= bank_capture[3];
+      3'd4:    ring_word <= bank_capture[4];
+      default: ring_word <= bank_capture[5];
+    endcase
+  end
+
+  // Segment completion
+
+  logic write_last_issued;
+
+  // Report a segment once its last word is in the bank
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_last_issued <= 1'b0;
+      segment_done      <= 1'b0;
+    end else if (restart) begin
+      write_last_issued <= 1'b0;
+      segment_done      <= 1'b0;
+    end else begin
+      write_last_issued <= write_issue && write_last;
+      segment_done      <= write_last_issued;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_first_row <= '0;
+    end else if (write_issue && write_last) begin
+      segment_first_row <= write_first_row;
+    end
+  end
+
+endmodule
