@@ -7,7 +7,7 @@ import numpy as np
 MASK16 = (1 << 16) - 1
 MASK32 = (1 << 32) - 1
 
-TAPS = 10
+TAPS = 6
 TAPS_RANGE = range(6, 13)
 WINDOW = 20
 REFERENCE_OFFSET = 18

@@ -170,7 +170,7 @@ class Case:
         self.timeline = Timeline(self.first_sample_edge, 64, rows, dumps, channels, self.search_cycles, 0)
 
     # Channels and signals
-    def track(self, channel, satellite, tap_offset=4.3, delay=0):
+    def track(self, channel, satellite, tap_offset=3.3, delay=0):
         self.tracking[channel] = (satellite, tap_offset, delay)
         if satellite not in self.satellites:
             self.satellites.append(satellite)
@@ -313,7 +313,7 @@ def heading_candidates(count, length, pitch=0.0):
 def search_channels(case, satellites, slots):
     """Track one satellite a channel and map the first slots to them."""
     for channel, satellite in enumerate(satellites):
-        case.track(channel, satellite, tap_offset=2.3 + (channel * 0.37) % 5)
+        case.track(channel, satellite, tap_offset=1.6 + (channel * 0.37) % 2.5)
     entries = [(channel, satellites[channel].line_of_sight()) for channel in range(min(slots, len(satellites)))]
     return entries + [(None, (0, 0, 0))] * (slots - len(entries))
 
@@ -384,7 +384,7 @@ def case_registers():
     # Short run for the counters and late_start
     satellites = sky(2, 12, prns=[3, 7])
     for channel, satellite in enumerate(satellites):
-        case.track(channel, satellite, tap_offset=3.6 + channel)
+        case.track(channel, satellite, tap_offset=2.6 + channel)
     case.configure(t, 50, 1, 2, slots=2, candidates=8)
     case.first_timeline(200, 10, 32)
     restart = case.restart(case.ring_idle(), hold=HOLD, rows=50, dumps=1, channels=2)
@@ -428,7 +428,7 @@ def case_workload():
         satellite.delay_b = [0, 0, 0, 1, 0, 2][index % 6]
     order = sorted(range(32), key=lambda i: -satellites[i].elevation)
     for channel, satellite in enumerate(satellites):
-        case.track(channel, satellite, tap_offset=2.2 + (channel * 0.61) % 5, delay=int(satellite.delay_b))
+        case.track(channel, satellite, tap_offset=1.6 + (channel * 0.61) % 2.5, delay=int(satellite.delay_b))
     slots = [(channel, satellites[channel].line_of_sight()) for channel in order[:16]]
     candidates = heading_candidates(1024, 2.5, pitch=3.0)
     truth = 357

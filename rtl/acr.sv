@@ -1,7 +1,7 @@
 // Attitude correlator top
 
 module acr #(
-  parameter int TAPS = 10
+  parameter int TAPS = 6
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -93,7 +93,7 @@ def test_word_by_hand():
     # Eight samples of +3 + 3j on both antennas, PRN 1 at its first chip, no carrier and no code rate
     samples = np.full(8, 0x55, dtype=np.uint8)
     channel = arith.Channel(g1=0x3FF, g2=gnss.g2_initial(1), delay=3)
-    sums, after = arith.correlate(samples, channel)
+    sums, after = arith.correlate(samples, channel, taps=10)
 
     # Mixed sample (2, 0), replica from h[18 - t] and h[15 - t] of chips 1100100000
     replica_a = [1, 1, 1, 1, 1, 1, 1, 1, 1, -1]
