@@ -431,7 +431,7 @@ def case_workload():
         case.track(channel, satellite, tap_offset=1.6 + (channel * 0.61) % 2.5, delay=int(satellite.delay_b))
     slots = [(channel, satellites[channel].line_of_sight()) for channel in order[:16]]
     candidates = heading_candidates(1024, 2.5, pitch=3.0)
-    truth = 357
+    truth = 869
     case.baseline = candidates[truth]
     case.truth = truth
 
@@ -453,7 +453,11 @@ def case_workload():
     case.read(after, SEARCH_CYCLES, mask=~0x7F & MASK32)
     case.read(after, BEST)
     case.read(after, TOP)
-    case.end(after + 120)
+
+    # Read scores in both banks
+    for candidate in (truth, truth - 512, 511, 512, 1023):
+        case.read(after, SCORE + candidate)
+    case.end(after + 200)
     case.checks.append(("truth wins", lambda run: run_top(run, 1)[0][0] == truth))
     return case
 
@@ -529,8 +533,32 @@ def case_backpressure():
     case.read(low, STATUS)
     case.read(low, DROPPED_FRAMES)
     case.ready(timeline.search_end(5) + 100, "always")
-    case.end(timeline.search_end(6) + 200)
+
+    # Hold frame 7 over a restart
+    stall = math.floor(timeline.search_start(7) - 150)
+    case.ready(stall, "stall")
+    case.note(stall, "results link stalled, frame 7 stays held over the restart")
+    quiet_low, quiet_high = timeline.quiet(15)
+    restart = case.restart(max(quiet_low, math.ceil(timeline.search_end(7) + 60)))
+    if restart + 200 > quiet_high:
+        raise ValueError("restart falls outside the quiet time after frame 7")
+    timeline = case.timeline
+    case.ready(restart + 200, "random", 17)
+    case.note(restart + 200, "frame 7 is sent in full, then the frames of the new restart")
+    aligned_run(case)
+    low, _ = timeline.quiet(0)
+    case.read(low, STATUS)
+    case.read(low, DROPPED_FRAMES)
+    case.read(low, MS_COUNT)
+    case.end(timeline.search_end(1) + 200)
+    case.checks.append(("frame 7 held over the restart", lambda run: held_over_restart(run, 7)))
     return case
+
+
+def held_over_restart(run, epoch):
+    frame = next(f for f in run.frames if f.epoch == epoch)
+    restart = run.restarts[-1]["time"]
+    return frame.complete < restart < frame.finish
 
 
 def case_short_segment():
