@@ -341,6 +341,9 @@ Context memory                       The correlator's prefetch, its write-back o
                                      lost, and the timing rule of the aiding link holds.
 Pending aiding word                  A word that arrives while the channel's pending word is being taken at its
                                      boundary is kept for the next boundary.
+                                     A rate word taken at a boundary whose slot a restart then cuts short is
+                                     kept and takes effect at the channel's first boundary after the restart.
+                                     A start word taken there is dropped.
 Sample ring bank                     A ring write that meets a correlator read of the same bank waits one
                                      cycle in a holding register. Reads never wait, and the correlator never
                                      reads a word that is still being written.
