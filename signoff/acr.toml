@@ -63,3 +63,10 @@ reason = "the ring request is held from its toggle until the response toggle ret
 scheme = "qualified"
 from = ["u_ring_port.held_response_data"]
 reason = "the response data is held from the core's toggle until the next request"
+
+# Scan chains and their port gates come with the layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces flops by scan flops and stitches ten chains after synthesis; functional mode holds both scan controls at 0"

@@ -1,0 +1,123 @@
+# acr build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+DESIGN_JSON ?= design.json
+
+include flow/settings.mk
+
+FLOW ?= build/flow
+RESULTS := $(FLOW)/results
+REPORTS := $(FLOW)/reports
+LOGS := $(FLOW)/logs
+STAMPS := $(FLOW)/stamps
+RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+COMMON = flow/common.tcl flow/settings.mk
+
+export TOP KIT PLATFORM_DIR TECH_LEF STD_LEF STD_LIB_SLOW SRAM_MACROS SRAM_LEFS SRAM_LIBS_SLOW THREADS
+export ABC_PERIOD_PS ABC_DRIVER ABC_LOAD_FF DONT_USE_CELLS SDC_FUNC SDC_SHIFT
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO PIN_CHANNEL PIN_STEP_MAX PIN_SPAN_MIN
+export PIN_LAYER_EDGE_WEST_EAST PIN_LAYER_EDGE_NORTH_SOUTH PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH
+export RAIL_WIDTH STRIPE_TOPMETAL1_WIDTH STRIPE_TOPMETAL1_PITCH
+export MACRO_STRIPE_WIDTH MACRO_STRIPE_PITCH PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export SCAN_CHAINS_CORE SCAN_BALANCE
+export RESULTS REPORTS
+
+.PHONY: all synth scan floorplan pdn place-global place timing image ci-flow \
+	check-floorplan check-floorplan-global test-check-floorplan clean-flow FORCE
+
+all: timing image check-floorplan
+
+$(RESULTS) $(REPORTS) $(LOGS) $(STAMPS):
+	mkdir -p $@
+
+FLOW_DIRS = $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)
+
+# Synthesis
+synth: $(RESULTS)/1_synth.v
+
+$(STAMPS)/synth.sha: FORCE | $(FLOW_DIRS)
+	@$(PYTHON) flow/stamp.py $@ flow/synth.tcl $(COMMON) $(DESIGN_JSON) $(RTL_FILES)
+
+$(RESULTS)/1_synth.v: $(STAMPS)/synth.sha
+	RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	$(PYTHON) flow/unit_cells.py $(REPORTS)/synth_units.json $(REPORTS)/synth_stat.json > $(REPORTS)/synth_units.txt
+	cat $(REPORTS)/synth_units.txt
+
+# OpenROAD stages: name, script, inputs, output database
+define openroad_stage
+$(STAMPS)/$(1).sha: $(3) FORCE | $(FLOW_DIRS)
+	@$(PYTHON) flow/stamp.py $$@ flow/$(2) $(COMMON) $(3)
+
+$(RESULTS)/$(4): $(STAMPS)/$(1).sha
+	$(OPENROAD) -no_init -no_splash -exit flow/$(2) 2>&1 | tee $(LOGS)/$(1).log
+endef
+
+$(eval $(call openroad_stage,scan,scan.tcl,$(RESULTS)/1_synth.v,2_scan.odb))
+$(eval $(call openroad_stage,floorplan,floorplan.tcl,$(RESULTS)/2_scan.odb flow/macro_place.tcl flow/pin_place.tcl $(SDC_FUNC),3_floorplan.odb))
+$(eval $(call openroad_stage,pdn,pdn.tcl,$(RESULTS)/3_floorplan.odb,4_pdn.odb))
+$(eval $(call openroad_stage,place_global,place_global.tcl,$(RESULTS)/4_pdn.odb $(SDC_FUNC),5_1_place_global.odb))
+$(eval $(call openroad_stage,place,place.tcl,$(RESULTS)/5_1_place_global.odb flow/scan_stitch.tcl $(SDC_FUNC),5_place.odb))
+
+# Timing reports at the slow corner, one session for each mode
+$(REPORTS)/%_timing_func.rpt $(REPORTS)/%_timing_shift.rpt: $(RESULTS)/%.odb flow/timing.tcl $(COMMON) $(SDC_FUNC) $(SDC_SHIFT)
+	MODE=func STAGE=$* $(OPENROAD) -no_init -no_splash -exit flow/timing.tcl 2>&1 | tee $(LOGS)/$*_timing_func.log
+	MODE=shift STAGE=$* $(OPENROAD) -no_init -no_splash -exit flow/timing.tcl 2>&1 | tee $(LOGS)/$*_timing_shift.log
+
+timing: $(REPORTS)/5_place_timing_func.rpt
+
+# Layout picture
+image: $(REPORTS)/5_place.png
+
+$(REPORTS)/5_place.png: $(RESULTS)/5_place.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/5_place.def $@ $(LEFS)
+
+# Floorplan and scan check
+LEFS = $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --lef $(LEFS)
+
+check-floorplan: $(RESULTS)/5_place.odb
+	$(CHECK_FLOORPLAN) --floorplan $(RESULTS)/3_floorplan.def --placed $(RESULTS)/5_place.def --chains
+
+# Before legalization cells may still overlap halos, and the chains are not stitched yet
+check-floorplan-global: $(RESULTS)/5_1_place_global.odb
+	$(CHECK_FLOORPLAN) --floorplan $(RESULTS)/3_floorplan.def --placed $(RESULTS)/5_1_place_global.def \
+	  --only settings outline macros pins layers
+
+# Show that the check fails on a macro in R90 and on a pin on the wrong edge
+test-check-floorplan: | $(LOGS)
+	@for case in "macros:placed in W" "pins:is on the west edge"; do \
+	  check=$${case%%:*}; symptom=$${case#*:}; \
+	  echo "check_floorplan.py --only $$check on tests/cases/floorplan_bad.def"; \
+	  if $(PYTHON) scripts/check_floorplan.py --settings tests/cases/floorplan_bad.mk --lef $(LEFS) \
+	      --floorplan tests/cases/floorplan_bad.def --only $$check > $(LOGS)/test_check_$$check.log 2>&1; then \
+	    echo "the $$check check passed a bad floorplan"; exit 1; \
+	  fi; \
+	  grep -q "$$symptom" $(LOGS)/test_check_$$check.log || { cat $(LOGS)/test_check_$$check.log; exit 1; }; \
+	  echo "  failed as it should: $$(grep -m1 "$$symptom" $(LOGS)/test_check_$$check.log | sed 's/^ *//')"; \
+	done
+
+# Synthesis to global placement with its checks, for CI
+ci-flow: test-check-floorplan check-floorplan-global $(REPORTS)/5_1_place_global_timing_func.rpt
+
+scan: $(RESULTS)/2_scan.odb
+floorplan: $(RESULTS)/3_floorplan.odb
+pdn: $(RESULTS)/4_pdn.odb
+place-global: $(RESULTS)/5_1_place_global.odb
+place: $(RESULTS)/5_place.odb
+
+clean-flow:
+	rm -rf $(FLOW)
+
+# Project test command, as CI runs it
+.PHONY: test
+test:
+	$(PYTHON) scripts/run_tests.py
+
+include flow/checks.mk

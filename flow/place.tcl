@@ -1,0 +1,31 @@
+# Repair, detailed placement and scan stitching
+source flow/common.tcl
+load_stage $::env(RESULTS)/5_1_place_global.odb
+read_constraints func
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+source flow/scan_stitch.tcl
+
+# Repair the stitched scan paths and the slowest paths, then legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Connect and check the supplies of the added cells
+global_connect
+check_supply_pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(RESULTS)/5_place.odb
+write_def $::env(RESULTS)/5_place.def

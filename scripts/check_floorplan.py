@@ -1,0 +1,553 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of acr."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# Targets of the floorplan and scan plan
+UTILIZATION = 0.46
+UTILIZATION_TOLERANCE = 0.005
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.01
+MIN_HALO = 40.0
+CHANNEL_RANGE = (80.0, 100.0)
+MACRO_COUNT = 12
+ORIENTATIONS = {"N": "R0", "FS": "MX"}
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+FORBIDDEN_SUPPLY_LAYERS = ["TopMetal2"]
+CHAIN_CLOCKS = ["clk_core"] * 8 + ["clk_smp", "clk_ring"]
+CHAIN_BALANCE = 0.10
+GRID_DBU = 5
+# Cells that a chain passes from input A to output X: buffers, delay cells and the scan_mode gates
+PASSING_CELLS = r"sg13g2_(buf|dlygate|and2)"
+ROW_HEIGHT = 3.78
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"  FAIL {message}")
+
+
+def passed(message):
+    print(f"  ok   {message}")
+
+
+# Settings and library views
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^([A-Z_0-9]+)\s*=\s*(.*)$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def read_lef(paths):
+    """{macro: {"size": (w, h), "class": str, "pins": {name: direction}, "pin_y": [y...]}}"""
+    macros = {}
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = {"size": (0.0, 0.0), "class": "", "pins": {}, "pin_y": []}
+                macros[words[1]] = macro
+            elif macro is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                macro["class"] = words[1]
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                macro["pins"][pin] = "INOUT"
+            elif words[0] == "DIRECTION" and pin is not None:
+                macro["pins"][pin] = words[1]
+            elif words[0] == "RECT" and pin is not None and "!" not in pin:
+                macro["pin_y"].append((float(words[2]) + float(words[4])) / 2)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "OBS":
+                pin = None
+    return macros
+
+
+# DEF reading
+
+def def_statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [" ".join(part.split()) for part in match.group(1).split(";") if part.strip().startswith("-")]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {"path": path}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        raise SystemExit(f"check_floorplan.py: {path} has no UNITS or DIEAREA")
+    design["dbu"] = int(units.group(1))
+    design["die"] = tuple(int(value) for value in die.groups())
+
+    components = {}
+    for statement in def_statements(text, "COMPONENTS"):
+        words = statement.split()
+        entry = {"master": words[2], "status": None, "x": 0, "y": 0, "orient": None}
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if place:
+            entry.update(status=place.group(1), x=int(place.group(2)), y=int(place.group(3)), orient=place.group(4))
+        components[words[1]] = entry
+    design["components"] = components
+
+    pins = {}
+    for statement in def_statements(text, "PINS"):
+        words = statement.split()
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        use = re.search(r"\+ USE (\S+)", statement)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            continue
+        pins[words[1]] = {"layer": layer.group(1) if layer else None,
+                          "x": int(place.group(2)) if place else None,
+                          "y": int(place.group(3)) if place else None}
+    design["pins"] = pins
+
+    nets = {}
+    for statement in def_statements(text, "NETS"):
+        name = statement.split()[1]
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
+    design["nets"] = nets
+
+    design["supply_layers"] = set()
+    for statement in def_statements(text, "SPECIALNETS"):
+        design["supply_layers"] |= set(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
+    design["routed_layers"] = set()
+    for statement in def_statements(text, "NETS"):
+        design["routed_layers"] |= set(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
+
+    design["blockages"] = [tuple(int(value) for value in match) for match in
+                           re.findall(r"PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
+    return design
+
+
+# Geometry
+
+def box_of(component, library, dbu):
+    width, height = library[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["x"] / dbu, component["y"] / dbu
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def core_box(design, settings):
+    dbu = design["dbu"]
+    left, bottom, right, top = (value / dbu for value in design["die"])
+    margin_x = float(settings["CORE_MARGIN_X"])
+    margin_y = float(settings["CORE_MARGIN_Y"])
+    return (left + margin_x, bottom + margin_y, right - margin_x, top - margin_y)
+
+
+def pin_side(master, orient, library):
+    """Edge of the placed macro that holds its signal pins."""
+    if orient in ("E", "W", "FE", "FW"):
+        return "side"
+    ys = library[master]["pin_y"]
+    height = library[master]["size"][1]
+    low = sum(ys) / len(ys) < height / 2
+    if orient in ("FS", "S"):
+        low = not low
+    return "south" if low else "north"
+
+
+def macros_of(design, library):
+    return {name: component for name, component in design["components"].items()
+            if library.get(component["master"], {}).get("class") == "BLOCK"}
+
+
+# Checks
+
+def check_settings(settings):
+    print("Flow settings")
+    layers = [settings.get(key) for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+                                             "PIN_LAYER_EDGE_WEST_EAST", "PIN_LAYER_EDGE_NORTH_SOUTH")]
+    bad = [layer for layer in layers if layer not in SIGNAL_LAYERS]
+    if bad:
+        fail(f"signal layers {bad} lie outside {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
+    else:
+        passed(f"signal layers {layers[0]} to {layers[1]}, pins on {layers[2]} and {layers[3]}")
+    if abs(float(settings["CORE_UTILIZATION"]) - UTILIZATION) > 1e-9:
+        fail(f"CORE_UTILIZATION is {settings['CORE_UTILIZATION']}, the plan asks for {UTILIZATION}")
+    if abs(float(settings["CORE_ASPECT"]) - ASPECT) > 1e-9:
+        fail(f"CORE_ASPECT is {settings['CORE_ASPECT']}, the plan asks for {ASPECT}")
+    if float(settings["MACRO_HALO"]) < MIN_HALO:
+        fail(f"MACRO_HALO is {settings['MACRO_HALO']} um, under {MIN_HALO}")
+    if not CHANNEL_RANGE[0] <= float(settings["PIN_CHANNEL"]) <= CHANNEL_RANGE[1]:
+        fail(f"PIN_CHANNEL is {settings['PIN_CHANNEL']} um, outside {CHANNEL_RANGE}")
+    if int(settings["SCAN_CHAINS_CORE"]) != CHAIN_CLOCKS.count("clk_core"):
+        fail(f"SCAN_CHAINS_CORE is {settings['SCAN_CHAINS_CORE']}")
+    if float(settings["SCAN_BALANCE"]) > CHAIN_BALANCE:
+        fail(f"SCAN_BALANCE is {settings['SCAN_BALANCE']}, over {CHAIN_BALANCE}")
+
+
+def check_outline(design, settings, library):
+    print(f"Outline of {design['path']}")
+    core = core_box(design, settings)
+    width, height = core[2] - core[0], core[3] - core[1]
+    area = 0.0
+    missing = set()
+    for component in design["components"].values():
+        if component["master"] not in library:
+            missing.add(component["master"])
+            continue
+        cell_width, cell_height = library[component["master"]]["size"]
+        area += cell_width * cell_height
+    if missing:
+        fail(f"no LEF view for {sorted(missing)}")
+    aspect = width / height
+    utilization = area / (width * height)
+    message = f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, utilization {100 * utilization:.2f}%"
+    if abs(aspect - ASPECT) > ASPECT_TOLERANCE or abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        fail(f"{message}, the plan asks for {ASPECT} and {100 * UTILIZATION:.0f}%")
+    else:
+        passed(message)
+
+
+def check_macros(design, settings, library):
+    print(f"Macros of {design['path']}")
+    dbu = design["dbu"]
+    core = core_box(design, settings)
+    halo = float(settings["MACRO_HALO"])
+    macros = macros_of(design, library)
+    if len(macros) != MACRO_COUNT:
+        fail(f"{len(macros)} macros, the plan has {MACRO_COUNT}")
+    boxes = {}
+    for name, macro in sorted(macros.items()):
+        if macro["status"] not in ("FIXED", "FIRM", "PLACED"):
+            fail(f"{name} is not placed")
+            continue
+        if macro["orient"] not in ORIENTATIONS:
+            fail(f"{name} is placed in {macro['orient']}, only R0 (N) and MX (FS) keep its pins on Metal2 upright")
+        if macro["x"] % GRID_DBU or macro["y"] % GRID_DBU:
+            fail(f"{name} at ({macro['x']}, {macro['y']}) is off the {GRID_DBU / dbu} um manufacturing grid")
+        box = box_of(macro, library, dbu)
+        if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+            fail(f"{name} reaches outside the core")
+        for side, distance in (("west", box[0] - core[0]), ("south", box[1] - core[1]),
+                               ("east", core[2] - box[2]), ("north", core[3] - box[3])):
+            if ROW_HEIGHT < distance < halo:
+                fail(f"{name} leaves {distance:.2f} um to the {side} core edge, neither flush nor a halo")
+        boxes[name] = box
+    # Judge each macro against its nearest neighbour above and to the east
+    for name, box in sorted(boxes.items()):
+        for other, box2 in boxes.items():
+            if other != name and overlap(box, box2):
+                if name < other:
+                    fail(f"{name} overlaps {other}")
+        above = [(box2[1] - box[3], other) for other, box2 in boxes.items()
+                 if other != name and box[0] < box2[2] and box2[0] < box[2] and box2[1] >= box[3]]
+        if above:
+            gap, upper = min(above)
+            facing = (pin_side(macros[name]["master"], macros[name]["orient"], library) == "north" and
+                      pin_side(macros[upper]["master"], macros[upper]["orient"], library) == "south")
+            if facing and not CHANNEL_RANGE[0] <= gap <= CHANNEL_RANGE[1]:
+                fail(f"{name} and {upper} share a pin channel of {gap:.2f} um, outside {CHANNEL_RANGE}")
+            elif not facing and gap < halo:
+                fail(f"{name} and {upper} are {gap:.2f} um apart, under the {halo} um halo")
+        beside = [(box2[0] - box[2], other) for other, box2 in boxes.items()
+                  if other != name and box[1] < box2[3] and box2[1] < box[3] and box2[0] >= box[2]]
+        if beside:
+            gap, right = min(beside)
+            if gap < halo:
+                fail(f"{name} and {right} are {gap:.2f} um apart, under the {halo} um halo")
+    if boxes and not any(message.startswith(tuple(boxes)) for message in failures):
+        passed(f"{len(boxes)} macros in R0 or MX, on the grid, inside the core, with channels and halos")
+    return boxes
+
+
+def keepout_bands(design, settings, library, boxes):
+    """Bands beside each macro side that shares no pin channel."""
+    core = core_box(design, settings)
+    halo = float(settings["MACRO_HALO"])
+    macros = macros_of(design, library)
+    bands = []
+    for name, box in boxes.items():
+        side_of_pins = pin_side(macros[name]["master"], macros[name]["orient"], library)
+        for side in ("west", "east", "south", "north"):
+            if side == side_of_pins:
+                partner = [other for other, box2 in boxes.items() if other != name
+                           and box[0] < box2[2] and box2[0] < box[2]
+                           and ((side == "south" and 0 <= box[1] - box2[3] <= CHANNEL_RANGE[1])
+                                or (side == "north" and 0 <= box2[1] - box[3] <= CHANNEL_RANGE[1]))]
+                if partner:
+                    continue
+            band = {"west": (box[0] - halo, box[1], box[0], box[3]),
+                    "east": (box[2], box[1], box[2] + halo, box[3]),
+                    "south": (box[0], box[1] - halo, box[2], box[1]),
+                    "north": (box[0], box[3], box[2], box[3] + halo)}[side]
+            band = (max(band[0], core[0]), max(band[1], core[1]), min(band[2], core[2]), min(band[3], core[3]))
+            if band[2] > band[0] and band[3] > band[1]:
+                bands.append((name, side, band))
+    return bands
+
+
+def check_keepouts(design, settings, library, boxes):
+    print(f"Keep-outs of {design['path']}")
+    dbu = design["dbu"]
+    bands = keepout_bands(design, settings, library, boxes)
+    intruders = 0
+    for name, component in design["components"].items():
+        if component["status"] is None or library.get(component["master"], {}).get("class") == "BLOCK":
+            continue
+        box = box_of(component, library, dbu)
+        for macro, side, band in bands:
+            if overlap(box, band):
+                intruders += 1
+                if intruders <= 10:
+                    fail(f"{name} lies in the {side} halo of {macro}")
+    if intruders > 10:
+        fail(f"{intruders} cells lie in macro halos in all")
+    if not intruders:
+        passed(f"no cell in the {len(bands)} halo bands beside the macros")
+
+
+def bus_order(name):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)
+
+
+def expand(patterns, names):
+    found = []
+    for pattern in patterns.split():
+        expression = re.compile(re.escape(pattern).replace(r"\*", ".*"))
+        matched = sorted((name for name in names if expression.fullmatch(name)), key=bus_order)
+        if not matched:
+            fail(f"pin pattern {pattern} matches no port")
+        found += matched
+    return found
+
+
+def check_pins(design, settings, library, boxes):
+    print(f"Pins of {design['path']}")
+    dbu = design["dbu"]
+    left, bottom, right, top = (value / dbu for value in design["die"])
+    expected = {}
+    for side in ("west", "east", "north", "south"):
+        for name in expand(settings[f"PINS_{side.upper()}"], design["pins"]):
+            if name in expected:
+                fail(f"port {name} is assigned to the {expected[name]} and the {side} edge")
+            expected[name] = side
+    wrong = 0
+    for name, pin in sorted(design["pins"].items()):
+        if name not in expected:
+            fail(f"port {name} has no edge in the settings")
+            continue
+        if pin["x"] is None:
+            fail(f"port {name} is not placed")
+            continue
+        x, y = pin["x"] / dbu, pin["y"] / dbu
+        distances = {"west": x - left, "east": right - x, "south": y - bottom, "north": top - y}
+        side = min(distances, key=distances.get)
+        if side != expected[name] or distances[side] > 2.0:
+            wrong += 1
+            fail(f"port {name} is on the {side} edge, the plan puts it on the {expected[name]} edge")
+        if pin["layer"] not in SIGNAL_LAYERS:
+            fail(f"port {name} is on {pin['layer']}")
+    context = [box for name, box in boxes.items() if "u_context_ram" in name]
+    xprod = [box for name, box in boxes.items() if "u_xprod_ram" in name]
+    clock = design["pins"].get("clk_core")
+    if context and xprod and clock and clock["x"] is not None:
+        x = clock["x"] / dbu
+        if not context[0][2] <= x <= xprod[0][0]:
+            fail(f"clk_core at x = {x:.2f} um is not between the context RAM and the cross-product RAM")
+        else:
+            passed(f"clk_core enters at x = {x:.2f} um, between the context and cross-product RAMs")
+    elif boxes:
+        fail("clk_core, the context RAM or the cross-product RAM is missing")
+    if not wrong:
+        passed(f"{len(design['pins'])} ports on their planned edges")
+
+
+def check_layers(design):
+    print(f"Layers of {design['path']}")
+    bad = sorted(design["supply_layers"] & set(FORBIDDEN_SUPPLY_LAYERS))
+    if bad:
+        fail(f"the supply grid uses {bad}, which belongs to the chip")
+    outside = sorted(design["routed_layers"] - set(SIGNAL_LAYERS) - {"Via1", "Via2", "Via3", "Via4"})
+    if outside:
+        fail(f"signal wiring on {outside}")
+    if not bad and not outside:
+        passed(f"supply layers {sorted(design['supply_layers'])}, signal wiring only on Metal1 to Metal5")
+
+
+def check_chains(design, settings, library):
+    print(f"Scan chains of {design['path']}")
+    components = design["components"]
+    drivers, loads = {}, {}
+    pin_nets = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                pin_nets[pin] = net
+                continue
+            direction = library.get(components.get(inst, {}).get("master"), {}).get("pins", {}).get(pin)
+            if direction == "OUTPUT":
+                drivers[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    output_net = {}
+    for net, (inst, pin) in drivers.items():
+        output_net[(inst, pin)] = net
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for connection in connections:
+            net_of[connection] = net
+    port_of = {net: pin for pin, net in pin_nets.items()}
+
+    def master(inst):
+        return components[inst]["master"]
+
+    def clock_of(inst):
+        net = net_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            if net in port_of:
+                return port_of[net]
+            if net not in drivers:
+                return None
+            driver, _ = drivers[net]
+            net = net_of.get((driver, "CLK" if "gcp" in master(driver) else "A"))
+        return None
+
+    scan_flops = {name for name, component in components.items()
+                  if "SCD" in library.get(component["master"], {}).get("pins", {})}
+    other_flops = {name for name, component in components.items()
+                   if re.match(r"sg13g2_(dfrbp|dfrbpq|dlhq|dllr)", component["master"])}
+    for name in sorted(other_flops):
+        if "sync_stage" not in name:
+            fail(f"flop {name} is neither a scan flop nor a synchronizer stage")
+
+    def scan_loads(net):
+        """Scan data pins that the net reaches through passing cells."""
+        found, todo = [], [net]
+        for _ in range(256):
+            if not todo:
+                break
+            current = todo.pop()
+            for inst, pin in loads.get(current, []):
+                if pin == "SCD":
+                    found.append(inst)
+                elif pin == "A" and re.match(PASSING_CELLS, master(inst)):
+                    todo.append(output_net.get((inst, "X")))
+        return found
+
+    def reaches_port(net, port):
+        todo = [net]
+        for _ in range(64):
+            if not todo:
+                return False
+            current = todo.pop()
+            if port_of.get(current) == port:
+                return True
+            for inst, pin in loads.get(current, []):
+                if pin == "A" and re.match(PASSING_CELLS, master(inst)):
+                    todo.append(output_net.get((inst, "X")))
+        return False
+
+    # Follow each chain through buffers from its scan input to its scan output
+    seen = set()
+    lengths = []
+    clock_names = {}
+    for index, clock in enumerate(CHAIN_CLOCKS):
+        net = pin_nets.get(f"scan_in[{index}]")
+        chain = []
+        while net is not None and len(chain) <= len(scan_flops):
+            if reaches_port(net, f"scan_out[{index}]"):
+                break
+            step = scan_loads(net)
+            if len(step) != 1:
+                fail(f"chain {index} forks or ends at net {net} ({len(step)} scan data loads)")
+                net = None
+                break
+            chain.append(step[0])
+            net = output_net.get((step[0], "Q"))
+        if net is None or not chain:
+            fail(f"chain {index} does not reach scan_out[{index}]")
+            lengths.append(len(chain))
+            continue
+        lengths.append(len(chain))
+        repeated = seen & set(chain)
+        if repeated:
+            fail(f"chain {index} repeats {len(repeated)} flops of other chains")
+        seen |= set(chain)
+        clocks = {clock_of(inst) for inst in chain[:: max(1, len(chain) // 50)] + [chain[-1]]}
+        clock_names[index] = clocks
+        if clocks != {clock}:
+            fail(f"chain {index} has flops on {sorted(map(str, clocks))}, the plan puts it on {clock}")
+    missing = scan_flops - seen
+    if missing:
+        fail(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[:3]}")
+    core = [length for length, clock in zip(lengths, CHAIN_CLOCKS) if clock == "clk_core"]
+    if core and max(core) and (max(core) - min(core)) / max(core) > CHAIN_BALANCE:
+        fail(f"core chains of {min(core)} to {max(core)} flops differ by more than {100 * CHAIN_BALANCE:.0f}%")
+    print(f"  chains of {lengths} flops")
+    if not any("chain" in message or "flop" in message for message in failures):
+        passed(f"{len(CHAIN_CLOCKS)} chains hold all {len(scan_flops)} scan flops, core chains within {100 * CHAIN_BALANCE:.0f}%")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--floorplan", help="DEF of the floorplan, before placement")
+    parser.add_argument("--placed", help="DEF of the placed design")
+    parser.add_argument("--chains", action="store_true", help="require stitched scan chains in the placed DEF")
+    parser.add_argument("--only", choices=["settings", "outline", "macros", "keepouts", "pins", "layers", "chains"],
+                        nargs="+", help="run only these checks")
+    arguments = parser.parse_args()
+
+    def wanted(name):
+        return arguments.only is None or name in arguments.only
+
+    settings = read_settings(arguments.settings)
+    library = read_lef(arguments.lef)
+    if wanted("settings"):
+        check_settings(settings)
+    designs = [read_def(path) for path in (arguments.floorplan, arguments.placed) if path]
+    if not designs:
+        fail("no DEF given")
+    for design in designs:
+        if wanted("outline") and design is designs[0] and arguments.floorplan:
+            check_outline(design, settings, library)
+        boxes = check_macros(design, settings, library) if wanted("macros") else {
+            name: box_of(component, library, design["dbu"]) for name, component in macros_of(design, library).items()}
+        if wanted("pins"):
+            check_pins(design, settings, library, boxes)
+        if wanted("layers"):
+            check_layers(design)
+    if arguments.placed and wanted("keepouts"):
+        check_keepouts(designs[-1], settings, library, boxes)
+    if arguments.chains and wanted("chains"):
+        check_chains(designs[-1], settings, library)
+
+    if failures:
+        print(f"check_floorplan.py: FAIL, {len(failures)} problems")
+        sys.exit(1)
+    print("check_floorplan.py: PASS")
+
+
+if __name__ == "__main__":
+    main()
