@@ -121,3 +121,4 @@ test:
 	$(PYTHON) scripts/run_tests.py
 
 include flow/checks.mk
+include eco/eco.mk

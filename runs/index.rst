@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and
+0.26 ns setup uncertainty, in mode ``func`` unless stated. Before the clock tree the clocks are ideal, so hold
+figures there only show what the tree and repair must fix. Cells are counted without buffers and ties.
+
+===  ==========  ===========  ===============  ==========  =========  ==========  ========  =====  ==============
+Run  Commit      Stage        WNS (ns)         TNS (ns)    Hold (ns)  Overflow    DRC       Util.  Cells
+===  ==========  ===========  ===============  ==========  =========  ==========  ========  =====  ==============
+001  32661f1     synthesis    not timed        not timed   not timed  not routed  not run   --     42,157 (TAPS 10)
+002  bd72785     synthesis    not timed        not timed   not timed  not routed  not run   --     38,771 (TAPS 6)
+003  bd72785     placement    +0.01            0.00        -0.58      not routed  not run   46.0%  38,771
+===  ==========  ===========  ===============  ==========  =========  ==========  ========  =====  ==============
+
+Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`.
