@@ -79,10 +79,12 @@ wrappers        ``acr_sram_512x64``, ``acr_sram_512x32``,       kit macros and c
                 ``acr_reset_sync``, ``acr_tie``
 ==============  ==============================================  ================================  =======
 
-The cell counts are estimates for ``TAPS`` = 10 and add up to 31,000 to 33,000. ``TAPS`` moves the size most. Each
-tap adds four accumulators, about 700 cells, and the accepted range of 6 to 12 spans about 7,000 cells. The first
-synthesis counts the cells of each unit, and ``TAPS`` is then set within 6 to 12 to come nearest 32,000.
-Throughput does not depend on ``TAPS``.
+The cell counts are the plan's estimates for ``TAPS`` = 10 and add up to 31,000 to 33,000. ``TAPS`` moves the size
+most. The first synthesis counted the cells of each unit, and ``TAPS`` was then set within 6 to 12 to come nearest
+32,000. At ``TAPS`` = 10 the flat netlist had 42,157 cells without buffers, because the search (8,463 cells) and the
+cross product with CORDIC (5,454) came out well above their estimates. ``TAPS`` is therefore 6, the smallest
+accepted value, which gives 32,041 cells counted unit by unit and 38,771 in the flat netlist (run 002 in
+``runs/``). Throughput does not depend on ``TAPS``.
 
 Sample ingest
 ~~~~~~~~~~~~~
@@ -314,8 +316,8 @@ with an outline of 1.6:1, width to height. For a cell area A\ :sub:`cells`,
    height = sqrt(A_core / 1.6)
 
 where A\ :sub:`macros` is the macro area of `Memories`_. The floorplan script takes A\ :sub:`cells` from the cell
-area in the report of the first synthesis and computes the outline from it. That outline then goes into the limits
-at RTL freeze.
+area of the synthesized netlist and computes the outline from it. The first placement (run 003) gave a core of
+2,907.84 x 1,818.18 um, an aspect of 1.599 and a utilization of 45.98%.
 
 .. code-block:: text
 
