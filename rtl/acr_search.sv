@@ -99,15 +99,20 @@ module acr_search (
   logic [47:0] los_view;
 
   // Term pipeline
-  logic [7:1]  token_valid;
-  logic [7:1]  token_first;
-  logic [7:1]  token_last;
-  logic [3:0]  token_slot [1:5];
+  logic [8:1]  token_valid;
+  logic [8:1]  token_first;
+  logic [8:1]  token_last;
+  logic [3:0]  token_slot [1:6];
   logic [3:1]  token_bank;
   logic [47:0] baseline;
   logic [47:0] los_selected;
-  logic [22:0] low_sum;
-  logic [14:0] high_sum;
+  logic [15:0] product_low_low [3];
+  logic [14:0] product_high_low [3];
+  logic [14:0] product_low_high [3];
+  logic [6:0]  product_high_high [3];
+  logic [17:0] low_sum;
+  logic [14:0] middle_sum;
+  logic [6:0]  high_sum;
   logic [15:0] expected;
   logic [15:0] phase_selected;
   logic        contribute_selected;
@@ -398,15 +403,15 @@ module acr_search (
     if (!rst_n) begin
       token_valid <= '0;
     end else begin
-      token_valid <= {token_valid[6:1], search_state == SEARCH_RUN};
+      token_valid <= {token_valid[7:1], search_state == SEARCH_RUN};
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    token_first <= {token_first[6:1], slot == 4'd0};
-    token_last <= {token_last[6:1], slot == last_slot};
+    token_first <= {token_first[7:1], slot == 4'd0};
+    token_last <= {token_last[7:1], slot == last_slot};
     token_slot[1] <= slot;
-    for (int stage = 2; stage <= 5; stage++) begin
+    for (int stage = 2; stage <= 6; stage++) begin
       token_slot[stage] <= token_slot[stage - 1];
     end
     token_bank <= {token_bank[2:1], candidate[9]};
@@ -480,21 +485,41 @@ module acr_search (
     los_selected <= los_view;
   end
 
-  // Sum the products in halves of the line of sight, keeping the low 23 bits that the phase needs
-  always_ff @(posedge gated_clk) begin
-    low_sum <= $signed(baseline[15:0]) * $signed({1'b0, los_selected[7:0]})
-               + $signed(baseline[31:16]) * $signed({1'b0, los_selected[23:16]})
-               + $signed(baseline[47:32]) * $signed({1'b0, los_selected[39:32]});
-    high_sum <= 15'($signed(baseline[15:0]) * $signed(los_selected[15:8])
-                    + $signed(baseline[31:16]) * $signed(los_selected[31:24])
-                    + $signed(baseline[47:32]) * $signed(los_selected[47:40]));
+  // Multiply the bytes of each axis, keeping only the bits that the phase needs. A product's name gives
+  // the baseline's byte first. Low bytes are unsigned and high bytes signed. With byte products and two
+  // stages of sums, no carry chain is longer than about 18 bits.
+  for (genvar axis = 0; axis < 3; axis++) begin : g_product
+    logic [7:0] baseline_low;
+    logic signed [7:0] baseline_high;
+    logic [7:0] los_low;
+    logic signed [7:0] los_high;
+
+    assign baseline_low = baseline[16 * axis +: 8];
+    assign baseline_high = baseline[16 * axis + 8 +: 8];
+    assign los_low = los_selected[16 * axis +: 8];
+    assign los_high = los_selected[16 * axis + 8 +: 8];
+
+    always_ff @(posedge gated_clk) begin
+      product_low_low[axis] <= baseline_low * los_low;
+      product_high_low[axis] <= 15'(baseline_high * $signed({1'b0, los_low}));
+      product_low_high[axis] <= 15'($signed({1'b0, baseline_low}) * los_high);
+      product_high_high[axis] <= 7'(baseline_high * los_high);
+    end
   end
 
-  // Combine the halves and pick the slot's phase
+  // Sum the products of equal weight
   always_ff @(posedge gated_clk) begin
-    expected <= 16'((low_sum + {high_sum, 8'd0}) >> 7);
-    phase_selected <= slot_phase[token_slot[5]];
-    contribute_selected <= slot_enable[token_slot[5]] && slot_valid[token_slot[5]];
+    low_sum <= 18'(product_low_low[0]) + 18'(product_low_low[1]) + 18'(product_low_low[2]);
+    middle_sum <= product_high_low[0] + product_high_low[1] + product_high_low[2]
+                  + product_low_high[0] + product_low_high[1] + product_low_high[2];
+    high_sum <= product_high_high[0] + product_high_high[1] + product_high_high[2];
+  end
+
+  // Combine the weights and pick the slot's phase
+  always_ff @(posedge gated_clk) begin
+    expected <= 16'((23'(low_sum) + {middle_sum, 8'd0} + {high_sum, 16'd0}) >> 7);
+    phase_selected <= slot_phase[token_slot[6]];
+    contribute_selected <= slot_enable[token_slot[6]] && slot_valid[token_slot[6]];
   end
 
   // Wrap the residual and look up its cosine
@@ -505,10 +530,10 @@ module acr_search (
   end
 
   // Accumulate the score, a one-cycle loop
-  assign score_sum = (token_first[7] ? 12'sd0 : score_accumulator) + 12'(term);
+  assign score_sum = (token_first[8] ? 12'sd0 : score_accumulator) + 12'(term);
 
   always_ff @(posedge gated_clk) begin
-    if (token_valid[7]) begin
+    if (token_valid[8]) begin
       score_accumulator <= score_sum;
     end
   end
@@ -517,7 +542,7 @@ module acr_search (
   always_ff @(posedge gated_clk) begin
     if (starting) begin
       score_candidate <= 10'd0;
-    end else if (token_valid[7] && token_last[7]) begin
+    end else if (token_valid[8] && token_last[8]) begin
       score_candidate <= score_candidate + 10'd1;
       offer_index <= score_candidate;
       offer_score <= score_sum;
@@ -528,7 +553,7 @@ module acr_search (
     if (!rst_n) begin
       offer_valid <= 1'b0;
     end else begin
-      offer_valid <= token_valid[7] && token_last[7];
+      offer_valid <= token_valid[8] && token_last[8];
     end
   end
 
@@ -538,7 +563,7 @@ module acr_search (
       score_enable <= 2'b00;
       score_write <= 1'b0;
       score_address <= 9'd0;
-    end else if (token_valid[7] && token_last[7]) begin
+    end else if (token_valid[8] && token_last[8]) begin
       score_enable <= {score_candidate[9], !score_candidate[9]};
       score_write <= 1'b1;
       score_address <= score_candidate[8:0];
@@ -557,7 +582,7 @@ module acr_search (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (token_valid[7] && token_last[7]) begin
+    if (token_valid[8] && token_last[8]) begin
       score_write_value <= score_sum;
     end
   end

@@ -77,8 +77,7 @@ module acr_sequencer (
   logic [8:0] waiting_first_row;
   logic       segment_active;
   logic       segment_start;
-
-  assign segment_start = segment_waiting && !segment_active && !init_busy && !context_busy;
+  logic       segment_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,6 +88,18 @@ module acr_sequencer (
       segment_waiting <= 1'b1;
     end else if (segment_start) begin
       segment_waiting <= 1'b0;
+    end
+  end
+
+  // Decide the start a cycle ahead, so that the busy flags of the context port do not reach the
+  // read counters in the same cycle. The context port turns busy only in answer to this block's
+  // slot end and prefetch, and the cycle after a segment end already shows the drain as busy.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_start <= 1'b0;
+    end else begin
+      segment_start <= !restart && segment_waiting && !segment_start && !segment_active && !segment_end
+                       && !init_busy && !context_busy;
     end
   end
 
@@ -112,7 +123,6 @@ module acr_sequencer (
   logic       segment_first_word;
   logic       segment_last_word;
   logic       prefetch_word;
-  logic       segment_end;
 
   assign slot_first_word = (row_count == 8'd0) && (read_bank == 3'd0);
   assign slot_last_word = (row_count == last_row) && (read_bank == 3'd5);

@@ -74,7 +74,7 @@ module acr_xprod #(
   logic        clock_enable;
 
   // Beat pipeline
-  logic [6:0]  stage_valid;
+  logic [7:0]  stage_valid;
   logic signed [13:0] beat_a_i;
   logic signed [13:0] beat_a_q;
   logic signed [13:0] beat_b_i;
@@ -94,6 +94,11 @@ module acr_xprod #(
   logic signed [20:0] partial_high;
   logic signed [27:0] product;
   logic signed [27:0] pair;
+  logic [14:0] pair_low;
+  logic        pair_carry;
+  logic [12:0] pair_high;
+  logic [12:0] product_high;
+  logic [13:0] high_sum;
   logic signed [28:0] real_product;
   logic signed [28:0] imag_product;
 
@@ -103,8 +108,20 @@ module acr_xprod #(
   logic [4:0]  write_channel;
   logic        write_last_channel;
   logic [9:0]  write_epoch;
-  logic [31:0] write_real;
-  logic [31:0] write_imag;
+  logic [31:0] stored_real;
+  logic [31:0] stored_imag;
+  logic [31:0] real_addend;
+  logic [31:0] imag_addend;
+  logic [16:0] real_low;
+  logic [16:0] imag_low;
+
+  // Upper halves waiting for their write
+  logic        upper_pending;
+  logic [8:0]  upper_row;
+  logic [15:0] upper_real;
+  logic [15:0] upper_imag;
+  logic        upper_real_carry;
+  logic        upper_imag_carry;
 
   // Channels waiting for the CORDIC
   logic [1:0]  queue_valid;
@@ -128,6 +145,7 @@ module acr_xprod #(
   logic        accumulate_read;
   logic        accumulate_write;
   logic        accumulate_busy;
+  logic        grant_upper;
   logic        grant_channel_record;
   logic        grant_search_record;
   logic        drop_channel_record;
@@ -136,6 +154,7 @@ module acr_xprod #(
   logic        grant_results;
   logic        ram_enable;
   logic        ram_write;
+  logic        ram_mask_low;
   logic [8:0]  ram_address;
   logic [63:0] ram_write_data;
   logic [63:0] ram_read_data;
@@ -148,6 +167,7 @@ module acr_xprod #(
   assign clock_enable = dump_valid
                       | !rst_n
                       | (|stage_valid)
+                      | upper_pending
                       | record_pending
                       | search_record_valid
                       | (|read_owner_delay)
@@ -167,14 +187,18 @@ module acr_xprod #(
     end else if (restart) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[5:0], dump_valid};
+      stage_valid <= {stage_valid[6:0], dump_valid};
     end
   end
 
-  // Check the spacing that the shared multiplier needs
+  // Check the spacing that the shared multiplier needs, and that the upper halves of one beat are
+  // written before the next beat's write
   always @(posedge clk) begin
     if (dump_valid) begin
       assert (stage_valid[2:0] == 3'b000);
+    end
+    if (accumulate_write) begin
+      assert (!upper_pending);
     end
   end
 
@@ -204,10 +228,25 @@ module acr_xprod #(
     end
   end
 
-  // Form AI.BI, AQ.BQ, AQ.BI and AI.BQ on four consecutive cycles.
-  // A beat comes at most every fourth cycle, so one multiplier keeps up.
-  assign multiplier_left = (stage_valid[1] || stage_valid[2]) ? beat_a_q : beat_a_i;
-  assign multiplier_right = (stage_valid[0] || stage_valid[2]) ? beat_b_i : beat_b_q;
+  // Form AI.BI, AQ.BQ, AQ.BI and -AI.BQ on four consecutive cycles, the first one straight from the
+  // dump. A beat comes at most every fourth cycle, so one multiplier keeps up. The last product is
+  // negated through its operand, so that re and im are both plain sums. A dump lies within 7,200 of
+  // zero, so -BQ fits in 14 bits.
+  always_ff @(posedge gated_clk) begin
+    if (dump_valid) begin
+      multiplier_left <= dump_a_i;
+      multiplier_right <= dump_b_i;
+    end else if (stage_valid[0]) begin
+      multiplier_left <= beat_a_q;
+      multiplier_right <= beat_b_q;
+    end else if (stage_valid[1]) begin
+      multiplier_left <= beat_a_q;
+      multiplier_right <= beat_b_i;
+    end else begin
+      multiplier_left <= beat_a_i;
+      multiplier_right <= -beat_b_q;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     partial_low <= multiplier_left * $signed({1'b0, multiplier_right[6:0]});
@@ -215,16 +254,25 @@ module acr_xprod #(
     product <= (partial_high <<< 7) + 28'(partial_low);
   end
 
-  // Sum the pairs into re and im
+  // Sum the pairs into re and im with one adder, the lower 15 bits in one cycle and the rest with
+  // their carry in the next. A carry in goes into an appended low bit, so that the sum stays one adder.
+  assign high_sum = 14'(({pair_high[12], pair_high, 1'b1}
+                         + {product_high[12], product_high, pair_carry}) >> 1);
+
   always_ff @(posedge gated_clk) begin
     if (stage_valid[2] || stage_valid[4]) begin
       pair <= product;
     end
-    if (stage_valid[3]) begin
-      real_product <= pair + product;
+    if (stage_valid[3] || stage_valid[5]) begin
+      {pair_carry, pair_low} <= {1'b0, pair[14:0]} + {1'b0, product[14:0]};
+      pair_high <= pair[27:15];
+      product_high <= product[27:15];
     end
-    if (stage_valid[5]) begin
-      imag_product <= pair - product;
+    if (stage_valid[4]) begin
+      real_product <= {high_sum, pair_low};
+    end
+    if (stage_valid[6]) begin
+      imag_product <= {high_sum, pair_low};
     end
   end
 
@@ -240,19 +288,39 @@ module acr_xprod #(
     end
   end
 
-  // Add the stored sum unless this is the first dump of the epoch
-  always_comb begin
-    if (write_first) begin
-      write_real = 32'(real_product);
-      write_imag = 32'(imag_product);
-    end else begin
-      write_real = read_capture[31:0] + 32'(real_product);
-      write_imag = read_capture[63:32] + 32'(imag_product);
+  // Add the stored sum unless this is the first dump of the epoch.
+  // The stored sum is captured in the cycle of the write, which leaves one cycle for the add. The lower
+  // halves are therefore written at once, and the upper halves with their carries in a second write
+  // that keeps the lower halves.
+  assign stored_real = write_first ? 32'd0 : read_capture[31:0];
+  assign stored_imag = write_first ? 32'd0 : read_capture[63:32];
+  assign real_addend = 32'(real_product);
+  assign imag_addend = 32'(imag_product);
+  assign real_low = {1'b0, stored_real[15:0]} + {1'b0, real_addend[15:0]};
+  assign imag_low = {1'b0, stored_imag[15:0]} + {1'b0, imag_addend[15:0]};
+
+  always_ff @(posedge gated_clk) begin
+    if (accumulate_write) begin
+      upper_row <= write_row;
+      upper_real <= stored_real[31:16] + real_addend[31:16];
+      upper_imag <= stored_imag[31:16] + imag_addend[31:16];
+      upper_real_carry <= real_low[16];
+      upper_imag_carry <= imag_low[16];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_pending <= 1'b0;
+    end else if (accumulate_write) begin
+      upper_pending <= 1'b1;
+    end else if (grant_upper) begin
+      upper_pending <= 1'b0;
     end
   end
 
   // Queue a channel once its last tap of the epoch is written
-  assign queue_push = stage_valid[6] && write_closing;
+  assign queue_push = stage_valid[7] && write_closing;
   assign queue_new = {write_channel, write_epoch, write_last_channel, aligned_flags[write_channel]};
   assign queue_pop = queue_valid[0] && !feed_active && !feed_read_pending && !tap_valid;
 
@@ -363,17 +431,23 @@ module acr_xprod #(
     end
   end
 
-  // Arbitrate the memory port, accumulation first
-  assign accumulate_read = stage_valid[3] && !beat_first;
-  assign accumulate_write = stage_valid[6];
+  // Arbitrate the memory port, accumulation first.
+  // The read comes three cycles ahead of the write, so the next beat's read never meets this write.
+  // The upper halves take the next free cycle, at most two cycles later and before the next beat's
+  // write, and the feeder waits for them.
+  assign accumulate_read = stage_valid[4] && !write_first;
+  assign accumulate_write = stage_valid[7];
   assign accumulate_busy = accumulate_read || accumulate_write;
-  assign grant_channel_record = !accumulate_busy && record_pending && frame_store;
+  assign grant_upper = !accumulate_busy && upper_pending;
+  assign grant_channel_record = !accumulate_busy && !upper_pending && record_pending && frame_store;
   assign drop_channel_record = record_pending && !frame_store;
-  assign grant_search_record = !accumulate_busy && !record_pending && search_record_valid && frame_store;
+  assign grant_search_record = !accumulate_busy && !upper_pending && !record_pending
+                               && search_record_valid && frame_store;
   assign drop_search_record = !record_pending && search_record_valid && !frame_store;
-  assign grant_feeder = !accumulate_busy && !record_pending && !search_record_valid && feed_request;
-  assign grant_results = !accumulate_busy && !record_pending && !search_record_valid && !feed_request
-                         && record_read_request;
+  assign grant_feeder = !accumulate_busy && !upper_pending && !record_pending && !search_record_valid
+                        && feed_request;
+  assign grant_results = !accumulate_busy && !upper_pending && !record_pending && !search_record_valid
+                         && !feed_request && record_read_request;
 
   assign search_record_ready = grant_search_record || drop_search_record;
   assign record_read_grant = grant_results;
@@ -382,19 +456,21 @@ module acr_xprod #(
     if (!rst_n) begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
+      ram_mask_low <= 1'b1;
       ram_address <= 9'd0;
       read_owner <= '0;
     end else begin
-      ram_enable <= accumulate_busy || grant_channel_record || grant_search_record || grant_feeder
-                    || grant_results;
-      ram_write <= accumulate_write || grant_channel_record || grant_search_record;
+      ram_enable <= accumulate_busy || grant_upper || grant_channel_record || grant_search_record
+                    || grant_feeder || grant_results;
+      ram_write <= accumulate_write || grant_upper || grant_channel_record || grant_search_record;
+      ram_mask_low <= !grant_upper;
       read_owner[OWNER_ACCUMULATE] <= accumulate_read;
       read_owner[OWNER_FEEDER] <= grant_feeder;
       read_owner[OWNER_RESULTS] <= grant_results;
-      if (accumulate_read) begin
-        ram_address <= {beat_channel, beat_tap};
-      end else if (accumulate_write) begin
+      if (accumulate_read || accumulate_write) begin
         ram_address <= write_row;
+      end else if (grant_upper) begin
+        ram_address <= upper_row;
       end else if (grant_channel_record) begin
         ram_address <= {result_channel, 4'hF};
       end else if (grant_search_record) begin
@@ -409,7 +485,10 @@ module acr_xprod #(
 
   always_ff @(posedge gated_clk) begin
     if (accumulate_write) begin
-      ram_write_data <= {write_imag, write_real};
+      ram_write_data <= {16'd0, imag_low[15:0], 16'd0, real_low[15:0]};
+    end else if (grant_upper) begin
+      ram_write_data <= {upper_imag + 16'(upper_imag_carry), 16'd0,
+                         upper_real + 16'(upper_real_carry), 16'd0};
     end else if (grant_channel_record) begin
       ram_write_data <= record_data;
     end else if (grant_search_record) begin
@@ -423,7 +502,7 @@ module acr_xprod #(
     .write      (ram_write),
     .address    (ram_address),
     .write_data (ram_write_data),
-    .write_mask ({64{1'b1}}),
+    .write_mask ({{16{1'b1}}, {16{ram_mask_low}}, {16{1'b1}}, {16{ram_mask_low}}}),
     .read_data  (ram_read_data)
   );
 
