@@ -212,15 +212,18 @@ After a core reset the whole memory is cleared, one row a cycle, while ``STATUS.
 Cross product and CORDIC
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``acr_xprod`` takes each dump beat, forms re and im with pipelined 14 x 14 multipliers and adds them into
-``u_xprod_ram`` at row 16c + t by a read, add and write of that row. Beats are at least four cycles apart, and one
-read-modify-write is in flight at a time. The rows from ``TAPS`` to 15 of each channel are free, and they hold the
+``acr_xprod`` takes each dump beat, forms re and im with one shared, pipelined multiplier over four cycles and
+adds them into ``u_xprod_ram`` at row 16c + t. The row is read, and the sums are written back in two masked writes,
+first the lower halves of re and im and then, at most two cycles later, the upper halves with their carries. A
+32-bit add in one cycle would not fit the period at the slow corner. Beats are at least four cycles apart, and one
+accumulation is in flight at a time. The rows from ``TAPS`` to 15 of each channel are free, and they hold the
 records of the frame under assembly until the frame is sent. Accumulation has priority over record reads.
 
 After the last dump of a channel in an epoch, a vectoring CORDIC turns the sum of each tap into magnitude and phase,
-and the strongest tap is picked. Even a CORDIC of one iteration a cycle needs only 16 x ``TAPS`` cycles, at most
-192, which is within the shortest slot of 300 cycles. So a channel is finished before the beats of the next one
-arrive. The strongest tap's phase goes to the search slots that ``SLOT_MAP`` assigns to the channel.
+and the strongest tap is picked. The CORDIC runs two taps in turn through an operand stage and an adder stage, so
+each iteration takes two cycles but two taps advance together. A channel's result is ready 122 cycles after its
+last dump beat at ``TAPS`` = 6 (224 at ``TAPS`` = 12), within the shortest slot of 300 cycles. So a channel is
+finished before the beats of the next one arrive. The strongest tap's phase goes to the search slots that ``SLOT_MAP`` assigns to the channel.
 
 Search
 ~~~~~~
