@@ -21,16 +21,22 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 COMMON = flow/common.tcl flow/settings.mk
 
 export TOP KIT PLATFORM_DIR TECH_LEF STD_LEF STD_LIB_SLOW SRAM_MACROS SRAM_LEFS SRAM_LIBS_SLOW THREADS
+export STD_LIB_TYP STD_LIB_FAST SRAM_LIBS_TYP SRAM_LIBS_FAST STD_GDS SRAM_GDS CORNER_SLOW CORNER_TYP CORNER_FAST
+export RCX_RULES RC_SCALE_SLOW RC_SCALE_TYP RC_SCALE_FAST
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS SRAM_CLOCK_LEAD CLOCK_LAYERS
+export CLOCK_INSERTION_MAX CLOCK_SKEW_MAX HOLD_MARGIN
+export LAYER_ADJUST_METAL2 LAYER_ADJUST_METAL3 LAYER_ADJUST_ABOVE ANTENNA_CELL FILL_CELLS
 export ABC_PERIOD_PS ABC_DRIVER ABC_LOAD_FF DONT_USE_CELLS SDC_FUNC SDC_SHIFT
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO PIN_CHANNEL PIN_STEP_MAX PIN_SPAN_MIN
 export PIN_LAYER_EDGE_WEST_EAST PIN_LAYER_EDGE_NORTH_SOUTH PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH
-export RAIL_WIDTH STRIPE_TOPMETAL1_WIDTH STRIPE_TOPMETAL1_PITCH
-export MACRO_STRIPE_WIDTH MACRO_STRIPE_PITCH PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export RAIL_WIDTH STRIPE_TOPMETAL1_WIDTH STRIPE_TOPMETAL1_PITCH STRIPE_METAL5_WIDTH STRIPE_METAL5_PITCH
+export MACRO_STRIPE_WIDTH MACRO_STRIPE_PITCH PLACE_DENSITY CHANNEL_STRIP MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SCAN_CHAINS_CORE SCAN_BALANCE
 export RESULTS REPORTS
 
-.PHONY: all synth scan floorplan pdn place-global place timing image ci-flow \
-	check-floorplan check-floorplan-global test-check-floorplan clean-flow FORCE
+.PHONY: all synth scan floorplan pdn place-global place cts route-global route timing image gds views \
+	clock-report test-clock-report signoff ci-flow check-floorplan check-floorplan-global test-check-floorplan \
+	clean-flow FORCE
 
 all: timing image check-floorplan
 
@@ -64,19 +70,79 @@ $(eval $(call openroad_stage,floorplan,floorplan.tcl,$(RESULTS)/2_scan.odb flow/
 $(eval $(call openroad_stage,pdn,pdn.tcl,$(RESULTS)/3_floorplan.odb,4_pdn.odb))
 $(eval $(call openroad_stage,place_global,place_global.tcl,$(RESULTS)/4_pdn.odb $(SDC_FUNC),5_1_place_global.odb))
 $(eval $(call openroad_stage,place,place.tcl,$(RESULTS)/5_1_place_global.odb flow/scan_stitch.tcl $(SDC_FUNC),5_place.odb))
+$(eval $(call openroad_stage,cts,cts.tcl,$(RESULTS)/5_place.odb $(SDC_FUNC),6_cts.odb))
+$(eval $(call openroad_stage,route_global,route_global.tcl,$(RESULTS)/6_cts.odb $(SDC_FUNC),7_route_global.odb))
+$(eval $(call openroad_stage,route_detail,route_detail.tcl,$(RESULTS)/7_route_global.odb,6_final.odb))
 
 # Timing reports at the slow corner, one session for each mode
 $(REPORTS)/%_timing_func.rpt $(REPORTS)/%_timing_shift.rpt: $(RESULTS)/%.odb flow/timing.tcl $(COMMON) $(SDC_FUNC) $(SDC_SHIFT)
 	MODE=func STAGE=$* $(OPENROAD) -no_init -no_splash -exit flow/timing.tcl 2>&1 | tee $(LOGS)/$*_timing_func.log
 	MODE=shift STAGE=$* $(OPENROAD) -no_init -no_splash -exit flow/timing.tcl 2>&1 | tee $(LOGS)/$*_timing_shift.log
 
-timing: $(REPORTS)/5_place_timing_func.rpt
+timing: $(REPORTS)/5_place_timing_func.rpt $(REPORTS)/6_cts_timing_func.rpt
 
-# Layout picture
-image: $(REPORTS)/5_place.png
+# Layout pictures
+image: $(REPORTS)/5_place.png $(REPORTS)/6_final.png
 
 $(REPORTS)/5_place.png: $(RESULTS)/5_place.odb flow/layout_image.py
 	$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/5_place.def $@ $(LEFS)
+
+$(REPORTS)/6_final.png: $(RESULTS)/6_final.gds flow/gds_image.py
+	$(PYTHON_EXE) flow/gds_image.py $< $@
+
+# GDS with the cells' and SRAMs' own layout
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(RESULTS)/6_final.def $@ 2>&1 | tee $(LOGS)/gds.log
+
+# Hand-off views, each timing model and parasitics file in a session of its own corner
+VIEWS = build/views/base
+VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
+	$(foreach corner,$(CORNER_SLOW) $(CORNER_TYP) $(CORNER_FAST),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+
+views: $(VIEW_FILES)
+
+$(VIEWS):
+	mkdir -p $@
+
+$(VIEWS)/$(TOP).gds: $(RESULTS)/6_final.gds | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc &: \
+		$(RESULTS)/6_final.odb flow/views.tcl $(COMMON) $(SDC_FUNC) $(SDC_SHIFT) | $(VIEWS)
+	MODE=func VIEWS=$(VIEWS) $(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(LOGS)/views_func.log
+	MODE=shift VIEWS=$(VIEWS) $(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(LOGS)/views_shift.log
+
+define corner_views
+$(VIEWS)/$(TOP)_$(2).lib $(VIEWS)/$(TOP)_$(2).spef &: $(RESULTS)/6_final.odb flow/view_corner.tcl $(COMMON) $(SDC_FUNC) | $(VIEWS)
+	CORNER=$(1) VIEWS=$(VIEWS) $(OPENROAD) -no_init -no_splash -exit flow/view_corner.tcl 2>&1 | tee $(LOGS)/views_$(1).log
+endef
+$(eval $(call corner_views,slow,$(CORNER_SLOW)))
+$(eval $(call corner_views,typ,$(CORNER_TYP)))
+$(eval $(call corner_views,fast,$(CORNER_FAST)))
+
+# Insertion delay and skew of clk_core over every sink, one corner a session, on the extracted views
+CLOCK_REPORT = $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl
+
+clock-report: views | $(LOGS)
+	@for corner in slow typ fast; do \
+	  CORNER=$$corner VIEWS=$(VIEWS) $(CLOCK_REPORT) 2>&1 | tee $(LOGS)/clock_report_$$corner.log; \
+	  grep -q "^PASS" $(LOGS)/clock_report_$$corner.log || exit 1; \
+	done
+
+# Show that the clock report fails once its skew limit is lowered below the tree's
+test-clock-report: views | $(LOGS)
+	@echo "clock_report.tcl at the fast corner with a skew limit of 0.05 ns"
+	@CORNER=fast VIEWS=$(VIEWS) CLOCK_SKEW_MAX=0.05 $(CLOCK_REPORT) > $(LOGS)/test_clock_report.log 2>&1 || true
+	@grep -q "^FAIL.*skew" $(LOGS)/test_clock_report.log || \
+	  { cat $(LOGS)/test_clock_report.log; echo "the clock report passed a skew over its limit"; exit 1; }
+	@echo "  failed as it should: $$(grep -m1 '^FAIL' $(LOGS)/test_clock_report.log)"
+
+# Everything from the RTL to GDS and views, then sign-off and the project's own checks
+signoff: timing $(RESULTS)/6_final.gds $(REPORTS)/6_final.png views
+	signoff run signoff/acr.toml
+	$(MAKE) clock-report test-clock-report check-floorplan scan-flush xcheck
 
 # Floorplan and scan check
 LEFS = $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)
@@ -111,6 +177,9 @@ floorplan: $(RESULTS)/3_floorplan.odb
 pdn: $(RESULTS)/4_pdn.odb
 place-global: $(RESULTS)/5_1_place_global.odb
 place: $(RESULTS)/5_place.odb
+cts: $(RESULTS)/6_cts.odb
+route-global: $(RESULTS)/7_route_global.odb
+route: $(RESULTS)/6_final.odb
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -98,8 +98,54 @@ proc check_supply_pins {} {
   puts "Every supply pin has a net"
 }
 
-proc load_stage {odb} {
-  read_libraries
+# Route signals on Metal2 to Metal5 and clocks on the upper layers, and estimate them there
+proc set_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock [lindex $::env(CLOCK_LAYERS) 0]-[lindex $::env(CLOCK_LAYERS) end]
+  set_wire_rc -clock -layers $::env(CLOCK_LAYERS)
+}
+
+# Free the scan controls from case analysis for repair
+# Both modes hold them constant, so the resizer would leave their nets of some 7,000 pins unbuffered
+# and give the shift paths no hold repair.
+proc free_scan_controls {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
+# Read the views of several corners, named as in the settings (slow typ fast)
+proc read_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set key [string toupper $corner]
+    foreach lib [concat $::env(STD_LIB_$key) $::env(SRAM_LIBS_$key)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc load_stage {odb {corners {}}} {
+  if {[llength $corners]} {
+    read_corners $corners
+  } else {
+    read_libraries
+  }
   read_db $odb
   source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Spread of a clock's arrival over its registers at each corner, clock gates and macros apart
+proc report_latency {clock} {
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  dict for {corner values} $times {
+    puts [format "Latency of %s at %s: %d registers, %.3f to %.3f ns, mean %.3f ns" $clock $corner \
+      [llength $values] [expr {[tcl::mathfunc::min {*}$values] * 1e9}] \
+      [expr {[tcl::mathfunc::max {*}$values] * 1e9}] [expr {[dict get $means $corner] * 1e9}]]
+  }
 }

@@ -22,15 +22,29 @@ foreach inst $kept {
 }
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: Metal1 rails under TopMetal1 stripes, which are the block's supply pins
+# Core grid: Metal1 rails and Metal5 stripes under TopMetal1 stripes, which are the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRIPE_TOPMETAL1_WIDTH) \
   -pitch $::env(STRIPE_TOPMETAL1_PITCH) -offset [expr {$::env(STRIPE_TOPMETAL1_PITCH) / 4}]
+
+# Centre the Metal5 stripes between two rails
+# Metal5 runs parallel to the rails. A stripe over a rail of the other net blocks that rail's via stack
+# along its whole length (PDN-0179), so each stripe lies in the middle of a row, clear of both stacks.
+set row_height [expr {double([[[lindex [[ord::get_db] getLibs] 0] findSite CoreSite] getHeight]) \
+  / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set metal5_pitch $::env(STRIPE_METAL5_PITCH)
+if {abs($metal5_pitch / $row_height / 2 - round($metal5_pitch / $row_height / 2)) > 1e-6} {
+  error "STRIPE_METAL5_PITCH of $metal5_pitch um is not an even number of rows"
+}
+set metal5_offset [expr {$row_height * (round($metal5_pitch / 4 / $row_height) + 0.5)}]
+add_pdn_stripe -grid core -layer Metal5 -width $::env(STRIPE_METAL5_WIDTH) -pitch $metal5_pitch -offset $metal5_offset
+
+# Join rails and stripes to TopMetal1 only
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Macro grid: Metal5 stripes across the Metal4 supply pins of every SRAM, tied to TopMetal1
-# Metal5 runs parallel to the rails, so the core keeps it for signals.
 define_pdn_grid -name sram -macro -cells $::env(SRAM_MACROS) -orient {R0 MX} -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $::env(MACRO_STRIPE_WIDTH) \
   -pitch $::env(MACRO_STRIPE_PITCH) -offset [expr {$::env(MACRO_STRIPE_PITCH) / 4}]

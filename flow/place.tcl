@@ -2,6 +2,7 @@
 source flow/common.tcl
 load_stage $::env(RESULTS)/5_1_place_global.odb
 read_constraints func
+free_scan_controls
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -22,9 +22,53 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Give each constant load its own tie cell
-repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+# Share tie cells, at most 8 pins a cell, among the cells of one module or the neighbouring pins of one macro
+# A tie for each flop without a reset would add over 5,000 cells. Flops of one module are placed together,
+# so the shared tie nets stay short.
+set db [ord::get_db]
+set tie_fanout 8
+foreach {master port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set groups [dict create]
+  set pins 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master || [$inst isDoNotTouch]} {
+      continue
+    }
+    set net [[$inst findITerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst} {
+        continue
+      }
+      if {[[$load getMaster] isBlock]} {
+        dict lappend groups [$load getName] [list [[[$iterm getMTerm] getBBox] xMin] $iterm]
+      } else {
+        set module ""
+        regexp {^(.*)\.[^.]*$} [$load getName] -> module
+        dict lappend groups $module [list [$load getName] $iterm]
+      }
+      incr pins
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set count 0
+  foreach key [lsort [dict keys $groups]] {
+    set loads [lsort -dictionary -index 0 [dict get $groups $key]]
+    for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+      set tie [odb::dbInst_create $block [$db findMaster $master] ${master}_$count]
+      set net [odb::dbNet_create $block ${master}_$count]
+      [$tie findITerm $port] connect $net
+      foreach entry [lrange $loads $first [expr {$first + $tie_fanout - 1}]] {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr count
+    }
+  }
+  puts "Tied $pins pins with $count $master cells"
+}
 
 # Remove the buffers that ABC added
 remove_buffers
@@ -70,15 +114,22 @@ foreach name [lsort $kept] {
   puts "  kept $name"
 }
 
-# Report cells and area
+# Report cells and area, and the logic without ties and buffers
 set micron [$block getDbUnitsPerMicron]
 set cells 0
 set area 0.0
+set ties 0
+set buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   incr cells
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  switch -glob [$master getName] {
+    sg13g2_tie* {incr ties}
+    sg13g2_buf_* {incr buffers}
+  }
 }
 puts [format "Scan netlist: %d instances, %.0f um2 including macros" $cells $area]
+puts [format "Scan netlist: %d cells without %d ties and %d buffers" [expr {$cells - $ties - $buffers}] $ties $buffers]
 
 write_db $::env(RESULTS)/2_scan.odb

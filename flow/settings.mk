@@ -9,9 +9,25 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 STD_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 STD_LIB_SLOW = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_LIB_TYP = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STD_LIB_FAST = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STD_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+SRAM_GDS = $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 SRAM_LIBS_SLOW = $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_LIBS_TYP = $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+# The SRAMs are characterized at -55 C for the fast corner, the cells at -40 C
+SRAM_LIBS_FAST = $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+# Corner names as the views carry them
+CORNER_SLOW = slow_1p08V_125C
+CORNER_TYP = typ_1p20V_25C
+CORNER_FAST = fast_1p32V_m40C
+# Extraction rules with nominal RC, scaled for the slow and fast corners as sign-off does
+RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RC_SCALE_SLOW = 1.12
+RC_SCALE_TYP = 1.0
+RC_SCALE_FAST = 0.88
 
 # Tools
 THREADS = 8
@@ -48,15 +64,42 @@ PINS_SOUTH = scan_in[*] scan_en rst_core_n clk_core scan_mode scan_out[*]
 RAIL_WIDTH = 0.44
 STRIPE_TOPMETAL1_WIDTH = 2.2
 STRIPE_TOPMETAL1_PITCH = 75.6
+STRIPE_METAL5_WIDTH = 1.2
+STRIPE_METAL5_PITCH = 75.6
 # A pitch under 36 um puts a stripe of each net across every VDD! pin, which is 38.8 um tall
 MACRO_STRIPE_WIDTH = 2.0
 MACRO_STRIPE_PITCH = 30.0
 
 # Placement
 PLACE_DENSITY = 0.60
+# Strip kept free beyond the open end of each pin channel during global placement
+CHANNEL_STRIP = 150
 MIN_ROUTING_LAYER = Metal2
 MAX_ROUTING_LAYER = Metal5
 
 # Scan
 SCAN_CHAINS_CORE = 8
 SCAN_BALANCE = 0.10
+
+# Clock tree
+# Leaves of at most 6 sinks leave room for two ECO flops under the fanout limit of 8
+CTS_CLUSTER_SIZE = 6
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUF_DISTANCE = 200
+# Clock wires on Metal3 and up have under half the resistance of the lower layers
+CLOCK_LAYERS = Metal3 Metal4 Metal5
+CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# SRAM clock pins arrive this much before the register mean
+SRAM_CLOCK_LEAD = 0.3
+CLOCK_INSERTION_MAX = 3.0
+CLOCK_SKEW_MAX = 0.6
+HOLD_MARGIN = 0.03
+
+# Routing
+# More room on Metal2 and Metal3 than usual, since the nets of the pin channels turn in the strips beside the SRAMs
+LAYER_ADJUST_METAL2 = 0.3
+LAYER_ADJUST_METAL3 = 0.3
+LAYER_ADJUST_ABOVE = 0.15
+ANTENNA_CELL = sg13g2_antennanp
+# Plain fill only, since decap cells break M1.b
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

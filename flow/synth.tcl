@@ -34,8 +34,9 @@ synth -top $top -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kog
 chformal -remove
 delete t:\$print
 
-# Name each flop after its register, which scan replacement reads to find synchronizer stages
-yosys rename -wire
+# Name each flop after its register bit, which scan replacement reads to find synchronizer stages
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
 opt -purge
 
 dfflibmap -liberty $std_lib {*}$dont_use

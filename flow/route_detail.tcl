@@ -1,0 +1,29 @@
+# Detailed route, fill and final database
+source flow/common.tcl
+load_stage $::env(RESULTS)/7_route_global.odb
+set_layers
+
+# Fill the rows before routing, so that the router sees the fill
+# Plain fill only, since the kit's decap cells break M1.b.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Route every net
+detailed_route -output_drc $::env(REPORTS)/8_route_drc.rpt -verbose 1
+
+# Repair the antennas that remain, which costs another round of the router
+if {[check_antennas -report_file $::env(REPORTS)/8_antenna.rpt]} {
+  remove_fillers
+  repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $::env(REPORTS)/8_route_drc.rpt -verbose 1
+  check_antennas -report_file $::env(REPORTS)/8_antenna.rpt
+}
+
+# Check the supplies and write the final database
+check_supply_pins
+write_db $::env(RESULTS)/6_final.odb
+write_def $::env(RESULTS)/6_final.def

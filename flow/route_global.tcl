@@ -1,0 +1,45 @@
+# Global route
+source flow/common.tcl
+load_stage $::env(RESULTS)/6_cts.odb {slow fast}
+set ::clock_tree_built 1
+read_constraints func
+free_scan_controls
+set_dont_use $::env(DONT_USE_CELLS)
+set_layers
+
+# Keep room on Metal2 and Metal3 for pin access
+set_global_routing_layer_adjustment Metal2 $::env(LAYER_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(LAYER_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUST_ABOVE)
+
+global_route -congestion_report_file $::env(REPORTS)/7_congestion.rpt -verbose
+
+# Repair with parasitics from the global routes, rerouting only the nets that moved
+estimate_parasitics -global_routing
+puts "Timing at global route, before repair:"
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -skip_buffering -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/7_congestion_repaired.rpt
+check_placement -verbose
+
+# Protect gates with diodes where a long wire collects charge
+repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# Connect and check the supplies of the added cells
+global_connect
+check_supply_pins
+
+estimate_parasitics -global_routing
+puts "Timing at global route, after repair:"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_latency clk_core
+
+write_db $::env(RESULTS)/7_route_global.odb
