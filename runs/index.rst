@@ -11,6 +11,9 @@ Run  Commit      Stage        WNS (ns)         TNS (ns)    Hold (ns)  Overflow  
 001  32661f1     synthesis    not timed        not timed   not timed  not routed  not run   --     42,157 (TAPS 10)
 002  bd72785     synthesis    not timed        not timed   not timed  not routed  not run   --     38,771 (TAPS 6)
 003  bd72785     placement    +0.01            0.00        -0.58      not routed  not run   46.0%  38,771
+004  fac9797     clock tree   -0.03            -0.03       +0.03      not routed  not run   --     --
+005  fac9797     global rte   not timed        not timed   not timed  21,636      not run   --     --
 ===  ==========  ===========  ===============  ==========  =========  ==========  ========  =====  ==============
 
-Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`.
+Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`, :doc:`004_clock_tree`,
+:doc:`005_global_route_overflow`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3.

@@ -17,17 +17,25 @@ column, context and cross-product RAMs along the south, logic in blue.
 |---|---|---|---|
 | Core clock, setup at slow corner with OCV | 8.68 ns | +0.01 ns WNS at placement, ideal clocks | 003 |
 | Scan shift | 40 ns | +2.47 ns WNS at placement | 003 |
-| Hold, slow and fast | met | not yet: clock tree not built | |
-| Insertion delay / skew of `clk_core` | 3.0 ns / 0.6 ns | not yet measured | |
+| Setup after the clock tree, placement parasitics | 8.68 ns | -0.03 ns WNS | 004 |
+| Hold after the clock tree, placement parasitics | met | +0.03 ns | 004 |
+| Insertion delay / skew of `clk_core` (slow) | 3.0 ns / 0.6 ns | 2.41 ns / 0.47 ns, from the stage's own report, not extracted | 004 |
+| Routing | no overflow, no DRC | global route does not converge (21,636 overflow units) | 005 |
 | Utilization at start | 46% | 45.98% | 003 |
 | Outline | 1.6:1 | 2,907.84 x 1,818.18 um core (1.599) | 003 |
 | Segment processing, 32 channels | at most 38,400 cycles | 38,400 | bench `workload` |
-| Search, 16 satellites x 1,024 candidates | at most 16,500 cycles | 16,393 | bench `workload` |
+| Search, 16 satellites x 1,024 candidates | at most 16,500 cycles | 16,394 | bench `workload` |
 | Static IR drop | 3% a rail | not yet run | |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.2% / 98.2%; 26 of 30, 15 of 20 | CI at b536482 |
 | Cells | about 32,000 | 32,041 by unit, 38,771 flat (TAPS = 6) | 002 |
 | ECO 1 on the placed base | at most 150 added, 1% moved | 1 added, 1 removed, 0 moved | `make eco1-trial` |
 
-The design is not signed off. It is placed but not yet routed, and `signoff/pending` lists what is open.
+The design is not signed off. It is placed and has a clock tree, but global routing does not converge, because
+nets of the ring's pin channels cross the west macro column (runs/005 gives the diagnosis and the next fix). No
+sign-off check after placement has been run: timing on extracted parasitics, power, IR drop, DRC, LVS, gate-level
+simulation and equivalence are all open. `acr` is flat, so flat timing across a hierarchy does not apply.
+The RTL is not frozen yet: the routing fix may still change the ring's write and read paths. ECO 1 has its script
+(`eco/eco1.tcl`) and RTL patch; ECO 2 has its RTL patch (`eco/eco2.patch`) but no netlist script yet.
 
 ## Layout of the repository
 
