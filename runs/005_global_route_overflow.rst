@@ -53,3 +53,13 @@ detailed routing, GDS and sign-off. A second limit, the mouth of each pin channe
 channel carries the write data, read data and address of two banks, about 280 signals, through an opening of
 about 290 horizontal tracks on Metal3 and Metal5 after the layer adjustments. Sharing one write-data register
 between the two banks of a pair, and a 2:1 read multiplexer inside the channel, would halve that demand.
+
+A full global route of the committed flow's clock-tree database then ran its 50 iterations and stopped with
+GRT-0116 and 9,034 overflow units (Metal2 3,463, Metal3 2,402, Metal4 2,881, Metal5 288), 96% of them over the
+west ring column. The report is ``build/flow/reports/7_congestion.rpt``. Reading ``rtl/acr_ring.sv`` shows the
+RTL cause: one 64-bit ``write_data`` register drives the write data of all six banks, so those nets must join
+the three pin channels. The plan gives each bank, or at least each pair, write-data registers of its own, which
+would keep those nets inside their channel. Blocking the channels during global placement moved the bank mux
+east of the column, but 384 capture nets, the addresses and the write data still turn in a strip of about 40 um
+beside the column. Keeping a 150 um strip free through the whole of placement made the overflow worse (8,837
+against 6,680 after 10 iterations).
