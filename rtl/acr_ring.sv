@@ -71,14 +71,16 @@ module acr_ring (
 
   // Write holding register
 
-  logic        write_pending;
-  logic [63:0] write_data;
-  logic [2:0]  write_bank;
-  logic [8:0]  write_row;
-  logic        write_last;
-  logic [8:0]  write_first_row;
-  logic        write_conflict;
-  logic        write_issue;
+  localparam int PAIRS = BANKS / 2;
+
+  logic             write_pending;
+  logic [63:0]      write_data [PAIRS];
+  logic [2:0]       write_bank;
+  logic [8:0]       write_row;
+  logic             write_last;
+  logic [8:0]       write_first_row;
+  logic             write_conflict;
+  logic             write_issue;
 
   // Defer the write for one cycle when the read takes its bank
   assign write_conflict = read_valid && (read_bank == write_bank);
@@ -98,11 +100,21 @@ module acr_ring (
 
   always_ff @(posedge clk) begin
     if (word_valid) begin
-      write_data      <= word_data;
       write_bank      <= next_bank;
       write_row       <= next_row;
       write_last      <= next_is_last;
       write_first_row <= next_segment_first_row;
+    end
+  end
+
+  // Each facing pair of banks has its own write data register, which sits in the pair's pin
+  // channel, so that the write data of a bank never crosses another pair's macros. Only the pair
+  // that takes the word loads it; a pending write always reads the pair of write_bank.
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair_write
+    always_ff @(posedge clk) begin
+      if (word_valid && (next_bank[2:1] == 2'(p))) begin
+        write_data[p] <= word_data;
+      end
     end
   end
 
@@ -112,7 +124,6 @@ module acr_ring (
   logic [BANKS-1:0] bank_write;
   logic [8:0]       bank_address [BANKS];
   logic [63:0]      bank_read_data [BANKS];
-  logic [63:0]      bank_capture [BANKS];
 
   // Register every macro input
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_input
@@ -143,7 +154,7 @@ module acr_ring (
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
-    .write_data (write_data),
+    .write_data (write_data[0]),
     .write_mask ('1),
     .read_data  (bank_read_data[0])
   );
@@ -153,7 +164,7 @@ module acr_ring (
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
-    .write_data (write_data),
+    .write_data (write_data[0]),
     .write_mask ('1),
     .read_data  (bank_read_data[1])
   );
@@ -163,7 +174,7 @@ module acr_ring (
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
-    .write_data (write_data),
+    .write_data (write_data[1]),
     .write_mask ('1),
     .read_data  (bank_read_data[2])
   );
@@ -173,7 +184,7 @@ module acr_ring (
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),
-    .write_data (write_data),
+    .write_data (write_data[1]),
     .write_mask ('1),
     .read_data  (bank_read_data[3])
   );
@@ -183,7 +194,7 @@ module acr_ring (
     .enable     (bank_enable[4]),
     .write      (bank_write[4]),
     .address    (bank_address[4]),
-    .write_data (write_data),
+    .write_data (write_data[2]),
     .write_mask ('1),
     .read_data  (bank_read_data[4])
   );
@@ -193,17 +204,10 @@ module acr_ring (
     .enable     (bank_enable[5]),
     .write      (bank_write[5]),
     .address    (bank_address[5]),
-    .write_data (write_data),
+    .write_data (write_data[2]),
     .write_mask ('1),
     .read_data  (bank_read_data[5])
   );
-
-  // Capture read data next to each bank
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_capture[b] <= bank_read_data[b];
-    end
-  end
 
   // Read pipeline
 
@@ -225,7 +229,20 @@ module acr_ring (
     read_bank_stage[2] <= read_bank_stage[1];
   end
 
-  // Select the bank into the word register
+  // Capture the read data of each pair in its channel, through a 2:1 multiplexer between its
+  // banks, so that a channel sends one word east rather than two. Each pair has its own copy of
+  // the bank select, which the macros' read cycle leaves a whole cycle to reach the channel.
+  logic        pair_odd [PAIRS];
+  logic [63:0] pair_capture [PAIRS];
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair_read
+    always_ff @(posedge clk) begin
+      pair_odd[p]     <= read_bank_stage[0][0];
+      pair_capture[p] <= pair_odd[p] ? bank_read_data[2 * p + 1] : bank_read_data[2 * p];
+    end
+  end
+
+  // Select the pair into the word register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_word_valid <= 1'b0;
@@ -235,13 +252,10 @@ module acr_ring (
   end
 
   always_ff @(posedge clk) begin
-    case (read_bank_stage[2])
-      3'd0:    ring_word <= bank_capture[0];
-      3'd1:    ring_word <= bank_capture[1];
-      3'd2:    ring_word <= bank_capture[2];
-      3'd3:    ring_word <= bank_capture[3];
-      3'd4:    ring_word <= bank_capture[4];
-      default: ring_word <= bank_capture[5];
+    case (read_bank_stage[2][2:1])
+      2'd0:    ring_word <= pair_capture[0];
+      2'd1:    ring_word <= pair_capture[1];
+      default: ring_word <= pair_capture[2];
     endcase
   end
 
