@@ -343,7 +343,11 @@ Pending aiding word                  A word that arrives while the channel's pen
                                      boundary is kept for the next boundary.
                                      A rate word taken at a boundary whose slot a restart then cuts short is
                                      kept and takes effect at the channel's first boundary after the restart.
-                                     A start word taken there is dropped.
+                                     A start word taken there is dropped, except in the three core cycles
+                                     after it is taken. A start word that the restart meets in that window
+                                     returns to pending and is handled as a late start word at the
+                                     channel's first boundary after the restart. A pending word that was
+                                     never taken is kept over a restart.
 Sample ring bank                     A ring write that meets a correlator read of the same bank waits one
                                      cycle in a holding register. Reads never wait, and the correlator never
                                      reads a word that is still being written.

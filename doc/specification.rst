@@ -501,7 +501,8 @@ Run                 What it covers
 ``reset_core``      The same for ``rst_core_n``, with ring frames passing while the core is in reset.
 ``reset_ring``      The same for ``rst_ring_n``.
 ``short_segment``   A short ``SEG_ROWS`` over several epochs.
-``aiding``          Rate changes, start words, a late start word and a replaced pending word.
+``aiding``          Rate changes, start words, a late start word, a replaced pending word, and a restart that
+                    cuts short the boundary slot in which a rate word was taken.
 ``search``          ``search_hold``, refused accesses and ``STATUS.collision``, ties in the top list, and the
                     best candidate held between near-equal candidates over several searches.
 ``registers``       The reset value, range and access of each register, unmapped addresses, W1C bits and

@@ -48,6 +48,10 @@ class Timing:
     aid_offer: tuple = (0.2, 1.0)
     aid_word: tuple = (1 / CYCLES_PER_SAMPLE, 1.0)
     aid_setup: float = 64 / CYCLES_PER_SAMPLE
+    restart_cut: tuple = (5.0, 9.0)
+    take_lead: float = 27 / CYCLES_PER_SAMPLE
+    write_back: float = 7 / CYCLES_PER_SAMPLE
+    cut_guard: float = 1.0
     ready_change: tuple = (0.0, 0.2)
     ready_rate: dict = field(default_factory=lambda: {"always": (6.0, 6.0), "random": (3.0, 1.0), "stall": (0.0, 0.0)})
     end_guard: float = 40.0
@@ -80,6 +84,13 @@ class Pending:
     effective: float
 
 
+@dataclass
+class Slot:
+    start: float
+    state: arith.Channel
+    word: int = None
+
+
 class Run:
     """One pass over the actions, with the bench side and the block side at opposite ends of their bounds."""
 
@@ -101,6 +112,7 @@ class Run:
         self.records = []
         self.frames = []
         self.restarts = []
+        self.cuts = []
         self.log = []
         self.figures = {}
         self.search_inputs = {}
@@ -166,6 +178,8 @@ class Run:
         self.config = None
         self.epoch_busy = False
         self.processing_until = -math.inf
+        self.segment_begin = None
+        self.slots = {}
 
     # Event loop
     def run(self):
@@ -244,13 +258,13 @@ class Run:
         if not self.in_reset["core"]:
             self.at(self.now + self.block(self.timing.sample_release), self.restart, "sample release")
 
-    def check_quiet(self, reason):
+    def check_quiet(self, reason, processing=False):
         if self.running and self.now > self.start_edge:
             rows = self.config[0]
             into_segment = (self.now - self.start_edge) % (48 * rows)
             if into_segment < 12 or into_segment > 48 * rows - 12:
                 raise Ambiguous(f"{reason} at {self.now:.1f} is at a segment end")
-        if self.now < self.processing_until + 2:
+        if not processing and self.now < self.processing_until + 2:
             raise Ambiguous(f"{reason} at {self.now:.1f} during segment processing")
         if self.epoch_busy:
             raise Ambiguous(f"{reason} at {self.now:.1f} during the end of an epoch")
@@ -259,15 +273,21 @@ class Run:
     def restart(self, reason):
         if self.in_reset["core"] or self.in_reset["smp"]:
             return
-        self.check_quiet(f"restart ({reason})")
+
+        # A software restart reaches the correlator only after a round trip through the sample FIFO's
+        # handshake, so the segment under way goes on until then and may be cut inside a slot. The delay
+        # is taken on the bench's side, like the ring latency, so the two passes give the earliest and
+        # the latest cut against the slots.
+        software = reason == "restart bit"
+        self.check_quiet(f"restart ({reason})", processing=software)
+        if software:
+            self.cut_slots(self.now + self.bench(self.timing.restart_cut))
         self.path += 1
         path = self.path
-        # The interface leaves pending words over a restart open, so one pass keeps them and the other drops them
+
+        # Keep pending words, which sit in the context memory
         if any(self.pending):
-            if self.block_late:
-                self.pending = [None] * 32
-            else:
-                self.note("pending words kept over the restart")
+            self.note("pending words kept over the restart")
         self.frame = None
         self.ms_count = 0
         self.dropped = 0
@@ -294,6 +314,43 @@ class Run:
         if path == self.path:
             self.restart_count = count
 
+    # Cut the slots under way when the restart arrives
+    def cut_slots(self, cut):
+        if not self.running or self.segment_begin is None or self.segment_begin[0] != self.path:
+            return
+        _, segment, begin = self.segment_begin
+        rows, _, count = self.config
+        for channel in range(count):
+            start = begin + channel * rows
+            opens = start - self.timing.take_lead
+            closes = start + rows + self.timing.write_back
+            if min(abs(cut - opens), abs(cut - closes)) < self.timing.cut_guard:
+                raise Ambiguous(f"restart at {cut:.1f} meets an edge of channel {channel}'s slot in segment {segment}")
+            if not opens < cut <= closes:
+                continue
+            self.cuts.append((len(self.restarts), segment, channel))
+            self.note(f"restart at {cut:.1f} cuts the slot of channel {channel} in segment {segment}")
+
+            # Take the pending word of a slot that the model has not started yet
+            slot = self.slots.get(channel)
+            if slot is None:
+                slot = Slot(start, self.channels[channel])
+                pending = self.pending[channel]
+                if segment % 2 == 0 and pending is not None and pending.effective <= start:
+                    self.pending[channel] = None
+                    slot.word = pending.word
+                    self.apply_word(channel, pending.word, segment // 2)
+
+            # Drop the slot's state, and hand a rate word back unless a newer word has arrived
+            self.channels[channel] = slot.state
+            if slot.word is not None and arith.decode_word(slot.word)["kind"] == 0:
+                self.hand_back(channel, slot.word)
+
+    def hand_back(self, channel, word):
+        if self.pending[channel] is None:
+            self.pending[channel] = Pending(word, self.now)
+            self.note(f"channel {channel} rate word returns to pending")
+
     # Segments and channel slots
     def schedule_segment(self, path, segment):
         rows = self.config[0]
@@ -305,6 +362,8 @@ class Run:
             return
         rows, dumps, count = self.config
         self.processing_until = self.now + count * rows
+        self.segment_begin = (path, segment, self.now)
+        self.slots = {}
         for channel in range(count):
             self.at(self.now + channel * rows, self.on_slot, path, segment, channel)
         self.at(self.now + count * rows, self.on_segment_done, path, segment)
@@ -334,10 +393,12 @@ class Run:
         epoch = millisecond // dumps
 
         # Take the pending word at the boundary
+        slot = self.slots[channel] = Slot(self.now, self.channels[channel])
         if segment % 2 == 0:
             pending = self.pending[channel]
             if pending is not None and pending.effective <= self.now:
                 self.pending[channel] = None
+                slot.word = pending.word
                 self.apply_word(channel, pending.word, millisecond)
             aligned = self.aligned[channel]
             if millisecond % dumps == 0:
@@ -689,6 +750,8 @@ def simulate(actions, samples, taps=arith.TAPS, bias=0, margin=0, timing=Timing(
         late_frames = [f for f in run.frames if f.complete > run.end_time]
         if late_frames:
             raise Ambiguous(f"frame of epoch {late_frames[0].epoch} completes within the end guard")
+    if first.cuts != second.cuts:
+        raise Ambiguous(f"a restart cuts slots {first.cuts} in one timing and {second.cuts} in the other")
     if first.records != second.records:
         raise Ambiguous("records differ between the early and late timing")
     for index, action in enumerate(actions):

@@ -5,6 +5,7 @@ import argparse
 import math
 import sys
 import time
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -738,8 +739,25 @@ def case_aiding():
     close = math.floor(timeline.slot(8, 3) - 40)
     case.send_rates(close, 4, channels=[3])
     case.note(close, "rate word 240 cycles before channel 3's slot")
-    case.end(timeline.search_start(5) + 200)
+
+    # Channel 3's carrier rate stepped up by 300 Hz at millisecond 6
+    satellite = case.tracking[3][0]
+    stepped = replace(satellite, doppler=satellite.doppler + 300.0)
+    step_edge = timeline.ms_edge(6) + 48 * timeline.rows
+    case.aid(timeline.aid_window(6)[0], gnss.rate_word(3, stepped, step_edge))
+
+    # Restart inside channel 3's slot of that boundary, so the step must come back at the next one
+    restart = case.restart(timeline.slot(12, 3) - 16, hold=HOLD)
+    case.note(restart, "restart inside channel 3's slot of millisecond 6, its rate step is kept")
+    timeline = case.timeline
+    case.send_starts(timeline.aid_window(1)[0], 1)
+    case.end(timeline.search_start(1) + 200)
+    case.checks.append(("restart cuts channel 3's boundary slot", lambda run: cut_slots(run) == [(12, 3)]))
     return case
+
+
+def cut_slots(run):
+    return [(segment, channel) for _, segment, channel in run.cuts]
 
 
 def case_search(near=None):

@@ -1,5 +1,6 @@
 # Reference model checks
 
+import heapq
 import math
 import re
 import sys
@@ -278,3 +279,97 @@ def test_cases_fit_the_budget():
     total = sum(f.stat().st_size for f in cases.CASES.glob("*/*"))
     assert total < 6_000_000
     assert len(list(cases.CASES.glob("*/script.txt"))) <= 12
+
+
+# Restart inside a slot
+def boundary_run(word, restart_into_slot, newer=None):
+    """Two channels of 50 rows, word pending for channel 1 at millisecond 1, software restart near its slot."""
+    run = block.Run([], np.zeros(12000, dtype=np.uint8), bench_late=False, block_late=False)
+    run.in_reset = {"smp": False, "core": False, "ring": False}
+    run.first_sample_edge = 6
+    run.registers.update({cases.SEG_ROWS: 50, cases.DUMPS_PER_EPOCH: 1, cases.NUM_CHANNELS: 2})
+    run.hold = 1
+    run.restart("core release")
+
+    # Segment 2 starts one edge after its last sample in the early timing
+    slot = run.start_edge + 48 * 50 * 3 + 50
+    advance(run, slot - 200)
+    run.pending[1] = block.Pending(word, run.now)
+    advance(run, slot - 1)
+    before = run.channels[1]
+
+    # Deliver a newer word after the take
+    if newer is not None:
+        advance(run, slot + 1)
+        run.pending[1] = block.Pending(newer, run.now)
+    advance(run, slot + restart_into_slot - run.timing.restart_cut[0])
+    run.restart("restart bit")
+    return run, before
+
+
+def advance(run, until):
+    while run.queue and run.queue[0][0] <= until:
+        run.now, _, handler, args = heapq.heappop(run.queue)
+        handler(*args)
+    run.now = until
+
+
+def test_cut_slot_returns_its_rate_word():
+    word = arith.rate_word(1, 1 << 27, 5000)
+    run, before = boundary_run(word, 20)
+    assert run.cuts == [(1, 2, 1)]
+    assert run.pending[1].word == word
+    assert run.channels[1] == before
+
+
+def test_cut_slot_drops_its_start_word():
+    word = arith.start_word(1, 1, 3, 0, 0x155, 0x2AA, 0, 0)
+    run, before = boundary_run(word, 20)
+    assert run.cuts == [(1, 2, 1)]
+    assert run.pending[1] is None
+    assert run.channels[1] == before and not any(run.aligned)
+
+
+def test_start_word_taken_ahead_of_the_slot_is_dropped():
+    word = arith.start_word(1, 1, 3, 0, 0x155, 0x2AA, 0, 0)
+    run, before = boundary_run(word, -2)
+    assert run.cuts == [(1, 2, 0), (1, 2, 1)]
+    assert run.pending[1] is None and run.channels[1] == before
+
+
+def test_restart_before_the_take_keeps_the_word():
+    word = arith.rate_word(1, 1 << 27, 5000)
+    run, before = boundary_run(word, -10)
+    assert run.cuts == [(1, 2, 0)]
+    assert run.pending[1].word == word and run.channels[1] == before
+
+
+def test_newer_word_wins_over_the_returned_one():
+    word = arith.rate_word(1, 1 << 27, 5000)
+    newer = arith.rate_word(1, 1 << 27, -5000)
+    run, _ = boundary_run(word, 20, newer)
+    assert run.cuts == [(1, 2, 1)]
+    assert run.pending[1].word == newer
+
+
+def test_finished_slot_keeps_its_state():
+    word = arith.rate_word(1, 1 << 27, 5000)
+    run, before = boundary_run(word, 60)
+    assert run.cuts == []
+    assert run.pending[1] is None
+    assert run.channels[1] != before and run.channels[1].phase_rate == 5000 << 2
+
+
+def test_restart_at_a_slot_edge_is_refused():
+    word = arith.rate_word(1, 1 << 27, 5000)
+    with pytest.raises(block.Ambiguous):
+        boundary_run(word, 50 + 7 / 6)
+
+
+def test_aiding_case_needs_the_returned_word(monkeypatch):
+    case, run = cases.build("aiding")
+    assert all(cases.cut_slots(other) == [(12, 3)] for other in case.runs)
+    monkeypatch.setattr(block.Run, "hand_back", lambda self, channel, word: None)
+    changed = cases.case_aiding().simulate()
+    differ = [(a, b) for a, b in zip(run.records, changed.records) if a != b]
+    assert differ and all((a >> 55) & 31 == 3 for a, _ in differ)
