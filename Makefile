@@ -24,7 +24,7 @@ export TOP KIT PLATFORM_DIR TECH_LEF STD_LEF STD_LIB_SLOW SRAM_MACROS SRAM_LEFS 
 export STD_LIB_TYP STD_LIB_FAST SRAM_LIBS_TYP SRAM_LIBS_FAST STD_GDS SRAM_GDS CORNER_SLOW CORNER_TYP CORNER_FAST
 export RCX_RULES RC_SCALE_SLOW RC_SCALE_TYP RC_SCALE_FAST
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS SRAM_CLOCK_LEAD CLOCK_LAYERS
-export CLOCK_INSERTION_MAX CLOCK_SKEW_MAX HOLD_MARGIN
+export CLOCK_INSERTION_MAX CLOCK_SKEW_MAX HOLD_MARGIN ROUTE_SETUP_MARGIN
 export LAYER_ADJUST_METAL2 LAYER_ADJUST_METAL3 LAYER_ADJUST_ABOVE ANTENNA_CELL FILL_CELLS
 export ABC_PERIOD_PS ABC_DRIVER ABC_LOAD_FF DONT_USE_CELLS SDC_FUNC SDC_SHIFT
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO PIN_CHANNEL PIN_STEP_MAX PIN_SPAN_MIN
@@ -68,10 +68,10 @@ endef
 $(eval $(call openroad_stage,scan,scan.tcl,$(RESULTS)/1_synth.v,2_scan.odb))
 $(eval $(call openroad_stage,floorplan,floorplan.tcl,$(RESULTS)/2_scan.odb flow/macro_place.tcl flow/pin_place.tcl $(SDC_FUNC),3_floorplan.odb))
 $(eval $(call openroad_stage,pdn,pdn.tcl,$(RESULTS)/3_floorplan.odb,4_pdn.odb))
-$(eval $(call openroad_stage,place_global,place_global.tcl,$(RESULTS)/4_pdn.odb $(SDC_FUNC),5_1_place_global.odb))
-$(eval $(call openroad_stage,place,place.tcl,$(RESULTS)/5_1_place_global.odb flow/scan_stitch.tcl $(SDC_FUNC),5_place.odb))
-$(eval $(call openroad_stage,cts,cts.tcl,$(RESULTS)/5_place.odb $(SDC_FUNC),6_cts.odb))
-$(eval $(call openroad_stage,route_global,route_global.tcl,$(RESULTS)/6_cts.odb $(SDC_FUNC),7_route_global.odb))
+$(eval $(call openroad_stage,place_global,place_global.tcl,$(RESULTS)/4_pdn.odb flow/channel_nets.tcl $(SDC_FUNC),5_1_place_global.odb))
+$(eval $(call openroad_stage,place,place.tcl,$(RESULTS)/5_1_place_global.odb flow/scan_stitch.tcl flow/channel_nets.tcl $(SDC_FUNC),5_place.odb))
+$(eval $(call openroad_stage,cts,cts.tcl,$(RESULTS)/5_place.odb flow/channel_nets.tcl $(SDC_FUNC),6_cts.odb))
+$(eval $(call openroad_stage,route_global,route_global.tcl,$(RESULTS)/6_cts.odb flow/channel_nets.tcl $(SDC_FUNC),7_route_global.odb))
 $(eval $(call openroad_stage,route_detail,route_detail.tcl,$(RESULTS)/7_route_global.odb,6_final.odb))
 
 # Timing reports at the slow corner, one session for each mode
@@ -142,7 +142,7 @@ test-clock-report: views | $(LOGS)
 # Everything from the RTL to GDS and views, then sign-off and the project's own checks
 signoff: timing $(RESULTS)/6_final.gds $(REPORTS)/6_final.png views
 	signoff run signoff/acr.toml
-	$(MAKE) clock-report test-clock-report check-floorplan scan-flush xcheck
+	$(MAKE) clock-report test-clock-report check-floorplan scan-flush test-scan-flush-bad xcheck test-xcheck-bad
 
 # Floorplan and scan check
 LEFS = $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)

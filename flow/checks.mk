@@ -22,12 +22,14 @@ test-xcheck-bad: | $(CHECKS)
 	  { echo "the four-state run failed, but not on res_valid"; exit 1; }
 	@echo "failed as it should: $$(grep -m1 'res_valid is unknown' $(CHECKS)/xcheck_bad.log | sed 's/^ *//')"
 
-# Scan flush of the placed netlist
-scan-flush: $(RESULTS)/5_place.odb
+# Scan flush of the final netlist
+SCAN_FLUSH_ODB ?= $(RESULTS)/6_final.odb
+
+scan-flush: $(SCAN_FLUSH_ODB)
 	$(PYTHON) scripts/scan_flush.py --odb $< --chains $(REPORTS)/scan_chains.txt --build $(CHECKS)/scan_flush
 
 # Show that the flush fails on a chain cut in the middle
-test-scan-flush-bad: $(RESULTS)/5_place.odb | $(CHECKS)
+test-scan-flush-bad: $(SCAN_FLUSH_ODB) | $(CHECKS)
 	@echo "scan_flush.py with tests/cases/scan_broken/cut_chain4.txt"
 	@if $(PYTHON) scripts/scan_flush.py --odb $< --chains $(REPORTS)/scan_chains.txt \
 	    --build $(CHECKS)/scan_flush_bad --edits tests/cases/scan_broken/cut_chain4.txt \

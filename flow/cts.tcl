@@ -1,5 +1,6 @@
 # Clock tree
 source flow/common.tcl
+source flow/channel_nets.tcl
 load_stage $::env(RESULTS)/5_place.odb {slow fast}
 read_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
@@ -325,6 +326,8 @@ foreach branch [settle $branches] {
 }
 
 # Legalize the branch buffers
+join_channel_clock_cells
+evict_channel_cells
 detailed_placement
 
 # Time the tree, then take port budgets from the new mean arrival
@@ -343,6 +346,9 @@ report_worst_slack -min
 # only sizes, swaps and clones.
 repair_timing -setup -skip_buffering -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+split_channel_nets cts
+join_channel_clock_cells
+evict_channel_cells
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,6 @@
 # Repair, detailed placement and scan stitching
 source flow/common.tcl
+source flow/channel_nets.tcl
 load_stage $::env(RESULTS)/5_1_place_global.odb
 read_constraints func
 free_scan_controls
@@ -8,6 +9,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 estimate_parasitics -placement
 repair_design
+evict_channel_cells
 detailed_placement
 source flow/scan_stitch.tcl
 
@@ -15,6 +17,8 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+split_channel_nets place
+evict_channel_cells
 detailed_placement
 check_placement -verbose
 

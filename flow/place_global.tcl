@@ -1,5 +1,6 @@
 # Global placement
 source flow/common.tcl
+source flow/channel_nets.tcl
 load_stage $::env(RESULTS)/4_pdn.odb
 read_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
@@ -19,8 +20,8 @@ foreach port {scan_en scan_mode} {
 # A cell that only passes through a channel, such as a bit of the ring's bank mux, would land between
 # the channels of several pairs, and its nets would cross the macros, which block Metal1 to Metal4.
 # So the channels are blocked during global placement, and the SRAMs' own cells are then moved in
-# beside their pins. The nets leaving a channel turn in a strip beyond its open end, which stays
-# blocked for cells, since the vertical layers there are all that these nets have.
+# beside their pins. The nets leaving a channel turn in a strip beyond its open end, which is blocked
+# too, since the vertical layers there are all they have.
 set micron [$block getDbUnitsPerMicron]
 set macros {}
 foreach inst [$block getInsts] {
@@ -29,7 +30,7 @@ foreach inst [$block getInsts] {
   }
 }
 set blockages {}
-set members {}
+set pairs {}
 foreach lower $macros {
   foreach upper $macros {
     set below [$lower getBBox]
@@ -43,7 +44,7 @@ foreach lower $macros {
     }
     lappend blockages [odb::dbBlockage_create $block $left [$below yMax] $right [$above yMin]]
 
-    # Keep a strip beyond the channel's open end free of cells
+    # Keep a strip beyond the channel's open end free, so that its nets can turn there
     set strip [expr {round($::env(CHANNEL_STRIP) * $micron)}]
     set core [$block getCoreArea]
     if {$left <= [$core xMin]} {
@@ -53,27 +54,12 @@ foreach lower $macros {
       set strip_left [expr {max($left - $strip, [$core xMin])}]
       set strip_right $left
     }
-    odb::dbBlockage_create $block $strip_left [$below yMin] $strip_right [$above yMax]
+    lappend blockages [odb::dbBlockage_create $block $strip_left [$below yMin] $strip_right [$above yMax]]
 
-    # Note each cell wired to a signal pin, with the pin and the side of the channel it faces
-    foreach sram [list $lower $upper] side {up down} {
-      foreach pin [$sram getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
-            || [[$pin getMTerm] getName] eq "A_CLK"} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          set inst [$other getInst]
-          if {![[$inst getMaster] isBlock] && ![dict exists $members $inst]} {
-            dict set members $inst [list [$pin getBBox] $side]
-          }
-        }
-      }
-    }
+    lappend pairs [list $lower $upper]
   }
 }
-puts "Blocked [llength $blockages] pin channels and their strips for [dict size $members] cells"
+puts "Blocked [expr {[llength $blockages] / 2}] pin channels and the strips beyond their open ends"
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
@@ -81,12 +67,126 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
+
+# Note each cell wired to a signal pin of a pair, with the pin and the side of the channel it faces
+# This follows global placement, so that the buffers that it inserted on these nets are counted.
+set members {}
+foreach pair $pairs {
+  lassign $pair lower upper
+  foreach sram [list $lower $upper] side {up down} {
+    foreach pin [$sram getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+          || [[$pin getMTerm] getName] eq "A_CLK"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {![[$inst getMaster] isBlock] && ![dict exists $members $inst]} {
+          dict set members $inst [list [$pin getBBox] $side]
+        }
+      }
+    }
+  }
+}
+
+# A register that a channel cell alone feeds, such as the capture register behind a pair's read
+# multiplexer, belongs in the same channel
+proc is_register {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set followers {}
+dict for {inst place} $members {
+  if {[is_register $inst]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {![$pin isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend sinks [$other getInst]
+      }
+    }
+    if {[llength $sinks] == 1 && [llength [$net getBTerms]] == 0} {
+      set sink [lindex $sinks 0]
+      if {[is_register $sink] && ![dict exists $members $sink] && ![dict exists $followers $sink]} {
+        dict set followers $sink $place
+      }
+    }
+  }
+}
+set members [dict merge $members $followers]
+
+# Logic and registers that drive only channel cells, such as the load-enable multiplexer of a channel
+# register or a register behind a pin's buffer, belong beside them, so that no net leaves the channel
+# and comes back
+set feeders {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $members $inst] || [$master isBlock] || [llength [$inst getITerms]] > 8} {
+      continue
+    }
+    set place ""
+    set loads 0
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {![$pin isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        set place ""
+        break
+      }
+      foreach other [$net getITerms] {
+        set sink [$other getInst]
+        if {$sink eq $inst} {
+          continue
+        }
+        if {![dict exists $members $sink]} {
+          set place ""
+          break
+        }
+        set sink_place [dict get $members $sink]
+        if {$place eq ""} {
+          set place $sink_place
+        } elseif {abs([[lindex $place 0] yMin] - [[lindex $sink_place 0] yMin]) > 200 * $micron} {
+          set place ""
+          break
+        }
+        incr loads
+      }
+      if {$place eq ""} {
+        break
+      }
+    }
+    if {$place ne "" && $loads > 0} {
+      dict set feeders $inst $place
+    }
+  }
+  set members [dict merge $members $feeders]
+}
+puts "Moving [dict size $members] cells into the pin channels, [dict size $followers] of them registers\
+  behind channel cells and [dict size $feeders] logic that feeds them"
 dict for {inst place} $members {
   lassign $place box side
   set height [[$inst getMaster] getHeight]
   set y [expr {$side eq "up" ? [$box yMax] + 2 * $micron : [$box yMin] - 2 * $micron - $height}]
   $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
 }
+fence_channels [dict keys $members]
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,5 +1,6 @@
 # Global route
 source flow/common.tcl
+source flow/channel_nets.tcl
 load_stage $::env(RESULTS)/6_cts.odb {slow fast}
 set ::clock_tree_built 1
 read_constraints func
@@ -14,13 +15,39 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(LAYE
 
 global_route -congestion_report_file $::env(REPORTS)/7_congestion.rpt -verbose
 
-# Repair with parasitics from the global routes, rerouting only the nets that moved
+# Give every net that meets a pin channel its own buffer at the open end, and legalize
 estimate_parasitics -global_routing
 puts "Timing at global route, before repair:"
 report_worst_slack -max
 report_worst_slack -min
+global_route -start_incremental
+split_channel_nets route
+evict_channel_cells
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# Lift the channel fences, which only held the legalizer, so that repair and diodes can go anywhere
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  if {[string match "channel_*" [$region getName]]} {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
+# Repair with parasitics from the global routes, rerouting only the nets that moved
+# Repair comes after the channel work, since moving a cell out of a channel lengthens its nets. The
+# setup margin covers the extracted delay of long nets, which run 007 read up to 1.07 ns worse than the
+# global routes had estimated.
+estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_buffering -repair_tns 100
+repair_timing -setup -skip_buffering -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement

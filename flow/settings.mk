@@ -93,9 +93,11 @@ CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 SRAM_CLOCK_LEAD = 0.3
 CLOCK_INSERTION_MAX = 3.0
 CLOCK_SKEW_MAX = 0.6
-HOLD_MARGIN = 0.03
+# A margin of 0.03 ns left two paths 2 ps short after extraction (sign-off of run 007)
+HOLD_MARGIN = 0.06
 
 # Routing
+ROUTE_SETUP_MARGIN = 0.3
 # More room on Metal2 and Metal3 than usual, since the nets of the pin channels turn in the strips beside the SRAMs
 LAYER_ADJUST_METAL2 = 0.3
 LAYER_ADJUST_METAL3 = 0.3

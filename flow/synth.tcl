@@ -28,6 +28,13 @@ opt_clean -purge
 tee -q -o $reports/synth_units.json stat -json
 design -load elaborated
 
+# Map unpacked arrays to flops element by element
+# memory_share would otherwise merge the write ports of an array that is written whole, and name its
+# flops after one wide word that the RTL does not have, so that sign-off cannot pair the registers.
+yosys proc
+memory_collect
+memory_map
+
 # Flatten and map for delay
 synth -top $top -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $top -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -14,6 +14,11 @@ for {set index 0} {$index < [llength $scan_mode_nets]} {incr index} {
   }
 }
 
+# Hold repair puts delay cells into scan paths, which pass the data like buffers
+proc is_buffer {master} {
+  return [expr {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]}]
+}
+
 # Find the scan inputs and scan_out ports that a net reaches through buffers and scan_mode gates
 proc scan_loads {net} {
   set loads {}
@@ -37,7 +42,7 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend loads [list flop $inst]
-      } elseif {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      } elseif {[is_buffer [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm X] getNet]
       } elseif {[string match "sg13g2_and2_*" [[$inst getMaster] getName]]} {
         set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]

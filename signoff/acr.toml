@@ -36,7 +36,7 @@ reason = "each reset is asserted asynchronously and released through a two-stage
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingest.write_pointer_gray", "u_ingest.write_pointer[3]", "u_ingest.writing", "u_ingest.write_cleared", "u_ingest.read_running"]
+from = ["u_ingest.write_pointer_gray[*]_reg", "u_ingest.write_pointer[3]_reg", "u_ingest.writing_reg", "u_ingest.write_cleared_reg", "u_ingest.read_running"]
 reason = "sample FIFO: Gray write pointer, the write side's start and clear state, and the read side's running flag, each through acr_sync"
 
 [[crossing]]

@@ -1,0 +1,291 @@
+# Channel net splitting
+
+# A net with pins in the pin channels of two facing pairs, or in one channel and outside it, must
+# leave the channel through its open end. The router cannot cross the macros between channels on
+# Metal2 or Metal4, and took the straight path over them in overflow rather than the detour through
+# the open ends. So each channel whose pins do not hold the driver gets its own buffer, or its own tie,
+# just beyond its open end, and the rest of the net stays outside the macro columns.
+
+# Find each pin channel between a pair of facing macros, with the point beyond its open end
+proc pin_channels {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set reach [expr {round(($::env(MACRO_HALO) + 6) * $micron)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set channels {}
+  foreach lower $macros {
+    foreach upper $macros {
+      set below [$lower getBBox]
+      set above [$upper getBBox]
+      set left [expr {max([$below xMin], [$above xMin])}]
+      set right [expr {min([$below xMax], [$above xMax])}]
+      set gap [expr {[$above yMin] - [$below yMax]}]
+      if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0" || $right <= $left
+          || $gap <= 0 || $gap > 150 * $micron} {
+        continue
+      }
+      set middle [expr {([$below yMax] + [$above yMin]) / 2}]
+      if {$left <= [$core xMin]} {
+        set mouth [list [expr {$right + $reach}] $middle]
+      } else {
+        set mouth [list [expr {$left - $reach}] $middle]
+      }
+      lappend channels [list $left [$below yMax] $right [$above yMin] $mouth]
+    }
+  }
+  return $channels
+}
+
+proc channel_of {iterm channels} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [$inst getLocation] x y
+  }
+
+  # Count a macro pin on the channel's edge as inside it
+  set margin [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set index 0
+  foreach channel $channels {
+    lassign $channel left bottom right top
+    if {$x >= $left && $x < $right && $y >= $bottom - $margin && $y < $top + $margin} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# Give each channel of a net that lacks the driver its own buffer or tie at the open end
+proc split_channel_nets {tag} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set channels [pin_channels]
+  set buffers 0
+  set ties 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set groups [dict create]
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK A_CLK}} {
+        set clock 1
+        break
+      }
+      set channel [channel_of $iterm $channels]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        set driver_channel $channel
+      } elseif {$channel >= 0} {
+        dict lappend groups $channel $iterm
+      }
+    }
+    if {$clock || $driver eq "" || [$net isDoNotTouch]} {
+      continue
+    }
+    if {$driver_channel < 0 && [dict size $groups] < 2} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    foreach channel [dict keys $groups] {
+      if {$channel == $driver_channel} {
+        continue
+      }
+      lassign [lindex [lindex $channels $channel] 4] x y
+      set loads [dict get $groups $channel]
+      if {[string match "sg13g2_tie*" $driver_master]} {
+        if {[$driver_inst isDoNotTouch]} {
+          continue
+        }
+
+        # Give the loads a tie of their own, inside the channel beside the first load
+        set tie [odb::dbInst_create $block [$db findMaster $driver_master] "${tag}_tie_$ties"]
+        lassign [[[lindex $loads 0] getInst] getLocation] load_x load_y
+        $tie setLocation $load_x $load_y
+        $tie setPlacementStatus PLACED
+        join_channel $tie $channels
+        set tie_net [odb::dbNet_create $block "${tag}_tie_${ties}_net"]
+        [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+        foreach load $loads {
+          $load disconnect
+          $load connect $tie_net
+        }
+        incr ties
+      } else {
+        # Drive the loads from a buffer beyond the open end
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "${tag}_buffer_$buffers"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set buffer_net [odb::dbNet_create $block "${tag}_buffer_${buffers}_net"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        foreach load $loads {
+          $load disconnect
+          $load connect $buffer_net
+        }
+        incr buffers
+      }
+    }
+  }
+  puts "Channel nets ($tag): $buffers buffers and $ties ties added at [llength $channels] pin channels"
+}
+
+# Fence each pin channel for the cells that serve its macros
+# Repair and timing buffers that only pass through a channel were legalized into it and took the
+# tracks at its open end, so every channel is an exclusive region. Cells outside its group are kept out.
+proc fence_channels {cells} {
+  set block [ord::get_db_block]
+  set channels [pin_channels]
+  set index 0
+  foreach channel $channels {
+    lassign $channel left bottom right top
+    set region [odb::dbRegion_create $block "channel_$index"]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $left $bottom $right $top
+    odb::dbGroup_create $region "channel_${index}_cells"
+    incr index
+  }
+  set fenced 0
+  foreach inst $cells {
+    if {[join_channel $inst $channels]} {
+      incr fenced
+    }
+  }
+  puts "Fenced $fenced cells in [llength $channels] pin channels"
+}
+
+# Add a cell that lies in a channel to that channel's group
+proc join_channel {inst channels} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set index 0
+  foreach channel $channels {
+    lassign $channel left bottom right top
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      set group [$block findGroup "channel_${index}_cells"]
+      if {$group eq "NULL"} {
+        return 0
+      }
+      $group addInst $inst
+      return 1
+    }
+    incr index
+  }
+  return 0
+}
+
+# Keep the clock buffers that the tree builder put in a channel
+proc join_channel_clock_cells {} {
+  set block [ord::get_db_block]
+  set channels [pin_channels]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock && [join_channel $inst $channels]} {
+      incr joined
+    }
+  }
+  puts "Joined $joined clock cells to their pin channels"
+}
+
+# Move cells that belong to no channel out through the channel's open end
+# Repair inserts buffers along a wire, also inside a channel or over a macro of the edge columns, and
+# the legalizer would have to move them further than it searches to leave the fence or the macro.
+proc evict_channel_cells {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set halo [expr {round($::env(MACRO_HALO) * $micron)}]
+  set reach [expr {round(($::env(MACRO_HALO) + 6) * $micron)}]
+
+  # Note the channels and the macros of the west and east columns, with the x beyond their open side
+  set areas {}
+  foreach channel [pin_channels] {
+    lassign $channel left bottom right top mouth
+    lappend areas [list $left $bottom $right $top [lindex $mouth 0]]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set edge [expr {2 * $micron}]
+    if {[$box xMin] <= [$core xMin] + $edge} {
+      lappend areas [list [$box xMin] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+        [expr {[$box yMax] + $halo}] [expr {[$box xMax] + $reach}]]
+    } elseif {[$box xMax] >= [$core xMax] - $edge} {
+      lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [$box xMax] \
+        [expr {[$box yMax] + $halo}] [expr {[$box xMin] - $reach}]]
+    }
+  }
+
+  set channels [pin_channels]
+  set moved 0
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+
+    # Keep a cell that has a net wholly inside its channel, such as a buffer before a macro pin or
+    # behind a capture register, and move out only those that pass through
+    set channel [channel_of [lindex [$inst getITerms] 0] $channels]
+    if {$channel >= 0 && [internal_to_channel $inst $channel $channels]} {
+      join_channel $inst $channels
+      incr joined
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach area $areas {
+      lassign $area left bottom right top exit
+      if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+        $inst setLocation $exit $y
+        incr moved
+        break
+      }
+    }
+  }
+  puts "Moved $moved cells out of the pin channels and the edge columns, kept $joined in their channels"
+}
+
+proc internal_to_channel {inst channel channels} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} {
+      continue
+    }
+    set inside 1
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [channel_of $other $channels] != $channel} {
+        set inside 0
+        break
+      }
+    }
+    if {$inside} {
+      return 1
+    }
+  }
+  return 0
+}
