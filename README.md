@@ -4,38 +4,78 @@
 115.2 MHz. It buffers 2-bit I/Q samples of antennas A and B in a ring of six SRAMs, correlates up to 32 L1 C/A
 channels one at a time with six half-chip taps per antenna, forms A times the conjugate of B per tap, turns the
 10 ms sums into differential carrier phase with a CORDIC, and scores 1,024 candidate baselines to report the
-heading. It is one flat level of about 39,000 cells and 12 SRAM macros.
+heading. It is one flat level of about 40,500 cells (50,000 placed, with buffers) and 12 SRAM macros.
 
-![Placed floorplan](doc/images/acr_placed.png)
+![Routed block](doc/images/acr_routed.png)
 
-The picture is the placed design of run 003: ring banks in the west column, candidate and score RAMs in the east
-column, context and cross-product RAMs along the south, logic in blue.
+The picture is the routed block of run 008, drawn from its GDS: ring banks in the west column, candidate and score
+RAMs in the east column, context and cross-product RAMs along the south. Each facing pair of SRAMs shares a pin
+channel that holds its own registers (runs/006).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV | 8.68 ns | +0.01 ns WNS at placement, ideal clocks | 003 |
-| Scan shift | 40 ns | +2.47 ns WNS at placement | 003 |
-| Setup after the clock tree, placement parasitics | 8.68 ns | -0.03 ns WNS | 004 |
-| Hold after the clock tree, placement parasitics | met | +0.03 ns | 004 |
-| Insertion delay / skew of `clk_core` (slow) | 3.0 ns / 0.6 ns | 2.41 ns / 0.47 ns, from the stage's own report, not extracted | 004 |
-| Routing | no overflow, no DRC | global route does not converge (21,636 overflow units) | 005 |
-| Utilization at start | 46% | 45.98% | 003 |
-| Outline | 1.6:1 | 2,907.84 x 1,818.18 um core (1.599) | 003 |
+| Core clock, setup at the slow corner, extracted | 8.68 ns | -1.209 ns WNS, 9 endpoints, TNS -2.691 ns | 008 |
+| Hold at the fast corner, extracted | met | -0.002 ns, 1 endpoint | 008 |
+| Scan shift, setup and hold | 40 ns | setup +3.41 ns; hold -0.002 ns on the same endpoint as above | 008 |
+| Insertion delay / skew of `clk_core`, extracted | 3.0 ns / 0.6 ns | 2.52 ns / 0.744 ns at the slow corner, skew over its limit; 1.67 / 0.54 ns typical, 1.19 / 0.41 ns fast, from `scripts/clock_report.tcl` on the extracted views | 008 |
+| Clock slew at the register pins | 150 ps | 243 ps on 6 clock pins of `u_search.candidate_capture` | 008 |
+| Global routing | no overflow | 0 overflow units | 006, 008 |
+| Detailed routing, antennas | no violation | 0 router violations; antenna check passes | 008 |
+| Kit DRC deck | no violation | 3,558 at the SRAM top and bottom edges | 007 |
+| LVS | clean | 5 faults where a tie net meets the bottom edge of the SRAMs placed R0 | 007, 008 |
+| RTL against the final netlist | proved | every register matched; 17 points rest on 20,000 random cycles | 008 |
+| Static IR drop | 3% a rail | 0.27% (VDD), 0.34% (VSS), fed at the TopMetal2 strap crossings | 008 |
+| Power on the workload | | 54.6 mW, 27.4 mW of it in the clock network | 008 |
+| Utilization at start | 46% | 45.96% | 008 |
+| Outline | 1.6:1 | 2,906.40 x 1,818.18 um core (1.599) | 008 |
 | Segment processing, 32 channels | at most 38,400 cycles | 38,400 | bench `workload` |
 | Search, 16 satellites x 1,024 candidates | at most 16,500 cycles | 16,394 | bench `workload` |
-| Static IR drop | 3% a rail | not yet run | |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.2% / 98.2%; 26 of 30, 15 of 20 | CI at b536482 |
-| Cells | about 32,000 | 32,041 by unit, 38,771 flat (TAPS = 6) | 002 |
-| ECO 1 on the placed base | at most 150 added, 1% moved | 1 added, 1 removed, 0 moved | `make eco1-trial` |
+| Coverage | 90% of lines and branches | 99.2% / 98.2% | 007 |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | 007 |
+| Cells | about 32,000 | 40,458 flat without buffers, 52,139 with the synthesis buffers | 008 |
+| Scan chains | 8 on `clk_core` within 10%, 1 each on `clk_smp`, `clk_ring` | 842 to 843, 145, 268 flops; flush passes, and fails on a cut chain | 008 |
+| ECO 1 on the placed base | at most 150 added, 1% moved | 1 added, 1 removed, 0 moved of 47,157 | `make eco1-trial`, layout of 007 |
 
-The design is not signed off. It is placed and has a clock tree, but global routing does not converge, because
-nets of the ring's pin channels cross the west macro column (runs/005 gives the diagnosis and the next fix). No
-sign-off check after placement has been run: timing on extracted parasitics, power, IR drop, DRC, LVS, gate-level
-simulation and equivalence are all open. `acr` is flat, so flat timing across a hierarchy does not apply.
-The RTL is not frozen yet: the routing fix may still change the ring's write and read paths. ECO 1 has its script
-(`eco/eco1.tcl`) and RTL patch; ECO 2 has its RTL patch (`eco/eco2.patch`) but no netlist script yet.
+## Status
+
+The design is not signed off. The full-size block is placed, clocked, routed with no router violation and
+streamed to GDS from the files of commit 0940e29, by `make route` and then the GDS, view and clock-report scripts
+that `make signoff` calls; `make signoff` itself has not been run in one piece. The whole sign-off has been run in
+both modes at the slow, typical and fast corners. Run 007 ran every check and was recorded with `--record` in
+`runs/signoff.csv`. Run 008, on the layout of the current flow, ran every check but DRC and the mutants, which
+did not need running again. `signoff/pending` lists each miss with its figure and cause:
+
+- Setup misses by 1.21 ns on long nets into the ring channels, and 29 pins are over the capacitance limit. Repair
+  works from estimated parasitics, which come out lower than the extraction on these nets, and the timing ECO on
+  the routed database that would repair from the extraction is not written yet. Hold misses by 2 ps on one path.
+- The kit's DRC deck finds 3,558 Metal1 spacing and N-well violations where cell rows touch the top and bottom
+  edges of the SRAMs. The rows need a margin there, which means a new floorplan and a full run.
+- LVS finds 5 faults where a routed tie net of the BIST inputs meets the bottom edge of each SRAM placed R0,
+  beside `A_BIST_REN` and `A_BIST_ADDR[1]`. The cause is not confirmed; one tie for each SRAM pin is the fix to try.
+- Clock slew reaches 243 ps against 150 ps on 6 register clock pins in the search channel, whose leaf buffers
+  sit outside the channel. The project's clock report reads a skew of 0.744 ns at the slow corner against its
+  limit of 0.6 ns, with 2.52 ns of insertion, and meets both limits at the typical and fast corners.
+
+`acr` is flat, so flat timing across a hierarchy does not apply: sign-off times the one level with its own
+extraction. The four-state reset run shows no unknown control output after each reset (`make xcheck`), the scan
+flush passes on every chain of the final netlist and fails on a cut chain, and the clock report fails at the
+slow corner as above.
+
+The RTL is frozen at commit 7483c32, the last change to `rtl/`. A later RTL change needs a reason from a report, a
+review or a failing test, written in its commit. Coverage and mutants run in CI through `make test`.
+
+The mutant check leaves eight survivors, and no test catches them. Each was run beside the design on every bench
+run, and none changed an output in any cycle. Six are equivalent at the ports for a reason that the design
+guarantees: a mixer sum that is always odd (5), a code fraction that is always a multiple of 8 (9), a phase
+register that only the search reads (17), a false acknowledge that the real one overwrites (19), and flags that
+cannot change while they are used (95, 105). Survivor 98 holds a clock gate open, which costs power only.
+Survivor 92 delays one arbitration cycle after a restart, which the bench, checking records rather than cycles,
+does not see.
+
+ECO 1 has its script (`eco/eco1.tcl`) and RTL patch. ECO 2 has its RTL patch (`eco/eco2.patch`) but no netlist
+script or ECO configuration yet, and neither ECO has been applied to a routed database.
 
 ## Layout of the repository
 
@@ -68,5 +108,13 @@ It runs the model's tests, `signoff run signoff/acr.toml --only lock,design,benc
 through global placement with the floorplan check, `signoff run --early` on the placed database, and the
 four-state reset run with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`.
 
-Other targets: `make place` (the flow to the placed database), `make check-floorplan`, `make scan-flush`,
-`make xcheck`, `make eco1-trial`.
+`make signoff` builds everything from the RTL to the routed database, GDS, picture and hand-off views, runs
+`signoff run signoff/acr.toml`, and then the project's own checks: the clock report on the extracted views, the
+floorplan check, the scan flush of the final netlist and the four-state reset run, each with its bad input. It
+takes about four hours on 8 threads: under two for the flow, half of that in detailed routing, and close to two for
+sign-off, most of it in DRC. A sign-off run that ends SIGNOFF FAIL, with a miss that `signoff/pending` does not
+list, stops `make signoff` before the project's checks.
+
+Other targets: `make place`, `make route-global`, `make route`, `make gds`, `make views`, `make clock-report`,
+`make check-floorplan`, `make scan-flush`, `make xcheck`, `make eco1-trial`. `FLOW=build/other` builds in another
+folder.
