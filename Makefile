@@ -18,23 +18,23 @@ REPORTS := $(FLOW)/reports
 LOGS := $(FLOW)/logs
 STAMPS := $(FLOW)/stamps
 RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-COMMON = flow/common.tcl flow/settings.mk
+COMMON = flow/common.tcl flow/settings.mk flow/layer_rc.tcl
 
 export TOP KIT PLATFORM_DIR TECH_LEF STD_LEF STD_LIB_SLOW SRAM_MACROS SRAM_LEFS SRAM_LIBS_SLOW THREADS
 export STD_LIB_TYP STD_LIB_FAST SRAM_LIBS_TYP SRAM_LIBS_FAST STD_GDS SRAM_GDS CORNER_SLOW CORNER_TYP CORNER_FAST
 export RCX_RULES RC_SCALE_SLOW RC_SCALE_TYP RC_SCALE_FAST
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS SRAM_CLOCK_LEAD CLOCK_LAYERS
-export CLOCK_INSERTION_MAX CLOCK_SKEW_MAX HOLD_MARGIN ROUTE_SETUP_MARGIN
+export CLOCK_INSERTION_MAX CLOCK_SKEW_MAX HOLD_MARGIN ROUTE_SETUP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export LAYER_ADJUST_METAL2 LAYER_ADJUST_METAL3 LAYER_ADJUST_ABOVE ANTENNA_CELL FILL_CELLS
 export ABC_PERIOD_PS ABC_DRIVER ABC_LOAD_FF DONT_USE_CELLS SDC_FUNC SDC_SHIFT
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO PIN_CHANNEL PIN_STEP_MAX PIN_SPAN_MIN
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO MACRO_ROW_MARGIN PIN_CHANNEL PIN_STEP_MAX PIN_SPAN_MIN
 export PIN_LAYER_EDGE_WEST_EAST PIN_LAYER_EDGE_NORTH_SOUTH PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH
 export RAIL_WIDTH STRIPE_TOPMETAL1_WIDTH STRIPE_TOPMETAL1_PITCH STRIPE_METAL5_WIDTH STRIPE_METAL5_PITCH
 export MACRO_STRIPE_WIDTH MACRO_STRIPE_PITCH PLACE_DENSITY CHANNEL_STRIP MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SCAN_CHAINS_CORE SCAN_BALANCE
 export RESULTS REPORTS
 
-.PHONY: all synth scan floorplan pdn place-global place cts route-global route timing image gds views \
+.PHONY: all synth scan floorplan pdn place-global place cts route-global route route-eco timing image gds views \
 	clock-report test-clock-report signoff ci-flow check-floorplan check-floorplan-global test-check-floorplan \
 	clean-flow FORCE
 
@@ -72,7 +72,18 @@ $(eval $(call openroad_stage,place_global,place_global.tcl,$(RESULTS)/4_pdn.odb 
 $(eval $(call openroad_stage,place,place.tcl,$(RESULTS)/5_1_place_global.odb flow/scan_stitch.tcl flow/channel_nets.tcl $(SDC_FUNC),5_place.odb))
 $(eval $(call openroad_stage,cts,cts.tcl,$(RESULTS)/5_place.odb flow/channel_nets.tcl $(SDC_FUNC),6_cts.odb))
 $(eval $(call openroad_stage,route_global,route_global.tcl,$(RESULTS)/6_cts.odb flow/channel_nets.tcl $(SDC_FUNC),7_route_global.odb))
-$(eval $(call openroad_stage,route_detail,route_detail.tcl,$(RESULTS)/7_route_global.odb,6_final.odb))
+$(eval $(call openroad_stage,route_detail,route_detail.tcl,$(RESULTS)/7_route_global.odb,6_route.odb))
+
+# Timing ECO on the routed database, from its extraction at the slow and fast corners
+$(STAMPS)/route_eco.sha: $(RESULTS)/6_route.odb FORCE | $(FLOW_DIRS)
+	@$(PYTHON) flow/stamp.py $@ flow/route_eco.tcl flow/extract.tcl $(COMMON) $(SDC_FUNC) $(RESULTS)/6_route.odb
+
+$(RESULTS)/6_final.odb: $(STAMPS)/route_eco.sha
+	for corner in slow fast; do \
+	  CORNER=$$corner EXTRACT_ODB=$(RESULTS)/6_route.odb EXTRACT_SPEF=$(RESULTS)/6_route_$$corner.spef \
+	    $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$$corner.log; \
+	done
+	$(OPENROAD) -no_init -no_splash -exit flow/route_eco.tcl 2>&1 | tee $(LOGS)/route_eco.log
 
 # Timing reports at the slow corner, one session for each mode
 $(REPORTS)/%_timing_func.rpt $(REPORTS)/%_timing_shift.rpt: $(RESULTS)/%.odb flow/timing.tcl $(COMMON) $(SDC_FUNC) $(SDC_SHIFT)
@@ -156,9 +167,9 @@ check-floorplan-global: $(RESULTS)/5_1_place_global.odb
 	$(CHECK_FLOORPLAN) --floorplan $(RESULTS)/3_floorplan.def --placed $(RESULTS)/5_1_place_global.def \
 	  --only settings outline macros pins layers
 
-# Show that the check fails on a macro in R90 and on a pin on the wrong edge
+# Show that the check fails on a macro in R90, on a pin on the wrong edge and on a row against a macro
 test-check-floorplan: | $(LOGS)
-	@for case in "macros:placed in W" "pins:is on the west edge"; do \
+	@for case in "macros:placed in W" "pins:is on the west edge" "rows:comes within"; do \
 	  check=$${case%%:*}; symptom=$${case#*:}; \
 	  echo "check_floorplan.py --only $$check on tests/cases/floorplan_bad.def"; \
 	  if $(PYTHON) scripts/check_floorplan.py --settings tests/cases/floorplan_bad.mk --lef $(LEFS) \
@@ -179,7 +190,8 @@ place-global: $(RESULTS)/5_1_place_global.odb
 place: $(RESULTS)/5_place.odb
 cts: $(RESULTS)/6_cts.odb
 route-global: $(RESULTS)/7_route_global.odb
-route: $(RESULTS)/6_final.odb
+route: $(RESULTS)/6_route.odb
+route-eco: $(RESULTS)/6_final.odb
 
 clean-flow:
 	rm -rf $(FLOW)

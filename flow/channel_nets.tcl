@@ -187,27 +187,64 @@ proc join_channel {inst channels} {
   return 0
 }
 
-# Keep the clock buffers that the tree builder put in a channel
+# Put each clock cell whose loads all lie in one channel at their centre in that channel, and keep it there
+# The tree builder places a buffer at the centre of its loads' cluster, which for the loads of one channel
+# can fall in the next channel over or beyond the closed end, and its net would then leave through one
+# mouth and come back through the other. A clock cell with loads in several places is left to
+# evict_channel_cells.
 proc join_channel_clock_cells {} {
   set block [ord::get_db_block]
   set channels [pin_channels]
   set joined 0
+  set moved 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
       continue
     }
-    set clock 0
+    set output ""
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        set clock 1
+        set output $net
       }
     }
-    if {$clock && [join_channel $inst $channels]} {
+    if {$output eq ""} {
+      continue
+    }
+
+    # Find the one channel of every load, and the loads' centre
+    set load_channels {}
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      lappend load_channels [channel_of $iterm $channels]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    set load_channels [lsort -unique $load_channels]
+    if {!$count || [llength $load_channels] != 1 || [lindex $load_channels 0] < 0} {
+      continue
+    }
+
+    set channel [lindex $load_channels 0]
+    if {[channel_of [lindex [$inst getITerms] 0] $channels] != $channel} {
+      lassign [lindex $channels $channel] left bottom right top
+      set x [expr {min(max($sum_x / $count, $left), $right - [[$inst getMaster] getWidth])}]
+      set y [expr {min(max($sum_y / $count, $bottom), $top - [[$inst getMaster] getHeight])}]
+      $inst setLocation $x $y
+      incr moved
+    }
+    if {[join_channel $inst $channels]} {
       incr joined
     }
   }
-  puts "Joined $joined clock cells to their pin channels"
+  puts "Joined $joined clock cells to the pin channel of their loads, $moved of them moved there"
 }
 
 # Move cells that belong to no channel out through the channel's open end

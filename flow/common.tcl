@@ -103,6 +103,7 @@ proc set_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock [lindex $::env(CLOCK_LAYERS) 0]-[lindex $::env(CLOCK_LAYERS) end]
   set_wire_rc -clock -layers $::env(CLOCK_LAYERS)
+  set_wire_rc -signal -layers "$::env(MIN_ROUTING_LAYER) Metal3 Metal4 $::env(MAX_ROUTING_LAYER)"
 }
 
 # Free the scan controls from case analysis for repair
@@ -131,6 +132,10 @@ proc load_stage {odb {corners {}}} {
   }
   read_db $odb
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Take the layers' RC from sign-off's extraction at the slow corner, since the platform's values read
+  # long Metal5 nets at half their extracted capacitance
+  source flow/layer_rc.tcl
 }
 
 # Spread of a clock's arrival over its registers at each corner, clock gates and macros apart
@@ -148,4 +153,22 @@ proc report_latency {clock} {
       [llength $values] [expr {[tcl::mathfunc::min {*}$values] * 1e9}] \
       [expr {[tcl::mathfunc::max {*}$values] * 1e9}] [expr {[dict get $means $corner] * 1e9}]]
   }
+}
+
+# Extract with the kit's nominal rules, then scale the capacitance for a corner as sign-off does
+proc extract_corner {corner spef} {
+  set key [string toupper $corner]
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef.nominal
+  set channel [open $spef.nominal]
+  set text [read $channel]
+  close $channel
+  if {[string first "*C_UNIT 1 PF" $text] < 0} {
+    error "$spef.nominal has no capacitance unit of 1 PF to scale"
+  }
+  set channel [open $spef w]
+  puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $::env(RC_SCALE_$key) PF"] $text]
+  close $channel
+  file delete $spef.nominal
 }

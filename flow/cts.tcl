@@ -74,6 +74,9 @@ foreach net [$block getNets] {
   }
 }
 
+# Bring the buffers that serve one channel into it before the tree is measured
+join_channel_clock_cells
+
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -303,11 +306,11 @@ puts "Feeding [llength $branches] late leaves from earlier nodes"
 settle $branches
 
 # Hang each SRAM clock pin on a branch of its own from the ungated tree, so that it arrives early
-# The lead gives way where the latest register would break the skew limit, less 80 ps for routing.
+# The lead gives way where the latest register would break the skew limit, less 150 ps for routing.
 lassign [::clock_arrival::measure clk_core] name pins means
 set mean [dict get $means slow]
 set latest [tcl::mathfunc::max {*}[lmap corners [dict values $pins] {dict get $corners slow}]]
-set target [expr {max($mean - $::env(SRAM_CLOCK_LEAD) * 1e-9, $latest - ($::env(CLOCK_SKEW_MAX) - 0.08) * 1e-9)}]
+set target [expr {max($mean - $::env(SRAM_CLOCK_LEAD) * 1e-9, $latest - ($::env(CLOCK_SKEW_MAX) - 0.15) * 1e-9)}]
 puts [format "Registers of clk_core at %.3f ns mean, %.3f ns latest, SRAM target %.3f ns" \
   [expr {$mean * 1e9}] [expr {$latest * 1e9}] [expr {$target * 1e9}]]
 set drivers [tree_drivers]

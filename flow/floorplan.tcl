@@ -38,8 +38,9 @@ make_tracks TopMetal2
 
 source flow/macro_place.tcl
 
-# Remove rows under macros and beside their east and west edges
-cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y 0
+# Remove rows under macros, beside their east and west edges, and the row next to their top and bottom
+# edges, since a cell rail there lies within Metal1 and N-well spacing of the macro's own shapes
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_ROW_MARGIN)
 
 source flow/pin_place.tcl
 

@@ -1,4 +1,4 @@
-# Detailed route, fill and final database
+# Detailed route and fill
 source flow/common.tcl
 load_stage $::env(RESULTS)/7_route_global.odb
 set_layers
@@ -37,7 +37,6 @@ if {[check_antennas -report_file $::env(REPORTS)/8_antenna.rpt]} {
   puts "Antenna violations remain after $round rounds of repair, see $::env(REPORTS)/8_antenna.rpt"
 }
 
-# Check the supplies and write the final database
+# Check the supplies and write the routed database
 check_supply_pins
-write_db $::env(RESULTS)/6_final.odb
-write_def $::env(RESULTS)/6_final.def
+write_db $::env(RESULTS)/6_route.odb

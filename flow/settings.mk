@@ -49,6 +49,8 @@ CORE_ASPECT = 1.6
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 11.34
 MACRO_HALO = 40
+# Rows are cut where they come within this of a macro's top or bottom edge, which removes one row
+MACRO_ROW_MARGIN = 1.0
 # Shared pin channel of 24 rows between facing SRAMs
 PIN_CHANNEL = 90.72
 PIN_LAYER_EDGE_WEST_EAST = Metal3
@@ -90,7 +92,9 @@ CTS_BUF_DISTANCE = 200
 CLOCK_LAYERS = Metal3 Metal4 Metal5
 CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # SRAM clock pins arrive this much before the register mean
-SRAM_CLOCK_LEAD = 0.3
+# A lead of 0.3 ns at the tree came out as 0.34 to 0.43 ns after extraction, which with the latest
+# registers broke the skew limit at the slow corner
+SRAM_CLOCK_LEAD = 0.25
 CLOCK_INSERTION_MAX = 3.0
 CLOCK_SKEW_MAX = 0.6
 # A margin of 0.03 ns left two paths 2 ps short after extraction (sign-off of run 007)
@@ -98,6 +102,9 @@ HOLD_MARGIN = 0.06
 
 # Routing
 ROUTE_SETUP_MARGIN = 0.3
+# Timing ECO on the extracted routed database
+ECO_SETUP_MARGIN = 0.05
+ECO_HOLD_MARGIN = 0.03
 # More room on Metal2 and Metal3 than usual, since the nets of the pin channels turn in the strips beside the SRAMs
 LAYER_ADJUST_METAL2 = 0.3
 LAYER_ADJUST_METAL3 = 0.3

@@ -10,22 +10,8 @@ foreach lib [concat $::env(STD_LIB_$key) $::env(SRAM_LIBS_$key)] {
 }
 read_db $::env(RESULTS)/6_final.odb
 
-# Extract with the kit's nominal rules, then scale the capacitance for this corner as sign-off does
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $views/${top}_$name.spef
-write_spef $spef.nominal
-set channel [open $spef.nominal]
-set text [read $channel]
-close $channel
-if {[string first "*C_UNIT 1 PF" $text] < 0} {
-  error "$spef.nominal has no capacitance unit of 1 PF to scale"
-}
-set channel [open $spef w]
-puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $::env(RC_SCALE_$key) PF"] $text]
-close $channel
-file delete $spef.nominal
-unset text
+extract_corner $corner $spef
 read_spef $spef
 
 # Time the block from its own constraints, but without the port drivers

@@ -77,6 +77,7 @@ module acr #(
   logic        read_valid;
   logic [8:0]  read_row;
   logic [2:0]  read_bank;
+  logic [5:0]  read_select;
   logic        ring_word_valid;
   logic [63:0] ring_word;
   logic        segment_done;
@@ -139,6 +140,7 @@ module acr #(
     .read_valid        (read_valid),
     .read_row          (read_row),
     .read_bank         (read_bank),
+    .read_select       (read_select),
     .ring_word_valid   (ring_word_valid),
     .ring_word         (ring_word),
     .segment_done      (segment_done),
@@ -229,6 +231,7 @@ module acr #(
     .read_valid           (read_valid),
     .read_row             (read_row),
     .read_bank            (read_bank),
+    .read_select          (read_select),
     .ring_word_valid      (ring_word_valid),
     .carrier_load         (carrier_load),
     .carrier_advance      (carrier_advance),

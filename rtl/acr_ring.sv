@@ -12,6 +12,7 @@ module acr_ring (
   input  logic        read_valid,
   input  logic [8:0]  read_row,
   input  logic [2:0]  read_bank,
+  input  logic [5:0]  read_select,
   output logic        ring_word_valid,
   output logic [63:0] ring_word,
 
@@ -130,7 +131,7 @@ module acr_ring (
     logic read_hit;
     logic write_hit;
 
-    assign read_hit = read_valid && (read_bank == 3'(b));
+    assign read_hit = read_select[b];
     assign write_hit = write_issue && (write_bank == 3'(b));
 
     always_ff @(posedge clk or negedge rst_n) begin

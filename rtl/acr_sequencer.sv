@@ -17,6 +17,7 @@ module acr_sequencer (
   output logic        read_valid,
   output logic [8:0]  read_row,
   output logic [2:0]  read_bank,
+  output logic [5:0]  read_select,
   input  logic        ring_word_valid,
 
   output logic        carrier_load,
@@ -187,6 +188,36 @@ module acr_sequencer (
       if (segment_end) begin
         segment_active <= 1'b0;
       end
+    end
+  end
+
+  // Keep a one-hot copy of the read bank, qualified by read_valid. Each ring bank's address
+  // register takes its own bit straight from a flop, since the banks' channels lie up to 1.5 mm
+  // from the sequencer and a decode of read_bank there left no time for the wire.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select <= '0;
+    end else if (restart) begin
+      read_select <= '0;
+    end else if (segment_start) begin
+      read_select <= {5'd0, read_valid};
+    end else if (preroll) begin
+      if (preroll_count == 5'd0) begin
+        read_select <= 6'd1 << read_bank;
+      end
+    end else if (read_valid) begin
+      if (read_bank == 3'd5) begin
+        read_select <= (slot_last_word && (channel == last_channel)) ? 6'd0 : 6'd1;
+      end else begin
+        read_select <= read_select << 1;
+      end
+    end
+  end
+
+  // Check the copy against the bank it stands for
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (read_select == (read_valid ? 6'd1 << read_bank : 6'd0));
     end
   end
 

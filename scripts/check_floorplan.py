@@ -22,6 +22,8 @@ GRID_DBU = 5
 # Cells that a chain passes from input A to output X: buffers, delay cells and the scan_mode gates
 PASSING_CELLS = r"sg13g2_(buf|dlygate|and2)"
 ROW_HEIGHT = 3.78
+# Free space kept between a cell row and a macro's top or bottom edge, for Metal1 and N-well spacing
+MIN_ROW_MARGIN = 1.0
 
 failures = []
 
@@ -133,6 +135,9 @@ def read_def(path):
     for statement in def_statements(text, "NETS"):
         design["routed_layers"] |= set(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
 
+    design["rows"] = [(int(x), int(y), int(count), int(step)) for x, y, count, step in
+                      re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+
     design["blockages"] = [tuple(int(value) for value in match) for match in
                            re.findall(r"PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
     return design
@@ -196,6 +201,8 @@ def check_settings(settings):
         fail(f"MACRO_HALO is {settings['MACRO_HALO']} um, under {MIN_HALO}")
     if not CHANNEL_RANGE[0] <= float(settings["PIN_CHANNEL"]) <= CHANNEL_RANGE[1]:
         fail(f"PIN_CHANNEL is {settings['PIN_CHANNEL']} um, outside {CHANNEL_RANGE}")
+    if float(settings["MACRO_ROW_MARGIN"]) < MIN_ROW_MARGIN:
+        fail(f"MACRO_ROW_MARGIN is {settings['MACRO_ROW_MARGIN']} um, under {MIN_ROW_MARGIN}")
     if int(settings["SCAN_CHAINS_CORE"]) != CHAIN_CLOCKS.count("clk_core"):
         fail(f"SCAN_CHAINS_CORE is {settings['SCAN_CHAINS_CORE']}")
     if float(settings["SCAN_BALANCE"]) > CHAIN_BALANCE:
@@ -321,6 +328,27 @@ def check_keepouts(design, settings, library, boxes):
         fail(f"{intruders} cells lie in macro halos in all")
     if not intruders:
         passed(f"no cell in the {len(bands)} halo bands beside the macros")
+
+
+def check_rows(design, settings, boxes):
+    print(f"Rows of {design['path']}")
+    dbu = design["dbu"]
+    margin = float(settings["MACRO_ROW_MARGIN"])
+    if not design["rows"]:
+        fail("no ROW statement found")
+        return
+    close = 0
+    for x, y, count, step in design["rows"]:
+        row = (x / dbu, y / dbu, (x + count * step) / dbu, y / dbu + ROW_HEIGHT)
+        for name, box in boxes.items():
+            if row[0] < box[2] and box[0] < row[2] and row[3] > box[1] - margin and row[1] < box[3] + margin:
+                close += 1
+                if close <= 10:
+                    fail(f"row at y {row[1]:.2f} comes within {margin} um of {name} ({box[1]:.2f} to {box[3]:.2f})")
+    if close > 10:
+        fail(f"{close} rows come within {margin} um of a macro in all")
+    if not close:
+        passed(f"{len(design['rows'])} rows, none within {margin} um of a macro")
 
 
 def bus_order(name):
@@ -515,7 +543,8 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan, before placement")
     parser.add_argument("--placed", help="DEF of the placed design")
     parser.add_argument("--chains", action="store_true", help="require stitched scan chains in the placed DEF")
-    parser.add_argument("--only", choices=["settings", "outline", "macros", "keepouts", "pins", "layers", "chains"],
+    parser.add_argument("--only", choices=["settings", "outline", "macros", "rows", "keepouts", "pins", "layers",
+                                           "chains"],
                         nargs="+", help="run only these checks")
     arguments = parser.parse_args()
 
@@ -534,6 +563,8 @@ def main():
             check_outline(design, settings, library)
         boxes = check_macros(design, settings, library) if wanted("macros") else {
             name: box_of(component, library, design["dbu"]) for name, component in macros_of(design, library).items()}
+        if wanted("rows") and design is designs[0] and arguments.floorplan:
+            check_rows(design, settings, boxes)
         if wanted("pins"):
             check_pins(design, settings, library, boxes)
         if wanted("layers"):

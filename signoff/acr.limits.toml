@@ -90,3 +90,8 @@ max = 38400
 [[goal]]
 figure = "bench_search_cycles"
 max = 16500
+
+# Outline at RTL freeze: 46% starting utilization on a 1.6:1 core, with the row margins
+[[goal]]
+figure = "die_area_um2"
+max = 5400000

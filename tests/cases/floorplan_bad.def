@@ -4,6 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN acr ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2736000 1719900 ) ;
+ROW ROW_0 CoreSite 10080 291060 FS DO 100 BY 1 STEP 480 0 ;
 COMPONENTS 12 ;
     - u_context.u_context_ram.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 834720 11340 ) FS ;
     - u_ring.u_ring_bank0.u_sram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 294840 ) N ;
