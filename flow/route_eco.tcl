@@ -9,8 +9,6 @@ set_layers
 set block [ord::get_db_block]
 
 # Time the routed block on its own extraction of each corner
-# The placement estimate comes first, so that the nets that repair changes are estimated again.
-estimate_parasitics -placement
 read_spef -corner slow $::env(RESULTS)/6_route_slow.spef
 read_spef -corner fast $::env(RESULTS)/6_route_fast.spef
 puts "Timing on the extracted parasitics, before the ECO:"
@@ -19,15 +17,16 @@ report_tns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Note every cell, its master and its place
+# Note every cell but the fill, its master and its place
+remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # Repair capacitance, slew, setup and hold
-# The nets that repair changes lose their extracted parasitics and are estimated from placement.
-remove_fillers
+# The nets that repair changes lose their extracted parasitics and are timed with the wire load model, which
+# the margins cover.
 set_global_routing_layer_adjustment Metal2 $::env(LAYER_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(LAYER_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUST_ABOVE)
