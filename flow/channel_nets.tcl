@@ -187,11 +187,10 @@ proc join_channel {inst channels} {
   return 0
 }
 
-# Put each clock cell whose loads all lie in one channel at their centre in that channel, and keep it there
+# Keep the clock cells that lie in a channel, and move one whose loads all lie in another channel there
 # The tree builder places a buffer at the centre of its loads' cluster, which for the loads of one channel
-# can fall in the next channel over or beyond the closed end, and its net would then leave through one
-# mouth and come back through the other. A clock cell with loads in several places is left to
-# evict_channel_cells.
+# can fall in the next channel over, and its net would then leave through one mouth and come back through
+# the other. A clock cell outside the channels stays where it is, since its net enters through the mouth.
 proc join_channel_clock_cells {} {
   set block [ord::get_db_block]
   set channels [pin_channels]
@@ -208,11 +207,12 @@ proc join_channel_clock_cells {} {
         set output $net
       }
     }
-    if {$output eq ""} {
+    set channel [channel_of [lindex [$inst getITerms] 0] $channels]
+    if {$output eq "" || $channel < 0} {
       continue
     }
 
-    # Find the one channel of every load, and the loads' centre
+    # Find the channels of the loads, and their centre
     set load_channels {}
     set sum_x 0
     set sum_y 0
@@ -222,19 +222,15 @@ proc join_channel_clock_cells {} {
         continue
       }
       lappend load_channels [channel_of $iterm $channels]
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+      set box [$iterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
       incr count
     }
     set load_channels [lsort -unique $load_channels]
-    if {!$count || [llength $load_channels] != 1 || [lindex $load_channels 0] < 0} {
-      continue
-    }
-
-    set channel [lindex $load_channels 0]
-    if {[channel_of [lindex [$inst getITerms] 0] $channels] != $channel} {
-      lassign [lindex $channels $channel] left bottom right top
+    if {$count && [llength $load_channels] == 1 && [lindex $load_channels 0] >= 0
+        && [lindex $load_channels 0] != $channel} {
+      lassign [lindex $channels [lindex $load_channels 0]] left bottom right top
       set x [expr {min(max($sum_x / $count, $left), $right - [[$inst getMaster] getWidth])}]
       set y [expr {min(max($sum_y / $count, $bottom), $top - [[$inst getMaster] getHeight])}]
       $inst setLocation $x $y
@@ -244,7 +240,7 @@ proc join_channel_clock_cells {} {
       incr joined
     }
   }
-  puts "Joined $joined clock cells to the pin channel of their loads, $moved of them moved there"
+  puts "Joined $joined clock cells to their pin channels, $moved of them moved to the channel of their loads"
 }
 
 # Move cells that belong to no channel out through the channel's open end
