@@ -193,6 +193,11 @@ The results link is a 64-bit valid/ready port. A record transfers in a cycle in 
 ``res_ready`` are both high. ``res_data`` does not change while ``res_valid`` is high and ``res_ready`` is low, and
 every record is sent exactly once and in order.
 
+While ``res_ready`` is high, the records of a frame leave five core cycles apart, except that the two records held
+by a stall leave first, one cycle apart. A cycle in which the cross product accumulates, feeds the CORDIC, or takes
+in a channel or search record of a later epoch can hold the next record back by one cycle. A channel result that
+meets a restart in the same cycle is discarded at once and holds back nothing.
+
 Frames
 ~~~~~~
 

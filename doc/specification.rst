@@ -8,7 +8,7 @@ the conjugate of B. Because the data bit cancels in that product, its phase, sum
 the carrier phase of B against A. A search then scores 1,024 candidate baselines against the measured phases and
 reports the best eight and a best candidate that is held across searches.
 
-The block is built in IHP SG13G2 as one flat level of about 32,000 cells and 12 SRAM macros. What you see at the
+The block is built in IHP SG13G2 as one flat level of about 40,500 cells and 12 SRAM macros. What you see at the
 ports and registers is defined in :doc:`interface`, and the numbers that the data path computes in :doc:`datapath`.
 
 Clocks, resets and modes
@@ -84,7 +84,9 @@ most. The first synthesis counted the cells of each unit, and ``TAPS`` was then 
 32,000. At ``TAPS`` = 10 the flat netlist had 42,157 cells without buffers, because the search (8,463 cells) and the
 cross product with CORDIC (5,454) came out well above their estimates. ``TAPS`` is therefore 6, the smallest
 accepted value, which gives 32,041 cells counted unit by unit and 38,771 in the flat netlist (run 002 in
-``runs/``). Throughput does not depend on ``TAPS``.
+``runs/``). The planned size is therefore about 40,500 cells at ``TAPS`` = 6, which the later RTL changes of the
+ring channels brought the flat netlist to (40,458 without buffers in run 008), in place of the first estimate of
+32,000. Throughput does not depend on ``TAPS``.
 
 Sample ingest
 ~~~~~~~~~~~~~

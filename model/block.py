@@ -95,14 +95,17 @@ class Run:
     """One pass over the actions, with the bench side and the block side at opposite ends of their bounds."""
 
     def __init__(self, actions, samples, bench_late, block_late, taps=arith.TAPS, bias=0, margin=0,
-                 timing=Timing(), cache=None):
+                 timing=Timing(), cache=None, margin_register=False):
+        if margin_register and margin:
+            raise ValueError("a margin register starts at 0 and takes no tied margin")
         self.actions = actions
         self.samples = samples
         self.bench_late = bench_late
         self.block_late = block_late
         self.taps = taps
         self.bias = bias
-        self.margin = margin
+        self.tied_margin = margin
+        self.margin_register = margin_register
         self.timing = timing
         self.cache = {} if cache is None else cache
         self.queue = []
@@ -116,6 +119,7 @@ class Run:
         self.log = []
         self.figures = {}
         self.search_inputs = {}
+        self.searches = []
 
         # Reset state, all asserted at the start
         self.in_reset = {"smp": True, "core": True, "ring": True}
@@ -165,6 +169,7 @@ class Run:
         self.line_of_sight = [[0, 0, 0] for _ in range(16)]
         self.top = [(False, 0, 0)] * arith.TOP_ENTRIES
         self.best = arith.Best()
+        self.margin = 0 if self.margin_register else self.tied_margin
         self.search_until = -math.inf
         self.search_from = math.inf
         self.channels = [arith.Channel() for _ in range(32)]
@@ -266,8 +271,17 @@ class Run:
                 raise Ambiguous(f"{reason} at {self.now:.1f} is at a segment end")
         if not processing and self.now < self.processing_until + 2:
             raise Ambiguous(f"{reason} at {self.now:.1f} during segment processing")
-        if self.epoch_busy:
+        if self.epoch_busy and not (processing and self.cuts_dropped_frame()):
             raise Ambiguous(f"{reason} at {self.now:.1f} during the end of an epoch")
+
+    def cuts_dropped_frame(self):
+        """A restart may meet the channel results of a frame that is dropped anyway, before the last one."""
+        if self.frame is None or not self.frame.dropped or self.segment_begin is None:
+            return False
+        path, segment, begin = self.segment_begin
+        rows, _, count = self.config
+        last_record = begin + count * rows + self.block(self.timing.record)
+        return path == self.path and self.now + self.bench(self.timing.restart_cut) < last_record
 
     # Restart of the sample path
     def restart(self, reason):
@@ -289,6 +303,7 @@ class Run:
         if any(self.pending):
             self.note("pending words kept over the restart")
         self.frame = None
+        self.epoch_busy = False
         self.ms_count = 0
         self.dropped = 0
         self.aligned = [False] * 32
@@ -501,6 +516,7 @@ class Run:
         candidates = [self.candidate_xy[c] + (self.candidate_z[c],) for c in range(count)]
         line_of_sight = [list(vector) for vector in self.line_of_sight[:slots]]
         self.search_inputs[epoch] = (line_of_sight, phases, contributing)
+        self.searches.append({"epoch": epoch, "inputs": (line_of_sight, phases, contributing)})
         scores = arith.search_scores(candidates, line_of_sight, phases, contributing)
         self.search_from = self.now
         self.search_until = self.now + count * slots / CYCLES_PER_SAMPLE + self.block(self.timing.search_pipeline)
@@ -520,6 +536,8 @@ class Run:
         memory = np.array([self.score_memory.get(c, 0) for c in range(1024)])
         self.best, previous_score, previous_valid = arith.update_best(self.best, top, memory, self.margin)
         self.search_cycles = cycles
+        self.searches[-1].update(scores=scores, top=top, best=self.best, previous_score=previous_score,
+                                 previous_valid=previous_valid, margin=self.margin)
         if frame is not None:
             for rank, (valid, candidate, score) in enumerate(self.top):
                 frame.records.append(arith.top_record(rank, valid, candidate, score, epoch))
@@ -613,6 +631,8 @@ class Run:
         return self.search_from <= self.now <= self.search_until
 
     def search_register(self, address):
+        if address == 0x000D:
+            return self.margin_register
         return 0x0010 <= address < 0x0048 or 0x1000 <= address < 0x1800 or 0x2000 <= address < 0x2400
 
     def register_write(self, address, data):
@@ -636,6 +656,8 @@ class Run:
                     self.best = arith.Best()
             elif address == 0x0007 and self.best.valid:
                 raise Ambiguous("an ignored write to NUM_CANDIDATES may or may not clear the best candidate")
+        elif address == 0x000D and self.margin_register:
+            self.margin = data & 0xFF
         elif 0x0010 <= address < 0x0020:
             self.slot_map[address - 0x0010] = data & 0x3F
         elif 0x0020 <= address < 0x0040:
@@ -668,7 +690,8 @@ class Run:
         if address in REGISTER_RANGES:
             return self.registers[address]
         simple = {0x0008: self.restart_count, 0x0009: self.ms_count, 0x000A: self.segment_cycles,
-                  0x000B: self.search_cycles, 0x000C: arith.best_register(self.best), 0x000D: 0,
+                  0x000B: self.search_cycles, 0x000C: arith.best_register(self.best),
+                  0x000D: self.margin if self.margin_register else 0,
                   0x000E: self.dropped}
         if address in simple:
             return simple[address] & arith.MASK32
@@ -736,14 +759,15 @@ class Run:
         heapq.heapify(self.queue)
 
 
-def simulate(actions, samples, taps=arith.TAPS, bias=0, margin=0, timing=Timing()):
+def simulate(actions, samples, taps=arith.TAPS, bias=0, margin=0, margin_register=False, timing=Timing()):
     """Run the actions with the bench early and the block late, then the other way round.
 
     A case is kept only when both passes give the same records and ring replies, so that no expected value
     depends on a latency that the interface leaves open.
     """
     cache = {}
-    runs = [Run(actions, samples, bench_late, not bench_late, taps, bias, margin, timing, cache).run()
+    runs = [Run(actions, samples, bench_late, not bench_late, taps, bias, margin, timing, cache,
+                margin_register).run()
             for bench_late in (False, True)]
     first, second = runs
     for run in runs:
@@ -755,7 +779,7 @@ def simulate(actions, samples, taps=arith.TAPS, bias=0, margin=0, timing=Timing(
     if first.records != second.records:
         raise Ambiguous("records differ between the early and late timing")
     for index, action in enumerate(actions):
-        if action.kind in ("figure", "reset", "note", "res_ready"):
+        if action.kind in ("figure", "reset", "note", "res_ready", "res_pace", "smp_period"):
             continue
         one, two = first.results.get(index), second.results.get(index)
         if one is None or two is None:

@@ -105,13 +105,17 @@ module acr_tb;
     end
   end
 
+  // A script may move clk_smp off six core periods, as a sample clock from its own source would be. The
+  // half period is held in whole picoseconds, so that no rounding builds up over a run.
+  real smp_half_period = SMP_PERIOD / 2.0;
+
   initial begin
     #(SMP_PHASE);
     forever begin
       clk_smp = 1'b1;
-      #(SMP_PERIOD / 2.0);
+      #(smp_half_period);
       clk_smp = 1'b0;
-      #(SMP_PERIOD / 2.0);
+      #(smp_half_period);
     end
   end
 
@@ -151,6 +155,7 @@ module acr_tb;
       "ring_raw": expected_count = 14;
       "aid": expected_count = 1;
       "res_ready": expected_count = words.size() > 2 && words[2] == "random" ? 2 : 1;
+      "res_pace", "smp_period": expected_count = 1;
       "note": expected_count = count;
       "end": expected_count = 0;
       default: bench_fail($sformatf("unknown action in script: %s", line));
@@ -168,6 +173,8 @@ module acr_tb;
       numbers_ok = parse_number(words[3], 0, value[0]);
     if (verb == "res_ready" && count == 2)
       numbers_ok = parse_number(words[3], 0, value[0]);
+    if (verb inside {"res_pace", "smp_period"})
+      numbers_ok = parse_number(words[2], 0, value[0]);
     if (!numbers_ok)
       bench_fail($sformatf("bad number in script: %s", line));
     if (verb inside {"ring_write", "ring_read", "figure"} && value[0] > 64'hffff)
@@ -182,6 +189,10 @@ module acr_tb;
       bench_fail($sformatf("bad reset action: %s", line));
     if (verb == "res_ready" && !(words[2] inside {"always", "random", "stall"}))
       bench_fail($sformatf("bad res_ready action: %s", line));
+    if (verb == "res_pace" && value[0] > 64)
+      bench_fail($sformatf("bad res_pace action: %s", line));
+    if (verb == "smp_period" && (value[0] < 51560 || value[0] > 52600 || value[0][0] != 1'b0))
+      bench_fail($sformatf("smp_period must be an even number of ps within 1%% of 52080: %s", line));
     if (check_only)
       return;
 
@@ -211,6 +222,14 @@ module acr_tb;
 
       "res_ready":
         u_results.set_ready(words[2], value[0][31:0]);
+
+      "res_pace":
+        u_results.set_pace(int'(value[0]));
+
+      "smp_period": begin
+        smp_half_period = real'(value[0]) / 2000.0;
+        $display("[%0.2f ns] clk_smp period %0.3f ns", $realtime, 2.0 * smp_half_period);
+      end
 
       "figure":
         u_ring.send({8'h0a, value[0][15:0], 32'h0}, {8'h4a, value[0][15:0], 32'h0}, {24'hff_ffff, 32'h0}, 0,

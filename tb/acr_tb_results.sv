@@ -19,6 +19,8 @@ module acr_tb_results (
   logic [31:0] random_state = 32'h1;
   bit          stalled = 0;
   logic [63:0] stalled_data = 64'h0;
+  int          pace = 0;
+  int          paced_cycle = -1;
 
   initial
     res_ready = 1'b1;
@@ -38,6 +40,14 @@ module acr_tb_results (
     if (random_state == 0)
       random_state = 32'h1;
     $display("[%0.2f ns] results: res_ready %s %0d", $realtime, pattern, seed);
+  endtask
+
+  // Expect one record every given number of cycles from the next record on, or no pace for 0
+  task automatic set_pace(int cycles);
+    pace = cycles;
+    paced_cycle = -1;
+    if (cycles > 0)
+      $display("[%0.2f ns] results: one record every %0d cycles expected", $realtime, cycles);
   endtask
 
   function automatic int missing();
@@ -93,9 +103,16 @@ module acr_tb_results (
         bench_fail($sformatf("record %0d is %016h (%s), expected %016h (%s)", received, res_data, kind_of(res_data),
                              expected[received], kind_of(expected[received])));
       received++;
+      if (pace > 0 && paced_cycle >= 0 && cycle - paced_cycle != pace)
+        bench_fail($sformatf("record %0d came %0d cycles after the one before, expected %0d", received,
+                             cycle - paced_cycle, pace));
+      paced_cycle = cycle;
       $display("[%0.2f ns] results: record %0d of %0d ok, %s, epoch %0d", $realtime, received, expected.size(),
                kind_of(res_data), res_data[9:0]);
     end
+
+    if (pace > 0 && !res_ready)
+      bench_fail("res_ready is low while a record pace is checked");
 
     // Note a stalled record
     stalled = released && rst_core_n && res_valid === 1'b1 && !res_ready;
