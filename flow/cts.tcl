@@ -264,12 +264,53 @@ proc settle {branches} {
 
 set buffer_delay 0.07e-9
 set wire_delay 0.4e-12
+
+# Mean arrival of the registers behind each clock gate, against the mean of all registers
+proc gate_deviations {} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set mean [dict get $means slow]
+  set times {}
+  dict for {pin corners} $pins {
+    set head [tree_head [sta::sta_to_db_pin $pin]]
+    if {$head ne "" && ![catch {$head getMaster}] && [string match *lgcp* [[$head getMaster] getName]]} {
+      dict lappend times $head [dict get $corners slow]
+    }
+  }
+  set deviations {}
+  dict for {gate values} $times {
+    lappend deviations [list $gate [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]]
+  }
+  return $deviations
+}
+
+# Hang each clock gate whose registers arrive over 0.1 ns from the mean on a node of the tree above it
+# The tree builder balances a gated branch against the free tree only coarsely. At the tree of run 009 the
+# registers behind the gates of the search arrived up to 0.25 ns after the mean, and those behind the cross
+# product's gate 0.3 ns before it.
+set off {}
+foreach entry [gate_deviations] {
+  if {abs([lindex $entry 1]) > 0.1e-9} {
+    lappend off $entry
+  }
+}
+set drivers [tree_drivers]
+set inputs [slow_arrivals [lmap entry $off {string cat [[lindex $entry 0] getName] /CLK}]]
+set branches {}
+foreach entry $off input $inputs {
+  lassign $entry gate deviation
+  set pin [$gate findITerm CLK]
+  regsub -all {[][\\]} [$gate getName] _ stem
+  lappend branches [list [$gate getName]/CLK $stem $pin [expr {$input - $deviation}] [tree_head $pin] ""]
+}
+puts "Hanging [llength $branches] clock gates on other nodes of the tree"
+settle $branches
+
 lassign [::clock_arrival::measure clk_core] name pins means
 set mean [dict get $means slow]
 
-# Feed the late leaves of the tree from earlier nodes
+# Feed the late and early leaves of the tree from other nodes
 # A leaf whose parent net runs the length of a pin channel reaches its registers up to 0.4 ns after the
-# mean. Each leaf that is more than 0.15 ns late is fed from an earlier node of its own tree.
+# mean. Each leaf that is more than 0.15 ns late or early is fed from another node of its own tree.
 set arrivals {}
 dict for {pin corners} $pins {
   dict set arrivals [sta::sta_to_db_pin $pin] [dict get $corners slow]
@@ -289,7 +330,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set lateness [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
-  if {$lateness > 0.15e-9} {
+  if {abs($lateness) > 0.15e-9} {
     lappend late [list $inst $lateness]
   }
 }
@@ -302,7 +343,7 @@ foreach leaf $late input $inputs {
   lappend branches [list [$inst getName]/A [$inst getName] $pin [expr {$input - $lateness + 0.05e-9}] \
     [tree_head $pin] $inst]
 }
-puts "Feeding [llength $branches] late leaves from earlier nodes"
+puts "Feeding [llength $branches] late or early leaves from other nodes"
 settle $branches
 
 # Hang each SRAM clock pin on a branch of its own from the ungated tree, so that it arrives early
