@@ -151,12 +151,14 @@ test-clock-report: views | $(LOGS)
 	@echo "  failed as it should: $$(grep -m1 '^FAIL' $(LOGS)/test_clock_report.log)"
 
 # Everything from the RTL to GDS and views, then sign-off and the project's own checks
-# The project's checks run whatever the verdict, and make fails if either did
+# The base first, then the ECO revision on the base's database. The project's checks run whatever the
+# verdict, and make fails if any of it did.
 signoff: timing $(RESULTS)/6_final.gds $(REPORTS)/6_final.png views
 	status=0; \
 	signoff run signoff/acr.toml --record || status=1; \
 	$(MAKE) -k clock-report test-clock-report check-floorplan scan-flush test-scan-flush-bad xcheck test-xcheck-bad \
 	  || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # Floorplan and scan check

@@ -14,6 +14,8 @@ STEPS = [
                         "--out", "build/signoff/ci_early"]),
     ("four-state reset run", ["make", "xcheck"]),
     ("four-state run on a bad input", ["make", "test-xcheck-bad"]),
+    ("ECO revision bench", ["make", "-j4", "eco-bench"]),
+    ("ECO bench on a bad input", ["make", "test-eco-bench-bad"]),
 ]
 
 VERDICTS = ("SIGNOFF PASS", "SIGNOFF OPEN", "SIGNOFF PARTIAL")
