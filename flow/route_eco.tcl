@@ -24,6 +24,72 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Latest arrival of clk_core at a pin at the slow corner
+proc slow_arrival {pin} {
+  set found {}
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    lassign $key clock path_corner edge
+    if {$clock eq "clk_core" && $edge eq "rise" && $path_corner eq "slow"} {
+      lappend found $time
+    }
+  }
+  return [expr {[llength $found] ? [tcl::mathfunc::max {*}$found] : ""}]
+}
+
+# Latest arrival of clk_core at the registers, clock gates apart
+proc register_latest {} {
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match sg13g2_*lgcp* [get_name [[$pin instance] cell]]]} {
+      continue
+    }
+    set time [slow_arrival $pin]
+    if {$time ne "" && $time > $latest} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+
+# Slow each SRAM clock that arrives further ahead of the latest register than the skew limit allows
+# The SRAM branches are built on estimated wires, and the extraction reads some of them up to 0.12 ns
+# earlier than planned. The last buffer of such a branch is sized down, one step at a time, until its SRAM
+# arrives within the skew limit less 50 ps, as long as the clock's slew at the SRAM stays within 180 ps at the
+# slow corner, which keeps it under sign-off's limit of 150 ps at the typical corner.
+sta::worst_slack_cmd max
+set floor [expr {[register_latest] - ($::env(CLOCK_SKEW_MAX) - 0.05) * 1e-9}]
+puts [format "SRAM clocks must arrive after %.3f ns" [expr {$floor * 1e9}]]
+foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  set pin [get_pins [get_full_name $sram]/A_CLK]
+  set arrival [slow_arrival $pin]
+  set buffer ""
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *_clock_buffer_* [[$iterm getInst] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || $arrival >= $floor} {
+    continue
+  }
+  set size [[$buffer getMaster] getName]
+  foreach smaller {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+    replace_cell [get_cells [$buffer getName]] $smaller
+    sta::worst_slack_cmd max
+    if {[get_property $pin slew_max] > 0.180} {
+      replace_cell [get_cells [$buffer getName]] $size
+      sta::worst_slack_cmd max
+      break
+    }
+    set size $smaller
+    if {[slow_arrival $pin] >= $floor} {
+      break
+    }
+  }
+  set arrival [slow_arrival $pin]
+  puts [format "Clock of %s now arrives at %.3f ns through %s, slew %s ns" [get_full_name $sram] \
+    [expr {$arrival * 1e9}] [[$buffer getMaster] getName] [get_property $pin slew_max]]
+}
+
 # Repair capacitance, slew, setup and hold
 # The nets that repair changes lose their extracted parasitics and are timed with the wire load model, which
 # the margins cover.
