@@ -92,7 +92,9 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
 
 # Repair capacitance, slew, setup and hold
 # The nets that repair changes lose their extracted parasitics and are timed with the wire load model, which
-# the margins cover.
+# reads a long wire as light. In the closure run a buffer of the smallest size that repair put on such a net
+# drove 214 fF and missed setup by 0.19 ns, so the two smallest buffers are left out here.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 set_global_routing_layer_adjustment Metal2 $::env(LAYER_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(LAYER_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUST_ABOVE)
