@@ -93,13 +93,14 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
 # Repair capacitance, slew, setup and hold
 # The nets that repair changes lose their extracted parasitics and are timed with the wire load model, which
 # reads a long wire as light. In the closure run a buffer of the smallest size that repair put on such a net
-# drove 214 fF and missed setup by 0.19 ns, so the two smallest buffers are left out here.
+# drove 214 fF and missed setup by 0.19 ns, so the two smallest buffers are left out here. Rerouting the
+# touched nets moved the capacitance of others by up to 10%, and repair keeps 15% from the limits for that.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 set_global_routing_layer_adjustment Metal2 $::env(LAYER_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(LAYER_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUST_ABOVE)
 global_route -start_incremental
-repair_design
+repair_design -cap_margin 15 -slew_margin 15
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
