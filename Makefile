@@ -137,10 +137,12 @@ $(eval $(call corner_views,fast,$(CORNER_FAST)))
 CLOCK_REPORT = $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl
 
 clock-report: views | $(LOGS)
-	@for corner in slow typ fast; do \
+	@status=0; \
+	for corner in slow typ fast; do \
 	  CORNER=$$corner VIEWS=$(VIEWS) $(CLOCK_REPORT) 2>&1 | tee $(LOGS)/clock_report_$$corner.log; \
-	  grep -q "^PASS" $(LOGS)/clock_report_$$corner.log || exit 1; \
-	done
+	  grep -q "^PASS" $(LOGS)/clock_report_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # Show that the clock report fails once its skew limit is lowered below the tree's
 test-clock-report: views | $(LOGS)

@@ -95,11 +95,19 @@ optimistic. It assumes that your TopMetal2 straps of each net run every 200 um i
 TopMetal1 stripe where such a strap would cross it, at the same pitch along the stripe. This pitch is an assumption
 that you must confirm. If your straps are farther apart, the drop of the block must be analysed again at your pitch.
 
+SRAM keep-outs
+--------------
+
+The 12 SRAMs lie wholly inside the block, and you need no keep-out around the block for them. Inside it, no cell
+lies within 40 um of an SRAM edge that shares no pin channel, and no cell row comes within 1 um of an SRAM's top or
+bottom edge, where a row's Metal1 rail would overlap the macro and break the kit's Metal1 and N-well spacing. Your
+TopMetal2 may cross the SRAMs like the rest of the block.
+
 Views
 -----
 
-``make views`` builds the hand-off views of both revisions, the base revision into ``build/views/base/`` and the ECO
-revision into ``build/views/eco/``. Each folder holds these files:
+``make views`` builds the hand-off views of the base revision into ``build/views/base/``, and ``make eco-views``
+those of the ECO revision into ``build/views/eco/``. ``make signoff`` builds both. Each folder holds these files:
 
 ======================================  =========================================================================
 File                                    Content
@@ -132,3 +140,13 @@ cross products, so the phases and magnitudes differ a little from those of the b
 becomes an 8-bit register that you can write, with 0 at reset, and the block behaves as the base until you write a
 margin. Software can tell the revisions apart by writing a value to ``MARGIN`` and reading it back, since the base
 always reads 0 there.
+
+Building both revisions
+-----------------------
+
+You build everything from a clean checkout with ``make signoff``: the base from the RTL to GDS with its timing ECO
+stage, its sign-off and the project's checks, then the ECO revision. The ECO revision is built from the base's
+routed database by ``make eco``, which applies ECO 1 (``eco/eco1.tcl``) and then ECO 2 (``eco/eco2.tcl``) and
+counts the cells that each one adds and moves, and ``make signoff-eco`` runs its views, ``signoff run
+signoff/acr_eco.toml``, its clock report and its scan flush. ``make eco-bench`` runs the testbench on the ECO
+revision's RTL, which both patches of ``eco/`` give when applied to a copy of ``rtl/`` and ``tb/``.

@@ -20,7 +20,7 @@ ECO_MARGIN_TIES = $(foreach bit,0 1 2 3 4 5 6 7,'u_search.u_margin_tie$(bit)=u_r
 
 .PHONY: eco eco1 eco2 eco-gds eco-timing eco-scan-flush test-eco-count
 
-eco: eco2 eco-gds
+eco: eco1 eco2 eco-gds
 eco1: $(ECO_REPORTS)/eco1_count.txt
 eco2: $(ECO_REPORTS)/eco2_count.txt
 eco-gds: $(ECO_RESULTS)/6_final.gds
@@ -210,11 +210,13 @@ $(ECO_VIEWS)/views.done: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds f
 
 # Insertion delay and skew of clk_core of the ECO revision at each corner
 eco-clock-report: eco-views
-	@for corner in slow typ fast; do \
+	@status=0; \
+	for corner in slow typ fast; do \
 	  CORNER=$$corner VIEWS=$(ECO_VIEWS) RESULTS=$(ECO_RESULTS) $(CLOCK_REPORT) 2>&1 | \
 	    tee $(ECO_LOGS)/clock_report_$$corner.log; \
-	  grep -q "^PASS" $(ECO_LOGS)/clock_report_$$corner.log || exit 1; \
-	done
+	  grep -q "^PASS" $(ECO_LOGS)/clock_report_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # Sign-off of the ECO revision and its own checks, whatever the verdict
 signoff-eco: eco eco-rtl eco-views

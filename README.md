@@ -6,76 +6,92 @@ channels one at a time with six half-chip taps per antenna, forms A times the co
 10 ms sums into differential carrier phase with a CORDIC, and scores 1,024 candidate baselines to report the
 heading. It is one flat level of about 40,500 cells (50,000 placed, with buffers) and 12 SRAM macros.
 
-![Routed block](doc/images/acr_routed.png)
+<img src="doc/images/acr_routed.png" alt="Routed block" width="480">
 
-The picture is the routed block of run 008, drawn from its GDS: ring banks in the west column, candidate and score
-RAMs in the east column, context and cross-product RAMs along the south. Each facing pair of SRAMs shares a pin
-channel that holds its own registers (runs/006).
+The picture is the routed base of run 009, drawn from its GDS: ring banks in the west column, candidate and
+score RAMs in the east column, context and cross-product RAMs along the south. Each facing pair of SRAMs shares a
+pin channel that holds its own registers.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `release-1.0`. It holds two revisions of the block: the frozen base, and the ECO
+revision, which carries ECO 1 (mixer rounding) and ECO 2 (best candidate held by a margin) on the base's routed
+database. **Neither revision is signed off.** The base misses four of sign-off's checks and the
+project's clock skew limit by small margins, each listed with its figure and cause in `signoff/pending` and below.
+The figures come from run 009, one `make signoff` from a clean clone of commit 452ed08, and from run 011, the ECO
+revision built on run 009's database. The commits after 452ed08 change the flow's clock tree and its timing ECO
+stage for the misses of run 009, and that flow is not yet run in full (see Status).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base, run 009 | ECO revision, run 011 |
 |---|---|---|---|
-| Core clock, setup at the slow corner, extracted | 8.68 ns | -1.209 ns WNS, 9 endpoints, TNS -2.691 ns | 008 |
-| Hold at the fast corner, extracted | met | -0.002 ns, 1 endpoint | 008 |
-| Scan shift, setup and hold | 40 ns | setup +3.41 ns; hold -0.002 ns on the same endpoint as above | 008 |
-| Insertion delay / skew of `clk_core`, extracted | 3.0 ns / 0.6 ns | 2.52 ns / 0.744 ns at the slow corner, skew over its limit; 1.67 / 0.54 ns typical, 1.19 / 0.41 ns fast, from `scripts/clock_report.tcl` on the extracted views | 008 |
-| Clock slew at the register pins | 150 ps | 243 ps on 6 clock pins of `u_search.candidate_capture` | 008 |
-| Global routing | no overflow | 0 overflow units | 006, 008 |
-| Detailed routing, antennas | no violation | 0 router violations; antenna check passes | 008 |
-| Kit DRC deck | no violation | 3,558 at the SRAM top and bottom edges | 007 |
-| LVS | clean | 5 faults where a tie net meets the bottom edge of the SRAMs placed R0 | 007, 008 |
-| RTL against the final netlist | proved | every register matched; 17 points rest on 20,000 random cycles | 008 |
-| Static IR drop | 3% a rail | 0.27% (VDD), 0.34% (VSS), fed at the TopMetal2 strap crossings | 008 |
-| Power on the workload | | 54.6 mW, 27.4 mW of it in the clock network | 008 |
-| Utilization at start | 46% | 45.96% | 008 |
-| Outline | 1.6:1 | 2,906.40 x 1,818.18 um core (1.599) | 008 |
-| Segment processing, 32 channels | at most 38,400 cycles | 38,400 | bench `workload` |
-| Search, 16 satellites x 1,024 candidates | at most 16,500 cycles | 16,394 | bench `workload` |
-| Coverage | 90% of lines and branches | 99.2% / 98.2% | 007 |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | 007 |
-| Cells | about 40,500 (planned at `TAPS` = 6, the lowest accepted value; first estimate 32,000) | 40,458 flat without buffers, 52,139 with the synthesis buffers | 008 |
-| Scan chains | 8 on `clk_core` within 10%, 1 each on `clk_smp`, `clk_ring` | 842 to 843, 145, 268 flops; flush passes, and fails on a cut chain | 008 |
-| ECO 1 on the placed base | at most 150 added, 1% moved | 1 added, 1 removed, 0 moved of 47,157 | `make eco1-trial`, layout of 007 |
+| Core clock, setup at the slow corner, extracted | 8.68 ns | -0.192 ns WNS, 4 of 15,414 endpoints, TNS -0.596 ns | not finished |
+| Hold, every corner, extracted | met | +0.048 ns (fast) | not finished |
+| Scan shift, setup and hold | 40 ns | setup +2.95 ns, hold +0.048 ns | not finished |
+| Insertion delay / skew of `clk_core` | 3.0 ns / 0.6 ns | slow 2.40 / 0.611 (skew over), typical 1.56 / 0.42, fast 1.09 / 0.30 | not finished |
+| Clock slew at the clock pins, typical | 150 ps | 271 ps on 8 pins of `u_search.candidate_capture[1]` | not finished |
+| Capacitance and slew | Liberty limits | 9 pins over 300 fF (worst 359 fF), 2 over slew | not finished |
+| Global routing | no overflow | 0 overflow units | same database |
+| Detailed routing, antennas | no violation | 0 router violations; antenna check passes | not finished |
+| Kit DRC deck | no violation | 3 NW.b1 at SRAM top edges | not finished |
+| LVS | clean | passes | not finished |
+| RTL against the final netlist | proved | every output and macro input proved; 17 of 7,218 register next states rest on random cycles | not finished |
+| Static IR drop | 3% a rail | 0.13% (VDD), 0.11% (VSS), fed at the TopMetal2 strap crossings | not finished |
+| Power on the workload | | 56.2 mW, 29.0 mW of it in the clock network | not finished |
+| Utilization at start, outline | 46%, 1.6:1, die at most 5,400,000 um2 | 46.0%, core 2,906.40 x 1,818.18 um, die 5,387,387 um2 | same outline |
+| Segment processing, 32 channels | at most 38,400 cycles | 38,400 (bench `workload`) | not finished |
+| Search, 16 satellites x 1,024 candidates | at most 16,500 cycles | 16,394 (bench `workload`) | not finished |
+| Coverage | 90% of lines and branches | 99.2% / 98.3% | not finished |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 (18 of 20 with the bench of commit 3428097, in CI) | not finished |
+| Cells | about 40,500 (planned at `TAPS` = 6, the lowest accepted value; first estimate 32,000) | 40,464 flat without buffers, 50,452 placed | +48 |
+| Scan chains | 8 on `clk_core` within 10%, 1 each on `clk_smp`, `clk_ring` | 842 to 843, 145, 268 flops; flush passes, and fails on a cut chain | chain 2 gains 8 flops; flush not finished |
+| ECO 1 | at most 150 added, 1% moved | | 1 added, 1 removed, 0 moved of 50,464 |
+| ECO 2 | at most 150 added, 1% moved | | 48 added, 8 removed, 0 moved of 50,464 |
 
 ## Status
 
-The design is not signed off. The full-size block is placed, clocked, routed with no router violation and
-streamed to GDS from the files of commit 0940e29, by `make route` and then the GDS, view and clock-report scripts
-that `make signoff` calls; `make signoff` itself has not been run in one piece. The whole sign-off has been run in
-both modes at the slow, typical and fast corners. Run 007 ran every check and was recorded with `--record` in
-`runs/signoff.csv`. Run 008, on the layout of the current flow, ran every check but DRC and the mutants, which
-did not need running again. `signoff/pending` lists each miss with its figure and cause:
+Run 009 closed these items of the first full pass (runs 007 and 008). Its record, `runs/009_closure.rst`, gives
+each cause and fix with figures before and after:
 
-- Setup misses by 1.21 ns on long nets into the ring channels, and 29 pins are over the capacitance limit. Repair
-  works from estimated parasitics, which come out lower than the extraction on these nets, and the timing ECO on
-  the routed database that would repair from the extraction is not written yet. Hold misses by 2 ps on one path.
-- The kit's DRC deck finds 3,558 Metal1 spacing and N-well violations where cell rows touch the top and bottom
-  edges of the SRAMs. The rows need a margin there, which means a new floorplan and a full run.
-- LVS finds 5 faults where a routed tie net of the BIST inputs meets the bottom edge of each SRAM placed R0,
-  beside `A_BIST_REN` and `A_BIST_ADDR[1]`. The cause is not confirmed; one tie for each SRAM pin is the fix to try.
-- Clock slew reaches 243 ps against 150 ps on 6 register clock pins in the search channel, whose leaf buffers
-  sit outside the channel. The project's clock report reads a skew of 0.744 ns at the slow corner against its
-  limit of 0.6 ns, with 2.52 ns of insertion, and meets both limits at the typical and fast corners.
+- LVS passes. Its five faults were the Metal1 rail of the row along each R0 SRAM's bottom edge, which overlapped the
+  macro by 0.22 um. Rows now keep 1 um from the SRAMs' top and bottom edges, and the floorplan check holds that.
+- The kit's DRC deck went from 3,558 markers to 3.
+- Setup went from -1.209 ns to -0.192 ns, capacitance misses from 29 pins to 9, and hold is met. The one-hot read
+  select takes the ring channels' address path from a flop. The flow's wire RC now comes from the extraction
+  (`flow/layer_rc.tcl`, table in run 009), and a timing ECO stage repairs the routed database on its own
+  extraction before fill.
 
-`acr` is flat, so flat timing across a hierarchy does not apply: sign-off times the one level with its own
-extraction. The four-state reset run shows no unknown control output after each reset (`make xcheck`), the scan
-flush passes on every chain of the final netlist and fails on a cut chain, and the clock report fails at the
-slow corner as above.
+Open, each in `signoff/pending`:
 
-The RTL is frozen at commit 7483c32, the last change to `rtl/`. A later RTL change needs a reason from a report, a
-review or a failing test, written in its commit. Coverage and mutants run in CI through `make test`.
+- **drc**: 3 NW.b1 markers where the first row above an SRAM placed MX is an FS row, 1.44 um above the edge. A row
+  margin of 2 um removes that row. The floorplan must change, so this needs a full run.
+- **slack** and **electrical**: the timing ECO stage of run 009 put a `sg13g2_buf_1` on a long net, timed without
+  wire, and its rerouting moved the capacitance of ring-channel outputs over the limit. The stage now keeps
+  buffers of at least `sg13g2_buf_4` and 15% from the limits.
+- **clocks**: 8 register clock pins in the candidate channel hang on a tree buffer in the score channel, whose net
+  runs out of one channel and into the other (271 ps of slew). The tree must split such a net at the channel.
+- **clock skew** (own): 0.611 ns at the slow corner, 11 ps over. The route ECO stage now slows an SRAM clock that
+  leads by more than the skew limit allows, within a slew of 180 ps at the slow corner.
 
-The mutant check leaves eight survivors, and no test catches them. Each was run beside the design on every bench
-run, and none changed an output in any cycle. Six are equivalent at the ports for a reason that the design
-guarantees: a mixer sum that is always odd (5), a code fraction that is always a multiple of 8 (9), a phase
-register that only the search reads (17), a false acknowledge that the real one overwrites (19), and flags that
-cannot change while they are used (95, 105). Survivor 98 holds a clock gate open, which costs power only.
-Survivor 92 delays one arbitration cycle after a restart, which the bench, checking records rather than cycles,
-does not see.
+Run 010, a `make signoff` of the current flow from a clean clone, was started in this session. It had not finished when these figures were written.
 
-ECO 1 has its script (`eco/eco1.tcl`) and RTL patch. ECO 2 has its RTL patch (`eco/eco2.patch`) but no netlist
-script or ECO configuration yet, and neither ECO has been applied to a routed database.
+The RTL is frozen at commit feafa1f, whose one-hot read select has run 008 as its reason. Coverage and mutants run
+in CI through `make test`.
+
+The mutant check leaves six survivors in the base, and no test catches them. Each was run beside the design on
+every bench run, and none changed an output in any cycle. Four are equivalent at the ports for a reason that the
+design guarantees: a mixer sum that is always odd (5), a code fraction that is always a multiple of 8 (9), a phase
+register that only the search reads (17), and a false acknowledge that the real one overwrites (19). Survivor 105
+is a flag that cannot change while it is used. Survivor 98 holds the search's clock gate open, which costs power
+only: every port matched the design cycle for cycle in all ten cases, and the bench may not look inside the block,
+so no bench check can see it. Survivor 92, one arbitration cycle lost after a restart, is now caught by a check of
+the record spacing in the `backpressure` case, whose restart was aligned with a result by simulation. A change of
+one cycle in the ingest or results latency can make that case stop catching it.
+
+The ECO revision (run 011) carries both ECOs on run 009's database within their budgets, with no router or antenna
+violation. Its sign-off (`signoff run signoff/acr_eco.toml`) had not finished when these figures were written. Neither ECO runs a timing repair, and the ECO revision was not built on run 010's
+database.
 
 ## Layout of the repository
 
@@ -83,13 +99,13 @@ script or ECO configuration yet, and neither ECO has been applied to a routed da
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `acr.sv` is the top |
 | `tb/` | self-checking top-level testbench |
-| `model/` | bit-exact Python reference model, and `cases.py`, which writes `tests/cases/` |
-| `tests/` | model tests, bench cases, bad inputs for the project's own checks |
+| `model/` | bit-exact Python reference model; `cases.py` writes `tests/cases/`, `eco_cases.py` `tests/cases/eco/` |
+| `tests/` | model tests, bench cases of both revisions, bad inputs for the project's own checks |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the shared `acr.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the flow settings |
-| `eco/` | late-change scripts on the frozen database |
+| `eco/` | the two ECOs: RTL patches, database scripts, their make rules |
 | `scripts/` | the project's own checks and the test runner |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of both revisions, locked limits and the list of open items |
 | `doc/` | specification, interface, data path arithmetic, integration notes, review table |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -105,16 +121,18 @@ make test
 ```
 
 It runs the model's tests, `signoff run signoff/acr.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement with the floorplan check, `signoff run --early` on the placed database, and the
-four-state reset run with its bad input. It ends with a line `N passed, M failed`. CI runs it through `.ci/run`.
+through global placement with the floorplan check, `signoff run --early` on the placed database, the four-state
+reset run with its bad input, and the testbench on the ECO revision's RTL with its bad input. It ends with a line
+`N passed, M failed`. CI runs it through `.ci/run`.
 
-`make signoff` builds everything from the RTL to the routed database, GDS, picture and hand-off views, runs
-`signoff run signoff/acr.toml`, and then the project's own checks: the clock report on the extracted views, the
-floorplan check, the scan flush of the final netlist and the four-state reset run, each with its bad input. It
-takes about four hours on 8 threads: under two for the flow, half of that in detailed routing, and close to two for
-sign-off, most of it in DRC. A sign-off run that ends SIGNOFF FAIL, with a miss that `signoff/pending` does not
-list, stops `make signoff` before the project's checks.
+`make signoff` builds the base from the RTL to the routed database, the timing ECO stage, GDS, picture and
+hand-off views, runs `signoff run signoff/acr.toml --record`, and then the project's own checks: the clock report
+on the extracted views, the floorplan check, the scan flush of the final netlist and the four-state reset run, each
+with its bad input. It then builds the ECO revision from the base's routed database (`make signoff-eco`): ECO 1
+and ECO 2 with their cell counts, the views, `signoff run signoff/acr_eco.toml --record`, the clock report and the
+scan flush. The base takes about four hours on 8 threads, most of it in detailed routing and DRC. The project's
+checks run whatever the sign-off verdict, and `make signoff` fails if any part failed.
 
-Other targets: `make place`, `make route-global`, `make route`, `make gds`, `make views`, `make clock-report`,
-`make check-floorplan`, `make scan-flush`, `make xcheck`, `make eco1-trial`. `FLOW=build/other` builds in another
-folder.
+Other targets: `make place`, `make route-global`, `make route`, `make route-eco`, `make gds`, `make views`,
+`make clock-report`, `make check-floorplan`, `make scan-flush`, `make xcheck`, `make eco`, `make eco-views`,
+`make eco-bench`, `make eco-scan-flush`. `FLOW=build/other` builds the base in another folder.
