@@ -3,20 +3,20 @@
 read_db $::env(FLUSH_ODB)
 set block [ord::get_db_block]
 
-# Collect scan_mode and its buffered copies
+# Hold repair puts delay cells into scan paths, which pass the data like buffers
+proc is_buffer {master} {
+  return [expr {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]}]
+}
+
+# Collect scan_mode and its buffered copies, which repair can also drive through delay cells
 set scan_mode_nets [list [[$block findBTerm scan_mode] getNet]]
 for {set index 0} {$index < [llength $scan_mode_nets]} {incr index} {
   foreach iterm [[lindex $scan_mode_nets $index] getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [is_buffer [[$inst getMaster] getName]]} {
       lappend scan_mode_nets [[$inst findITerm X] getNet]
     }
   }
-}
-
-# Hold repair puts delay cells into scan paths, which pass the data like buffers
-proc is_buffer {master} {
-  return [expr {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]}]
 }
 
 # Find the scan inputs and scan_out ports that a net reaches through buffers and scan_mode gates

@@ -23,9 +23,8 @@ except = [
   "u_mixer.u_bias_tie.*",
   "u_search.u_margin_tie*",
   "u_regs.margin*",
-  "eco2_*",
 ]
-reason = "ECO 1 swaps the mixer's bias tie for a high tie. ECO 2 replaces the eight margin ties by the margin register, whose flops join existing clock leaves, and adds its write decode and read-back gates (eco2_*)."
+reason = "ECO 1 swaps the mixer's bias tie for a high tie. ECO 2 replaces the eight margin ties by the margin register, whose flops join existing clock leaves, and adds its write decode and read-back gates, which are new cells and change nothing that is frozen."
 
 # Each ECO adds at most 150 cells and moves at most 1% of the base's placed cells
 # Both bounds hold the two ECOs together to the budget of one. scripts/eco_count.py holds each ECO alone

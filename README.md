@@ -8,7 +8,7 @@ heading. It is one flat level of about 40,500 cells (50,000 placed, with buffers
 
 <img src="doc/images/acr_routed.png" alt="Routed block" width="480">
 
-The picture is the routed base of run 009, drawn from its GDS: ring banks in the west column, candidate and
+The picture is the routed base of run 010, drawn from its GDS: ring banks in the west column, candidate and
 score RAMs in the east column, context and cross-product RAMs along the south. Each facing pair of SRAMs shares a
 pin channel that holds its own registers.
 
@@ -16,65 +16,82 @@ pin channel that holds its own registers.
 
 Release 1.0 is the commit tagged `release-1.0`. It holds two revisions of the block: the frozen base, and the ECO
 revision, which carries ECO 1 (mixer rounding) and ECO 2 (best candidate held by a margin) on the base's routed
-database. **Neither revision is signed off.** The base misses four of sign-off's checks and the
-project's clock skew limit by small margins, each listed with its figure and cause in `signoff/pending` and below.
-The figures come from run 009, one `make signoff` from a clean clone of commit 452ed08, and from run 011, the ECO
-revision built on run 009's database. The commits after 452ed08 change the flow's clock tree and its timing ECO
-stage for the misses of run 009, and that flow is not yet run in full (see Status).
+database. **Neither revision is signed off.** The base meets setup, hold, LVS, antennas, IR drop and the function
+checks, and misses three of sign-off's checks and the project's clock skew limit by small margins. The ECO
+revision's ECO 2 is wrong in the database. Each miss is listed with its figure and cause in `signoff/pending` and
+below.
+
+The base's figures come from run 010, one `make signoff` from a clean clone, whose flow files are those of commit
+f715f4f. The ECO revision's come from run 011, built on the database of run 009, an earlier closure run of the same
+session. Their records are `runs/010_closure_clock.rst`, `runs/011_eco_revision.rst` and `runs/009_closure.rst`.
 
 ## Targets and results
 
-| Target | Specification | Base, run 009 | ECO revision, run 011 |
+| Target | Specification | Base, run 010 | ECO revision, run 011 |
 |---|---|---|---|
-| Core clock, setup at the slow corner, extracted | 8.68 ns | -0.192 ns WNS, 4 of 15,414 endpoints, TNS -0.596 ns | not finished |
-| Hold, every corner, extracted | met | +0.048 ns (fast) | not finished |
-| Scan shift, setup and hold | 40 ns | setup +2.95 ns, hold +0.048 ns | not finished |
-| Insertion delay / skew of `clk_core` | 3.0 ns / 0.6 ns | slow 2.40 / 0.611 (skew over), typical 1.56 / 0.42, fast 1.09 / 0.30 | not finished |
-| Clock slew at the clock pins, typical | 150 ps | 271 ps on 8 pins of `u_search.candidate_capture[1]` | not finished |
-| Capacitance and slew | Liberty limits | 9 pins over 300 fF (worst 359 fF), 2 over slew | not finished |
-| Global routing | no overflow | 0 overflow units | same database |
-| Detailed routing, antennas | no violation | 0 router violations; antenna check passes | not finished |
-| Kit DRC deck | no violation | 3 NW.b1 at SRAM top edges | not finished |
-| LVS | clean | passes | not finished |
-| RTL against the final netlist | proved | every output and macro input proved; 17 of 7,218 register next states rest on random cycles | not finished |
-| Static IR drop | 3% a rail | 0.13% (VDD), 0.11% (VSS), fed at the TopMetal2 strap crossings | not finished |
-| Power on the workload | | 56.2 mW, 29.0 mW of it in the clock network | not finished |
+| Core clock, setup at the slow corner, extracted | 8.68 ns | +0.097 ns | -0.780 ns, 5 endpoints into the MARGIN flops |
+| Hold, every corner, extracted | met | +0.049 ns (fast) | met |
+| Scan shift, setup and hold | 40 ns | setup +3.94 ns, hold +0.049 ns | met |
+| Insertion delay / skew of `clk_core` | 3.0 ns / 0.6 ns | slow 2.47 / 0.655 (skew over), typical 1.62 / 0.46, fast 1.14 / 0.35 | slow 2.40 / 0.613 (skew over), typical 1.56 / 0.42, fast 1.09 / 0.30 |
+| Clock slew at the clock pins, typical | 150 ps | 264 ps on 9 pins of `u_search.candidate_capture[1]` | 271 ps on 8 pins (run 009's base) |
+| Capacitance, slew and fanout | Liberty limits, fanout 8 | 4 pins over 300 fF (worst 331 fF) | 9 over 300 fF, 4 over slew, 1 over fanout |
+| Global routing | no overflow | 0 overflow units | |
+| Detailed routing, antennas | no violation | 0 router violations; antenna check passes | 0; passes |
+| Kit DRC deck | no violation | 3 NW.b1 at SRAM top edges | the base's 3 NW.b1 |
+| LVS | clean | passes | passes |
+| RTL against the final netlist | proved | every output and macro input proved; 17 of 7,218 register next states rest on random cycles | 7 registers of ECO 2 differ |
+| Gate-level bench on the final netlist | passes | passes | `margin` and `registers` fail on MARGIN reads |
+| Static IR drop | 3% a rail | 0.13% (VDD), 0.12% (VSS), fed at the TopMetal2 strap crossings | 0.13% (VDD), 0.11% (VSS) |
+| Power on the workload | | 56.8 mW, 29.6 mW of it in the clock network | 56.3 mW |
 | Utilization at start, outline | 46%, 1.6:1, die at most 5,400,000 um2 | 46.0%, core 2,906.40 x 1,818.18 um, die 5,387,387 um2 | same outline |
-| Segment processing, 32 channels | at most 38,400 cycles | 38,400 (bench `workload`) | not finished |
-| Search, 16 satellites x 1,024 candidates | at most 16,500 cycles | 16,394 (bench `workload`) | not finished |
-| Coverage | 90% of lines and branches | 99.2% / 98.3% | not finished |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 (18 of 20 with the bench of commit 3428097, in CI) | not finished |
-| Cells | about 40,500 (planned at `TAPS` = 6, the lowest accepted value; first estimate 32,000) | 40,464 flat without buffers, 50,452 placed | +48 |
-| Scan chains | 8 on `clk_core` within 10%, 1 each on `clk_smp`, `clk_ring` | 842 to 843, 145, 268 flops; flush passes, and fails on a cut chain | chain 2 gains 8 flops; flush not finished |
+| Segment processing, 32 channels | at most 38,400 cycles | 38,400 (bench `workload`) | 38,400 |
+| Search, 16 satellites x 1,024 candidates | at most 16,500 cycles | 16,394 (bench `workload`) | 16,394 |
+| Coverage | 90% of lines and branches | 99.2% / 98.3% | 99.2% / 98.3% |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 27 of 30, 17 of 20 (on the patched RTL and bench) |
+| Cells | about 40,500 (planned at `TAPS` = 6, the lowest accepted value; first estimate 32,000) | 40,464 flat without buffers | |
+| Scan chains | 8 on `clk_core` within 10%, 1 each on `clk_smp`, `clk_ring` | 842 to 843, 145, 268 flops; flush passes, and fails on a cut chain | chain 2 gains 8 flops (851); flush passes on all ten |
 | ECO 1 | at most 150 added, 1% moved | | 1 added, 1 removed, 0 moved of 50,464 |
 | ECO 2 | at most 150 added, 1% moved | | 48 added, 8 removed, 0 moved of 50,464 |
 
 ## Status
 
-Run 009 closed these items of the first full pass (runs 007 and 008). Its record, `runs/009_closure.rst`, gives
-each cause and fix with figures before and after:
+Runs 009 and 010 closed these items of the first full pass (runs 007 and 008), each cause and fix with figures
+before and after in their records:
 
 - LVS passes. Its five faults were the Metal1 rail of the row along each R0 SRAM's bottom edge, which overlapped the
   macro by 0.22 um. Rows now keep 1 um from the SRAMs' top and bottom edges, and the floorplan check holds that.
 - The kit's DRC deck went from 3,558 markers to 3.
-- Setup went from -1.209 ns to -0.192 ns, capacitance misses from 29 pins to 9, and hold is met. The one-hot read
-  select takes the ring channels' address path from a flop. The flow's wire RC now comes from the extraction
-  (`flow/layer_rc.tcl`, table in run 009), and a timing ECO stage repairs the routed database on its own
-  extraction before fill.
+- Setup went from -1.209 ns to +0.097 ns and hold is met. The one-hot read select takes the ring channels' address
+  path from a flop. The flow's wire RC comes from the extraction (`flow/layer_rc.tcl`, table in run 009), and a
+  timing ECO stage (`flow/route_eco.tcl`) repairs the routed database on its own extraction before fill.
+- Capacitance misses went from 29 pins to 4.
 
-Open, each in `signoff/pending`:
+Open in the base, each in `signoff/pending`:
 
-- **drc**: 3 NW.b1 markers where the first row above an SRAM placed MX is an FS row, 1.44 um above the edge. A row
+- **drc**: 3 NW.b1 markers where the first row above an SRAM placed MX is an FS row 1.44 um above its edge. A row
   margin of 2 um removes that row. The floorplan must change, so this needs a full run.
-- **slack** and **electrical**: the timing ECO stage of run 009 put a `sg13g2_buf_1` on a long net, timed without
-  wire, and its rerouting moved the capacitance of ring-channel outputs over the limit. The stage now keeps
-  buffers of at least `sg13g2_buf_4` and 15% from the limits.
-- **clocks**: 8 register clock pins in the candidate channel hang on a tree buffer in the score channel, whose net
-  runs out of one channel and into the other (271 ps of slew). The tree must split such a net at the channel.
-- **clock skew** (own): 0.611 ns at the slow corner, 11 ps over. The route ECO stage now slows an SRAM clock that
-  leads by more than the skew limit allows, within a slew of 180 ps at the slow corner.
+- **electrical**: 4 pins 3% to 10% over 300 fF, outputs of candidate-channel registers and one ECO buffer.
+- **clocks**: 9 register clock pins in the candidate channel hang on a tree buffer in the score channel, whose net
+  runs out of one channel and into the other (264 ps of slew). The tree must split such a net at the channel, a
+  buffer for each channel's loads.
+- **clock skew** (own): 0.655 ns at the slow corner, from a candidate-channel register (2.47 ns) to an SRAM clock
+  whose branch could not be slowed further within its slew guard. The latest registers are those of the same
+  cross-channel clock net, so the split above is also the next step for skew. Three attempts were made: the leaf
+  feeding of run 008 (0.744 ns), the channel clock cells and a smaller SRAM lead of run 009 (0.611 ns), and the
+  clock gates and the SRAM trim of run 010 (0.655 ns).
 
-Run 010, a `make signoff` of the current flow from a clean clone, was started in this session. It had not finished when these figures were written.
+Open in the ECO revision: ECO 2's patch is wrong in the database (gate-level bench, `rtl` and `equiv` fail on the
+MARGIN bits 0, 4 and 6), which also fails setup and the electrical limits on its new gates. Its plan pairs the two
+syntheses' nets by random simulation, and it must be proved at netlist level before routing. Neither ECO runs a
+timing repair, and the ECO revision was built on run 009's database, not on run 010's.
+
+The next full run needs three changes, each from the records: a row margin of 2 um (drc), a clock net split at
+each pin channel that its loads lie in (clocks and skew), and an ECO 2 plan that is proved equivalent to the
+patched synthesis before routing, then the ECO revision on the new base with a timing repair round.
+
+`scripts/scan_flush.tcl` stopped on run 010's netlist, because repair had buffered `scan_mode` through a delay
+cell that the script did not follow. It now does, and on the same netlist it passes on all ten chains and fails on
+the cut chain (record 010).
 
 The RTL is frozen at commit feafa1f, whose one-hot read select has run 008 as its reason. Coverage and mutants run
 in CI through `make test`.
@@ -88,10 +105,6 @@ only: every port matched the design cycle for cycle in all ten cases, and the be
 so no bench check can see it. Survivor 92, one arbitration cycle lost after a restart, is now caught by a check of
 the record spacing in the `backpressure` case, whose restart was aligned with a result by simulation. A change of
 one cycle in the ingest or results latency can make that case stop catching it.
-
-The ECO revision (run 011) carries both ECOs on run 009's database within their budgets, with no router or antenna
-violation. Its sign-off (`signoff run signoff/acr_eco.toml`) had not finished when these figures were written. Neither ECO runs a timing repair, and the ECO revision was not built on run 010's
-database.
 
 ## Layout of the repository
 
