@@ -48,18 +48,19 @@ logic.
 
 The insertion delay of ``clk_core``, from the pin to the registers of the block, is capped by the clock tree plan
 of :doc:`specification` to let you balance it with the tree of the tracking engine. The Liberty view gives the
-actual insertion at each corner. On the extracted base of run 009 it is:
+actual insertion at each corner. On the extracted base of run 010 it is:
 
 =======  ===============  ==================  ========
 Corner   Register mean    Latest register     Skew
 =======  ===============  ==================  ========
-slow     2.16 ns          2.40 ns             0.61 ns
-typical  1.38 ns          1.56 ns             0.42 ns
-fast     0.95 ns          1.09 ns             0.30 ns
+slow     2.18 ns          2.47 ns             0.66 ns
+typical  1.40 ns          1.62 ns             0.46 ns
+fast     0.96 ns          1.14 ns             0.35 ns
 =======  ===============  ==================  ========
 
-The SRAM clocks arrive ahead of the register mean, by 0.25 to 0.37 ns at the slow corner and 0.12 to 0.16 ns at
-the fast corner, and the skew includes them. Your ``clk_core`` must reach the pin of the block earlier than the leaf registers
+The SRAM clocks arrive ahead of the register mean, by 0.19 to 0.36 ns at the slow corner and 0.09 to 0.17 ns at
+the fast corner, and the skew includes them. The skew at the slow corner is over the plan's 0.6 ns, which the
+README lists as open. Your ``clk_core`` must reach the pin of the block earlier than the leaf registers
 of the tracking engine by that insertion, and the registers on both sides of the aiding link then see the same
 edge. The port budgets above count from the mean arrival at the port registers, and they already include the tree
 inside the block.
