@@ -309,7 +309,8 @@ Address           Name                  Access  Reset       Function
 ``0x000A``        ``SEGMENT_CYCLES``    RO      0           cycles of the last segment's processing
 ``0x000B``        ``SEARCH_CYCLES``     RO      0           cycles of the last search
 ``0x000C``        ``BEST``              RO      0           bits 9 to 0 index, 21 to 10 score, 22 valid
-``0x000D``        ``MARGIN``            RO      0           reserved for the replacement margin, reads 0
+``0x000D``        ``MARGIN``            RO      0           reserved for the margin of ECO 2, reads 0; RW in
+                                                              the ECO revision
 ``0x000E``        ``DROPPED_FRAMES``    RO      0           frames dropped since the restart, saturates at 255
 ``0x0010+s``      ``SLOT_MAP[s]``       RW      0           bits 4 to 0 channel, bit 5 enable
 ``0x0020+2s``     ``LOS_XY[s]``         RW      0           bits 15 to 0 x, 31 to 16 y

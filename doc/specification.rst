@@ -476,7 +476,8 @@ compares the top entry with that score plus a margin. The margin is held at 0 by
 (``u_margin_tie0`` to ``u_margin_tie7``), and the address of ``MARGIN`` is reserved and reads 0.
 
 The ECO replaces the eight tie cells with an 8-bit register at the ``MARGIN`` address, reset to 0 and read and
-written over the register ring. It adds eight flops, the write decode and eight bits of read path, a few dozen
+written over the register ring. Like the other search memories, it refuses a write or read while a search runs:
+the write is dropped, the read returns 0 and ``STATUS.collision`` is set. It adds eight flops, the write decode and eight bits of read path, a few dozen
 cells. The top-eight insert loop is not touched. The new flops join four leaves of the register bank, two each,
 and the nearest ``clk_core`` chain.
 
@@ -512,8 +513,8 @@ Run                 What it covers
 ==================  =====================================================================================
 
 Short runs shrink ``SEG_ROWS``, ``DUMPS_PER_EPOCH``, ``NUM_CHANNELS`` and ``NUM_CANDIDATES``, which are registers
-with the full values at reset. For the ECO revision, the patch in ``eco/`` sets the rounding and margin of the model
-and regenerates the cases it changes.
+with the full values at reset. For the ECO revision, ``model/eco_cases.py`` runs the model with the rounding and
+the ``MARGIN`` register switched on and writes ``tests/cases/eco/``: the ten runs above and a ``margin`` run.
 
 The sign-off command judges the testbench on the RTL and the netlists, coverage, mutants, equivalence,
 clock-domain crossings, timing in both modes, the layout and the power grid. Mutants are judged from the first
