@@ -35,7 +35,7 @@ export SCAN_CHAINS_CORE SCAN_BALANCE
 export RESULTS REPORTS
 
 .PHONY: all synth scan floorplan pdn place-global place cts route-global route route-eco timing image gds views \
-	clock-report test-clock-report signoff ci-flow check-floorplan check-floorplan-global test-check-floorplan \
+	clock-report test-clock-report signoff signoff-base ci-flow check-floorplan check-floorplan-global test-check-floorplan \
 	clean-flow FORCE
 
 all: timing image check-floorplan
@@ -153,14 +153,16 @@ test-clock-report: views | $(LOGS)
 	@echo "  failed as it should: $$(grep -m1 '^FAIL' $(LOGS)/test_clock_report.log)"
 
 # Everything from the RTL to GDS and views, then sign-off and the project's own checks
-# The base first, then the ECO revision on the base's database. The project's checks run whatever the
-# verdict, and make fails if any of it did.
+# The base's sign-off runs beside the ECO revision, which starts from the base's routed database. The
+# project's checks run whatever the verdict, and make fails if any of it did.
 signoff: timing $(RESULTS)/6_final.gds $(REPORTS)/6_final.png views
+	$(MAKE) -k -j2 signoff-base signoff-eco
+
+signoff-base: timing $(RESULTS)/6_final.gds $(REPORTS)/6_final.png views
 	status=0; \
 	signoff run signoff/acr.toml --record || status=1; \
 	$(MAKE) -k clock-report test-clock-report check-floorplan scan-flush test-scan-flush-bad xcheck test-xcheck-bad \
 	  || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # Floorplan and scan check

@@ -52,7 +52,11 @@ proc channel_of {iterm channels} {
     lassign [$inst getLocation] x y
   }
 
-  # Count a macro pin on the channel's edge as inside it
+  return [channel_at $x $y $channels]
+}
+
+# Count a macro pin on the channel's edge as inside it
+proc channel_at {x y channels} {
   set margin [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set index 0
   foreach channel $channels {
@@ -185,6 +189,113 @@ proc join_channel {inst channels} {
     incr index
   }
   return 0
+}
+
+# Give the loads of a clock net in each other channel a buffer of their own inside that channel
+# A tree buffer beside the east column drove registers in two pairs' channels, and its net ran out of
+# one channel and into the next through both open ends, 264 ps of clock slew at the typical corner in
+# run 010. Where the driver lies outside every channel, the channel nearest to it keeps its loads.
+proc split_channel_clock_nets {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set channels [pin_channels]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        set driver_channel [channel_of $iterm $channels]
+      } else {
+        dict lappend groups [channel_of $iterm $channels] $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set away {}
+    foreach channel [dict keys $groups] {
+      if {$channel >= 0 && $channel != $driver_channel} {
+        lappend away $channel
+      }
+    }
+    if {![llength $away] || ($driver_channel < 0 && [llength $away] == 1)} {
+      continue
+    }
+
+    # Keep the nearest channel on the net when the driver lies outside all of them
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set centres [dict create]
+    foreach channel $away {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm [dict get $groups $channel] {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set loads [llength [dict get $groups $channel]]
+      dict set centres $channel [list [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]]
+    }
+    if {$driver_channel < 0} {
+      set nearest [lindex [lsort -integer -index 1 [lmap channel $away {
+        lassign [dict get $centres $channel] x y
+        list $channel [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      }]] 0 0]
+      set away [lsearch -all -inline -not -exact $away $nearest]
+    }
+
+    # Drive each other channel's loads from a buffer at their centre
+    foreach channel $away {
+      lassign [lindex $channels $channel] left bottom right top
+      lassign [dict get $centres $channel] x y
+      set x [expr {min(max($x, $left), $right - [$master getWidth])}]
+      set y [expr {min(max($y, $bottom), $top - [$master getHeight])}]
+      set buffer [odb::dbInst_create $block $master clkbuf_leaf_channel_$count]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clknet_leaf_channel_$count]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach iterm [dict get $groups $channel] {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr count
+    }
+  }
+  puts "Gave $count channel groups of clock loads their own buffer"
+  return $count
+}
+
+# Count the clock nets whose driver and sinks lie in more than one channel
+# A buffer's input is left out, since a buffer serving another channel must be reached from outside it.
+proc cross_channel_clock_nets {} {
+  set channels [pin_channels]
+  set crossing 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set inside {}
+    foreach iterm [$net getITerms] {
+      set channel [channel_of $iterm $channels]
+      if {$channel >= 0 && ([$iterm isOutputSignal]
+          || ![string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]])} {
+        lappend inside $channel
+      }
+    }
+    if {[llength [lsort -unique $inside]] > 1} {
+      puts "Clock net [$net getName] runs in channels [lsort -unique $inside]"
+      incr crossing
+    }
+  }
+  return $crossing
 }
 
 # Keep the clock cells that lie in a channel, and move one whose loads all lie in another channel there

@@ -74,8 +74,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Bring the buffers that serve one channel into it before the tree is measured
+# Give each channel's clock loads a buffer in that channel, then bring the buffers that serve one
+# channel into it before the tree is measured
+split_channel_clock_nets
 join_channel_clock_cells
+set channels [pin_channels]
 
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -136,19 +139,30 @@ proc tree_drivers {} {
 
 # Pick the driver under the same head whose arrival, plus the delay of a branch of that length, meets
 # the target. The branch delay is modelled as a buffer delay plus a delay per um of wire.
+# A pin in a channel is fed from a driver in another channel only where no other driver is left.
 proc pick_driver {x y target head exclude} {
-  set best {}
-  foreach driver $::drivers {
-    lassign $driver inst net driver_head arrival
-    if {$driver_head ne $head || $inst eq $exclude || [llength [$net getITerms]] > 8} {
-      continue
+  set pin_channel [channel_at $x $y $::channels]
+  foreach strict {1 0} {
+    set best {}
+    foreach driver $::drivers {
+      lassign $driver inst net driver_head arrival
+      if {$driver_head ne $head || $inst eq $exclude || [llength [$net getITerms]] > 8} {
+        continue
+      }
+      lassign [$inst getLocation] driver_x driver_y
+      if {$strict && $pin_channel >= 0
+          && [channel_at $driver_x $driver_y $::channels] ni [list -1 $pin_channel]} {
+        continue
+      }
+      set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $::micron}]
+      set promise [expr {$arrival + $::buffer_delay + $distance * $::wire_delay}]
+      set cost [expr {abs($promise - $target) + $distance * 0.02e-12}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $inst $net $arrival $distance]
+      }
     }
-    lassign [$inst getLocation] driver_x driver_y
-    set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $::micron}]
-    set promise [expr {$arrival + $::buffer_delay + $distance * $::wire_delay}]
-    set cost [expr {abs($promise - $target) + $distance * 0.02e-12}]
-    if {![llength $best] || $cost < [lindex $best 0]} {
-      set best [list $cost $inst $net $arrival $distance]
+    if {[llength $best]} {
+      break
     }
   }
   return [lrange $best 1 end]
@@ -375,6 +389,7 @@ evict_channel_cells
 detailed_placement
 
 # Time the tree, then take port budgets from the new mean arrival
+puts "Clock nets between channels: [cross_channel_clock_nets]"
 foreach clock {clk_core clk_smp clk_ring} {
   report_latency $clock
 }

@@ -50,7 +50,7 @@ CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 11.34
 MACRO_HALO = 40
 # Rows are cut where they come within this of a macro's top or bottom edge, which removes one row
-MACRO_ROW_MARGIN = 1.0
+MACRO_ROW_MARGIN = 2.0
 # Shared pin channel of 24 rows between facing SRAMs
 PIN_CHANNEL = 90.72
 PIN_LAYER_EDGE_WEST_EAST = Metal3

@@ -23,7 +23,7 @@ GRID_DBU = 5
 PASSING_CELLS = r"sg13g2_(buf|dlygate|and2)"
 ROW_HEIGHT = 3.78
 # Free space kept between a cell row and a macro's top or bottom edge, for Metal1 and N-well spacing
-MIN_ROW_MARGIN = 1.0
+MIN_ROW_MARGIN = 2.0
 
 failures = []
 
