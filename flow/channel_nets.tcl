@@ -147,6 +147,72 @@ proc split_channel_nets {tag} {
   puts "Channel nets ($tag): $buffers buffers and $ties ties added at [llength $channels] pin channels"
 }
 
+# Buffer the long nets that leave a channel at its open end
+# A register in a channel whose loads lie far outside drove up to 1,200 um of wire through the open end,
+# 331 fF at the slow corner in run 010, and the repair on the extraction left it. A buffer at the open
+# end drives the loads outside, and the register keeps its loads inside the channel.
+proc buffer_channel_exits {tag length_max} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set channels [pin_channels]
+  set buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net isDoNotTouch]
+        || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set outside {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[channel_of $iterm $channels] < 0} {
+        lappend outside $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $outside] || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set channel [channel_of $driver $channels]
+    if {$channel < 0} {
+      continue
+    }
+
+    # Estimate the wire as the way to the open end plus the half perimeter of the loads outside
+    lassign [lindex [lindex $channels $channel] 4] mouth_x mouth_y
+    lassign [[$driver getInst] getLocation] x y
+    set left $mouth_x
+    set right $mouth_x
+    set bottom $mouth_y
+    set top $mouth_y
+    foreach iterm $outside {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set left [expr {min($left, $load_x)}]
+      set right [expr {max($right, $load_x)}]
+      set bottom [expr {min($bottom, $load_y)}]
+      set top [expr {max($top, $load_y)}]
+    }
+    set length [expr {double(abs($x - $mouth_x) + abs($y - $mouth_y) + $right - $left + $top - $bottom) / $micron}]
+    if {$length <= $length_max} {
+      continue
+    }
+
+    set buffer [odb::dbInst_create $block $master "${tag}_exit_$buffers"]
+    $buffer setLocation $mouth_x $mouth_y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${tag}_exit_${buffers}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $outside {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr buffers
+  }
+  puts "Channel exits ($tag): $buffers nets over $length_max um buffered at the open end"
+}
+
 # Fence each pin channel for the cells that serve its macros
 # Repair and timing buffers that only pass through a channel were legalized into it and took the
 # tracks at its open end, so every channel is an exclusive region. Cells outside its group are kept out.

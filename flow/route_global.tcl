@@ -15,13 +15,15 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(LAYE
 
 global_route -congestion_report_file $::env(REPORTS)/7_congestion.rpt -verbose
 
-# Give every net that meets a pin channel its own buffer at the open end, and legalize
+# Give every net that meets a pin channel, and every long net that leaves one, its own buffer at the
+# open end, and legalize
 estimate_parasitics -global_routing
 puts "Timing at global route, before repair:"
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 split_channel_nets route
+buffer_channel_exits route $::env(CHANNEL_EXIT_LENGTH)
 evict_channel_cells
 detailed_placement
 global_route -end_incremental

@@ -76,6 +76,8 @@ MACRO_STRIPE_PITCH = 30.0
 PLACE_DENSITY = 0.60
 # Strip kept free beyond the open end of each pin channel during global placement
 CHANNEL_STRIP = 150
+# Estimated wire of a net leaving a channel over which it gets a buffer at the open end, about 240 fF
+CHANNEL_EXIT_LENGTH = 900
 MIN_ROUTING_LAYER = Metal2
 MAX_ROUTING_LAYER = Metal5
 
