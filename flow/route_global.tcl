@@ -13,17 +13,21 @@ set_global_routing_layer_adjustment Metal2 $::env(LAYER_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(LAYER_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUST_ABOVE)
 
+# Buffer the long nets that leave a channel at its open end, before the routes are built
+# The buffers go in ahead of any estimate, since cells added to the database after the estimate from
+# the global routes stopped the next one (EST-0104).
+buffer_channel_exits route $::env(CHANNEL_EXIT_LENGTH)
+detailed_placement
+
 global_route -congestion_report_file $::env(REPORTS)/7_congestion.rpt -verbose
 
-# Give every net that meets a pin channel, and every long net that leaves one, its own buffer at the
-# open end, and legalize
+# Give every net that meets a pin channel its own buffer at the open end, and legalize
 estimate_parasitics -global_routing
 puts "Timing at global route, before repair:"
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 split_channel_nets route
-buffer_channel_exits route $::env(CHANNEL_EXIT_LENGTH)
 evict_channel_cells
 detailed_placement
 global_route -end_incremental
