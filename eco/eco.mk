@@ -18,11 +18,13 @@ ECO_DIRS = $(ECO_RESULTS) $(ECO_REPORTS)/eco1 $(ECO_REPORTS)/eco2 $(ECO_LOGS) $(
 # Each margin tie of the base gives its net to the register bit of the same number
 ECO_MARGIN_TIES = $(foreach bit,0 1 2 3 4 5 6 7,'u_search.u_margin_tie$(bit)=u_regs.margin[$(bit)]_reg')
 
-.PHONY: eco eco1 eco2 eco-gds eco-timing eco-scan-flush test-eco-count
+.PHONY: eco eco1 eco2 eco2-plan eco2-plan-check eco-gds eco-timing eco-scan-flush test-eco-count test-eco2-plan-bad
 
 eco: eco1 eco2 eco-gds
 eco1: $(ECO_REPORTS)/eco1_count.txt
 eco2: $(ECO_REPORTS)/eco2_count.txt
+eco2-plan: $(ECO_REPORTS)/eco2_plan.txt
+eco2-plan-check: $(ECO_REPORTS)/eco2_check.txt
 eco-gds: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_DIRS):
@@ -56,7 +58,18 @@ $(ECO_REPORTS)/eco2_plan.txt: $(ECO_RESULTS)/1_synth.v $(ECO_BASE_SYNTH) eco/eco
 	$(PYTHON) eco/eco2_cones.py $(ECO_BASE_SYNTH) $< --liberty $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) \
 	  --replace $(ECO_MARGIN_TIES) --prefix eco2 --plan $@ 2>&1 | tee $(ECO_LOGS)/eco2_cones.log
 
-$(ECO_STAMPS)/eco2.sha: $(ECO_RESULTS)/6_eco1.odb $(ECO_REPORTS)/eco2_plan.txt FORCE | $(ECO_DIRS)
+# Proof of the plan on the base synthesis, which the database waits for
+ECO2_CHECK = $(PYTHON) eco/eco2_check.py $(ECO_BASE_SYNTH) $(ECO_RESULTS)/1_synth.v \
+	--liberty $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) --yosys $(YOSYS) --top $(TOP)
+
+$(ECO_REPORTS)/eco2_check.txt: $(ECO_REPORTS)/eco2_plan.txt $(ECO_RESULTS)/1_synth.v $(ECO_BASE_SYNTH) \
+		eco/eco2_check.py eco/eco2_check.tcl | $(ECO_DIRS)
+	$(ECO2_CHECK) --plan $< --build $(ECO_FLOW)/eco2_check 2>&1 | tee $(ECO_LOGS)/eco2_check.log
+	grep -q "^ECO2 CHECK PASS" $(ECO_LOGS)/eco2_check.log
+	cp $(ECO_LOGS)/eco2_check.log $@
+
+$(ECO_STAMPS)/eco2.sha: $(ECO_RESULTS)/6_eco1.odb $(ECO_REPORTS)/eco2_plan.txt $(ECO_REPORTS)/eco2_check.txt FORCE \
+		| $(ECO_DIRS)
 	@$(PYTHON) flow/stamp.py $@ eco/eco2.tcl eco/reroute.tcl $(COMMON) $(ECO_RESULTS)/6_eco1.odb \
 	  $(ECO_REPORTS)/eco2_plan.txt $(ECO_BASE_CHAINS)
 
@@ -97,6 +110,17 @@ test-eco-count: | $(CHECKS)
 	@grep -q "cells_moved 1 is over the budget" $(CHECKS)/test_eco_count.log || \
 	  { cat $(CHECKS)/test_eco_count.log; echo "the ECO count failed, but not on the moved SRAM"; exit 1; }
 	@echo "  failed as it should: $$(grep -m1 'ECO COUNT FAIL' $(CHECKS)/test_eco_count.log)"
+
+# Show that the proof fails on a plan whose margin[5] flop holds its own output
+test-eco2-plan-bad: $(ECO_RESULTS)/1_synth.v $(ECO_BASE_SYNTH) | $(CHECKS)
+	@echo "eco2_check.py on tests/cases/eco2/margin_hold_plan.txt"
+	@if $(ECO2_CHECK) --plan tests/cases/eco2/margin_hold_plan.txt --build $(CHECKS)/test_eco2_plan_bad \
+	    > $(CHECKS)/test_eco2_plan_bad.log 2>&1; then \
+	  cat $(CHECKS)/test_eco2_plan_bad.log; echo "the ECO 2 proof passed a plan with margin[5] stuck"; exit 1; \
+	fi
+	@grep -q "ECO2 CHECK FAIL: .*u_regs.margin\[5\]_reg.D" $(CHECKS)/test_eco2_plan_bad.log || \
+	  { cat $(CHECKS)/test_eco2_plan_bad.log; echo "the ECO 2 proof failed, but not on margin[5]"; exit 1; }
+	@echo "  failed as it should: $$(grep -m1 'ECO2 CHECK FAIL' $(CHECKS)/test_eco2_plan_bad.log)"
 
 # ECO revision's RTL and testbench, both patches applied to a copy of rtl/ and tb/
 ECO_RTL ?= build/eco/rtl
@@ -222,5 +246,5 @@ eco-clock-report: eco-views
 signoff-eco: eco eco-rtl eco-views
 	status=0; \
 	signoff run signoff/acr_eco.toml --record || status=1; \
-	$(MAKE) -k eco-clock-report eco-scan-flush || status=1; \
+	$(MAKE) -k eco-clock-report eco-scan-flush test-eco2-plan-bad || status=1; \
 	exit $$status

@@ -18,6 +18,14 @@ WIDTH = 64 * WORDS
 MASK = (1 << WIDTH) - 1
 DENSITIES = [0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.03, 0.97]
 
+# A net of the change that the random patterns set to its rarer value fewer than RARE times gets a segment
+# of its own, in which the leaves of its cone repeat its hits and every other leaf is drawn afresh.
+# One register address and an idle search together hit in about one pattern of 8192, too few to tell a
+# written register from one that holds, or a read select from any net that happens to cover it.
+RARE = 16
+SEGMENT = 2048
+SEGMENTS_MAX = 8
+
 
 def fail(message):
     print(f"ECO2 CONES FAIL: {message}", flush=True)
@@ -107,11 +115,15 @@ def generator(key):
     return random.Random(hashlib.sha256(key.encode()).digest())
 
 
+def ones(value):
+    return bin(value).count("1")
+
+
 # Random bits of one leaf, in words of mixed density
-def pattern(key):
+def pattern(key, words=WORDS):
     source = generator(key)
     value = 0
-    for word in range(WORDS):
+    for word in range(words):
         density = DENSITIES[word % len(DENSITIES)]
         bits = sum(1 << bit for bit in range(64) if source.random() < density)
         value |= bits << (64 * word)
@@ -120,10 +132,10 @@ def pattern(key):
 
 # Random words of one bus, often small, one-hot or one-cold, so that register addresses and wide compares
 # are hit too
-def bus_words(key):
+def bus_words(key, width=WIDTH):
     source = generator(key)
     words = []
-    for _ in range(WIDTH):
+    for _ in range(width):
         draw = source.random()
         if draw < 0.4:
             words.append(source.randrange(32))
@@ -138,50 +150,90 @@ def bus_words(key):
 
 # Simulated value of every net, with registers, ports, macros and kept ties as named random leaves
 class Values:
-    def __init__(self, netlist, library, replace, aliases):
+    def __init__(self, netlist, library, replace, aliases, segments=()):
         self.netlist = netlist
         self.library = library
         self.replace = replace
         self.aliases = aliases
+        self.segments = segments
         self.memo = {}
         self.patterns = {}
         self.buses = {}
 
+    def random_value(self, key, suffix, width):
+        bus = re.match(r"^(.*)\[(\d+)\](.*)$", key) or re.match(r"^(R:.*:A_\w+):(\d+)()$", key)
+        if bus:
+            name = bus.group(1) + "[]" + bus.group(3) + suffix
+            if name not in self.buses:
+                self.buses[name] = bus_words(name, width)
+            bit = int(bus.group(2)) % 64
+            return sum(((word >> bit) & 1) << index for index, word in enumerate(self.buses[name]))
+        return pattern(key + suffix, width // 64)
+
+    # Random part first, then one segment a rare net
     def leaf_value(self, key):
         if key not in self.patterns:
-            bus = re.match(r"^(.*)\[(\d+)\](.*)$", key) or re.match(r"^(R:.*:A_\w+):(\d+)()$", key)
-            if bus:
-                name = bus.group(1) + "[]" + bus.group(3)
-                if name not in self.buses:
-                    self.buses[name] = bus_words(name)
-                bit = int(bus.group(2)) % 64
-                self.patterns[key] = sum(((word >> bit) & 1) << index
-                                         for index, word in enumerate(self.buses[name]))
-            else:
-                self.patterns[key] = pattern(key)
+            value = self.random_value(key, "", WIDTH)
+            for index, (support, hits) in enumerate(self.segments):
+                if key in support:
+                    segment = sum(((value >> hits[bit % len(hits)]) & 1) << bit for bit in range(SEGMENT))
+                else:
+                    segment = self.random_value(key, f"#{index}", SEGMENT)
+                value |= segment << (WIDTH + SEGMENT * index)
+            self.patterns[key] = value
         return self.patterns[key]
 
-    def leaf(self, net):
+    # Constant, leaf key with its polarity, or None for a gate output
+    def leaf_key(self, net):
         netlist = self.netlist
         if net in ("1'h0", "1'b0"):
             return 0
         if net in ("1'h1", "1'b1"):
-            return MASK
+            return 1
         if net not in netlist.driver:
-            return self.leaf_value(f"P:{net}") if netlist.ports.get(net) == "input" else 0
+            return (f"P:{net}", False) if netlist.ports.get(net) == "input" else 0
         name, pin, bit = netlist.driver[net]
         master, _ = netlist.instances[name]
         if master in ("sg13g2_tielo", "sg13g2_tiehi"):
             stem = tie_stem(name)
             if stem is None:
-                return MASK if master == "sg13g2_tiehi" else 0
-            return self.leaf_value(self.replace.get(stem, f"T:{stem}"))
+                return int(master == "sg13g2_tiehi")
+            return (self.replace.get(stem, f"T:{stem}"), False)
         if self.library[master]["outputs"][pin] is None:
             register = self.aliases.get(name, name)
             if pin == "Q_N":
-                return ~self.leaf_value(f"R:{register}:Q:0") & MASK
-            return self.leaf_value(f"R:{register}:{pin}:{bit}")
+                return (f"R:{register}:Q:0", True)
+            return (f"R:{register}:{pin}:{bit}", False)
         return None
+
+    def leaf(self, net):
+        key = self.leaf_key(net)
+        if key is None:
+            return None
+        if key in (0, 1):
+            return MASK if key else 0
+        value = self.leaf_value(key[0])
+        return ~value & MASK if key[1] else value
+
+    # Leaf keys of the cone that drives a net
+    def support(self, net):
+        keys = set()
+        pending = [net]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            key = self.leaf_key(net)
+            if key is not None:
+                if key not in (0, 1):
+                    keys.add(key[0])
+                continue
+            name, _, _ = self.netlist.driver[net]
+            master, pins = self.netlist.instances[name]
+            pending += [bits[0] for pin, bits in pins.items() if pin not in self.library[master]["outputs"]]
+        return keys
 
     def of(self, net):
         stack = [net]
@@ -226,6 +278,7 @@ def main():
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--plan", required=True)
     args = parser.parse_args()
+    global MASK
 
     library = read_liberty(args.liberty)
     print(f"Reading {args.base}", flush=True)
@@ -267,30 +320,73 @@ def main():
     if missing:
         fail(f"registers of the base missing from the new netlist: {' '.join(missing[:10])}")
 
-    # Simulate both netlists on the same leaves
-    print(f"Simulating both netlists on {WIDTH} patterns", flush=True)
-    base_values = Values(base, library, replace, {})
-    new_values = Values(new, library, {}, aliases)
+    # Compare the inputs of every register and macro, and every output port
+    def compare(base_values, new_values):
+        changed = []
+        added = []
+        for name, pins in sorted(new_registers.items()):
+            master = new.instances[name][0]
+            if name not in base_registers and name not in aliases:
+                added.append(name)
+                continue
+            base_pins = base.instances[aliases.get(name, name)][1]
+            for pin, bits in pins.items():
+                if pin in library[master]["outputs"]:
+                    continue
+                for index, net in enumerate(bits):
+                    base_net = base_pins.get(pin, [None] * len(bits))[index]
+                    if base_net is None or new_values.of(net) != base_values.of(base_net):
+                        changed.append((name, pin, index, net))
+        return changed, added
+
+    # Find the rare nets of the change on random patterns alone
+    print(f"Simulating both netlists on {WIDTH} random patterns", flush=True)
+    first_values = Values(new, library, {}, aliases)
+    changed, added = compare(Values(base, library, replace, {}), first_values)
+    roots = [bits[0] for name in added for pin, bits in sorted(new.instances[name][1].items())
+             if pin not in library[new.instances[name][0]]["outputs"]]
+    roots += [net for _, _, _, net in changed]
+    cone = set()
+    pending = list(roots)
+    while pending:
+        net = pending.pop()
+        if net in cone or first_values.leaf_key(net) is not None:
+            continue
+        cone.add(net)
+        master, pins = new.instances[new.driver[net][0]]
+        pending += [bits[0] for pin, bits in pins.items() if pin not in library[master]["outputs"]]
+
+    # Add a segment for the rarest net left, until none is rare
+    segments = []
+    while True:
+        width = WIDTH + SEGMENT * len(segments)
+        MASK = (1 << width) - 1
+        values = Values(new, library, {}, aliases, segments)
+        rare = []
+        for net in sorted(cone):
+            value = values.of(net)
+            hits = min(ones(value), width - ones(value))
+            if 0 < hits < RARE:
+                rare.append((hits, net, value if ones(value) == hits else ~value & MASK))
+        if not rare:
+            break
+        if len(segments) == SEGMENTS_MAX:
+            fail(f"{len(rare)} nets of the change still take their rarer value in fewer than {RARE} "
+                 f"patterns, {clean(min(rare)[1])} in {min(rare)[0]}")
+        hits, net, value = min(rare)
+        segments.append((values.support(net), [bit for bit in range(width) if value >> bit & 1]))
+        print(f"  {clean(net)} takes its rarer value in {hits} patterns: segment {len(segments)} repeats them "
+              f"on {len(segments[-1][0])} leaves", flush=True)
+
+    # Simulate both netlists on the random patterns and the segments
+    MASK = (1 << (WIDTH + SEGMENT * len(segments))) - 1
+    print(f"Simulating both netlists on {WIDTH + SEGMENT * len(segments)} patterns", flush=True)
+    base_values = Values(base, library, replace, {}, segments)
+    new_values = Values(new, library, {}, aliases, segments)
     known = {}
     for net in list(base.driver) + [port for port, direction in base.ports.items() if direction == "input"]:
         known.setdefault(base_values.of(net), net)
-
-    # Compare the inputs of every register and macro, and every output port
-    changed = []
-    added = []
-    for name, pins in sorted(new_registers.items()):
-        master = new.instances[name][0]
-        if name not in base_registers and name not in aliases:
-            added.append(name)
-            continue
-        base_pins = base.instances[aliases.get(name, name)][1]
-        for pin, bits in pins.items():
-            if pin in library[master]["outputs"]:
-                continue
-            for index, net in enumerate(bits):
-                base_net = base_pins.get(pin, [None] * len(bits))[index]
-                if base_net is None or new_values.of(net) != base_values.of(base_net):
-                    changed.append((name, pin, index, net))
+    changed, added = compare(base_values, new_values)
     for port, direction in sorted(new.ports.items()):
         if direction == "output" and new_values.of(port) != base_values.of(port):
             fail(f"output port {port} differs, which this script does not rewire")
@@ -358,15 +454,24 @@ def main():
         lines.append(f"register {clean(name)} {new.instances[name][0]}")
     for name in added:
         master, pins = new.instances[name]
+        outputs = {}
         for pin, bits in sorted(pins.items()):
             net = bits[0]
             if pin in library[master]["outputs"]:
                 value = new_values.of(net)
-                lines.append(f"pin {clean(name)} {pin} " + (signal(known[value]) if value in known else new_net(net)))
+                outputs[pin] = signal(known[value]) if value in known else new_net(net)
+                lines.append(f"pin {clean(name)} {pin} {outputs[pin]}")
             elif pin == "CLK":
                 lines.append(f"pin {clean(name)} {pin} clock {netref(net).split(' ', 1)[1]}")
             else:
                 lines.append(f"pin {clean(name)} {pin} {netref(net)}")
+
+        # Refuse a new register whose data is its own output on every pattern, as it would never load
+        for pin, bits in pins.items():
+            if pin not in library[master]["outputs"] and pin != "CLK" and \
+                    new_values.of(bits[0]) in [new_values.of(out[0]) for out_pin, out in pins.items()
+                                               if out_pin in library[master]["outputs"]]:
+                fail(f"{clean(name)}/{pin} equals the register's own output on all patterns")
     # Gates that netref would copy for a net, beyond those already copied
     def copy_cost(net, seen):
         while net in new.driver and transparent(new.instances[new.driver[net][0]][0]):
@@ -427,10 +532,14 @@ def main():
             kind, difference, ceiling = "and", old_value & ~new_value, ~new_value & MASK
         else:
             kind = None
+        if kind and ones(difference) < RARE:
+            print(f"  {clean(register)}/{pin}: the change shows in {ones(difference)} patterns only, "
+                  f"too few to pick a patch term", flush=True)
+            kind = None
         best = None
         if kind:
             terms = []
-            for candidate in cone_nets(net):
+            for candidate in sorted(cone_nets(net)):
                 value = new_values.of(candidate)
                 for inverted in (False, True):
                     term = ~value & MASK if inverted else value

@@ -16,6 +16,7 @@ STEPS = [
     ("four-state run on a bad input", ["make", "test-xcheck-bad"]),
     ("ECO revision bench", ["make", "-j4", "eco-bench"]),
     ("ECO bench on a bad input", ["make", "test-eco-bench-bad"]),
+    ("ECO 2 proof on a bad plan", ["make", "test-eco2-plan-bad"]),
 ]
 
 VERDICTS = ("SIGNOFF PASS", "SIGNOFF OPEN", "SIGNOFF PARTIAL")
