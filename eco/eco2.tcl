@@ -1,7 +1,7 @@
 # ECO 2: margin register of the best-candidate hold
 source flow/common.tcl
 source eco/reroute.tcl
-load_stage $::env(ECO_START)
+load_stage $::env(ECO_START) {slow fast}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set fanout_limit 8
@@ -595,7 +595,8 @@ while {1} {
 puts "Swept $swept dead cells"
 global_connect
 
-# Legalize and reroute
+# Size and buffer the new cells, then legalize and reroute
+repair_new_cells
 set nets {}
 dict for {name net} $touched {
   if {[$block findNet $name] ne "NULL"} {

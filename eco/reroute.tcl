@@ -28,6 +28,73 @@ proc signal_nets {inst} {
   return $nets
 }
 
+# Repair the drive and timing of the new cells, with every net that they do not touch held
+# The gates of an ECO plan are the smallest of their kind, and in run 011 one of them drove sixteen loads
+# and another 190 fF, 1.4 ns over the setup limit. Cells of the base cannot be held as well, since repair
+# then stops on a buffer before one of their pins (RSZ-3006), so any base cell that repair resizes is
+# put back afterwards, and the round stops if repair removed one.
+proc repair_new_cells {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $::round_cells [$inst getName]]} {
+      dict set masters [$inst getName] [$inst getMaster]
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
+      continue
+    }
+    set new 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $::round_cells [[$iterm getInst] getName]]} {
+        set new 1
+        break
+      }
+    }
+    if {!$new} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "Repair of the new cells: [llength $held_nets] nets of the base held"
+
+  set ::clock_tree_built 1
+  read_constraints func
+  free_scan_controls
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  estimate_parasitics -placement
+  puts "Timing of the edit on placement estimates, before repair:"
+  report_worst_slack -max
+  report_worst_slack -min
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+
+  # Put back the base cells that repair resized
+  set restored 0
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "repair removed $name, a cell of the base"
+    }
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  puts "Repair of the new cells: $restored base cells resized by repair put back"
+  estimate_parasitics -placement
+  puts "Timing of the edit on placement estimates, after repair:"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # Legalize the new cells, fill, and reroute every net that they or the edit touched
 proc finish_round {touched} {
   set block [ord::get_db_block]

@@ -23,8 +23,10 @@ except = [
   "u_mixer.u_bias_tie.*",
   "u_search.u_margin_tie*",
   "u_regs.margin*",
+  "_67360_",
+  "_67365_",
 ]
-reason = "ECO 1 swaps the mixer's bias tie for a high tie. ECO 2 replaces the eight margin ties by the margin register, whose flops join existing clock leaves, and adds its write decode and read-back gates, which are new cells and change nothing that is frozen."
+reason = "ECO 1 swaps the mixer's bias tie for a high tie. ECO 2 replaces the eight margin ties by the margin register, whose flops join existing clock leaves, and adds its write decode and read-back gates, which are new cells and change nothing that is frozen. Its new collision-flag cone leaves the old one's two gates (_67360_, _67365_ of the base synthesis) without loads, and eco2.tcl removes them."
 
 # Each ECO adds at most 150 cells and moves at most 1% of the base's placed cells
 # Both bounds hold the two ECOs together to the budget of one. scripts/eco_count.py holds each ECO alone
