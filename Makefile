@@ -134,12 +134,13 @@ $(eval $(call corner_views,typ,$(CORNER_TYP)))
 $(eval $(call corner_views,fast,$(CORNER_FAST)))
 
 # Insertion delay and skew of clk_core over every sink, one corner a session, on the extracted views
+# A corner that fails must not stop the others under pipefail, so the verdict is read from each log.
 CLOCK_REPORT = $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl
 
 clock-report: views | $(LOGS)
 	@status=0; \
 	for corner in slow typ fast; do \
-	  CORNER=$$corner VIEWS=$(VIEWS) $(CLOCK_REPORT) 2>&1 | tee $(LOGS)/clock_report_$$corner.log; \
+	  CORNER=$$corner VIEWS=$(VIEWS) $(CLOCK_REPORT) 2>&1 | tee $(LOGS)/clock_report_$$corner.log || true; \
 	  grep -q "^PASS" $(LOGS)/clock_report_$$corner.log || status=1; \
 	done; \
 	exit $$status

@@ -237,7 +237,7 @@ eco-clock-report: eco-views
 	@status=0; \
 	for corner in slow typ fast; do \
 	  CORNER=$$corner VIEWS=$(ECO_VIEWS) RESULTS=$(ECO_RESULTS) $(CLOCK_REPORT) 2>&1 | \
-	    tee $(ECO_LOGS)/clock_report_$$corner.log; \
+	    tee $(ECO_LOGS)/clock_report_$$corner.log || true; \
 	  grep -q "^PASS" $(ECO_LOGS)/clock_report_$$corner.log || status=1; \
 	done; \
 	exit $$status
