@@ -8,7 +8,7 @@ heading. It is one flat level of about 40,500 cells (50,000 placed, with buffers
 
 <img src="doc/images/acr_routed.png" alt="Routed block" width="480">
 
-The picture is the routed base of run 010, drawn from its GDS: ring banks in the west column, candidate and
+The picture is the routed base of run 012, drawn from its GDS: ring banks in the west column, candidate and
 score RAMs in the east column, context and cross-product RAMs along the south. Each facing pair of SRAMs shares a
 pin channel that holds its own registers.
 
@@ -16,82 +16,78 @@ pin channel that holds its own registers.
 
 Release 1.0 is the commit tagged `release-1.0`. It holds two revisions of the block: the frozen base, and the ECO
 revision, which carries ECO 1 (mixer rounding) and ECO 2 (best candidate held by a margin) on the base's routed
-database. **Neither revision is signed off.** The base meets setup, hold, LVS, antennas, IR drop and the function
-checks, and misses three of sign-off's checks and the project's clock skew limit by small margins. The ECO
-revision's ECO 2 is wrong in the database. Each miss is listed with its figure and cause in `signoff/pending` and
-below.
+database. **Neither revision is signed off.** The base meets setup, hold, DRC, LVS, IR drop and the function
+checks, and misses sign-off's antenna (1 net), electrical (1 pin) and clock slew (2 pins) checks and the project's
+clock skew limit at the slow corner. The ECO revision's ECO 2 is now correct and proved, and misses setup by
+0.664 ns into the new MARGIN flops. Each miss is listed with its figure and cause in `signoff/pending` and below.
 
-The base's figures come from run 010, one `make signoff` from a clean clone, whose flow files are those of commit
-f715f4f. The ECO revision's come from run 011, built on the database of run 009, an earlier closure run of the same
-session. Their records are `runs/010_closure_clock.rst`, `runs/011_eco_revision.rst` and `runs/009_closure.rst`.
+The figures of both revisions come from run 012, one `make signoff` from a clean clone whose base flow files are
+those of commit 22e8c1d and whose ECO scripts are those of commit 7f56c12 (record `runs/012_closure_channels.rst`).
+The machine that held run 012 stopped after both sign-off records were written and before the ECO revision's DRC
+verdict, clock report and scan flush were read; those three are not measured for run 012.
 
 ## Targets and results
 
-| Target | Specification | Base, run 010 | ECO revision, run 011 |
+| Target | Specification | Base, run 012 | ECO revision, run 012 |
 |---|---|---|---|
-| Core clock, setup at the slow corner, extracted | 8.68 ns | +0.097 ns | -0.780 ns, 5 endpoints into the MARGIN flops |
-| Hold, every corner, extracted | met | +0.049 ns (fast) | met |
-| Scan shift, setup and hold | 40 ns | setup +3.94 ns, hold +0.049 ns | met |
-| Insertion delay / skew of `clk_core` | 3.0 ns / 0.6 ns | slow 2.47 / 0.655 (skew over), typical 1.62 / 0.46, fast 1.14 / 0.35 | slow 2.40 / 0.613 (skew over), typical 1.56 / 0.42, fast 1.09 / 0.30 |
-| Clock slew at the clock pins, typical | 150 ps | 264 ps on 9 pins of `u_search.candidate_capture[1]` | 271 ps on 8 pins (run 009's base) |
-| Capacitance, slew and fanout | Liberty limits, fanout 8 | 4 pins over 300 fF (worst 331 fF) | 9 over 300 fF, 4 over slew, 1 over fanout |
+| Core clock, setup at the slow corner, extracted | 8.68 ns | +0.249 ns | -0.664 ns, 4 endpoints into `u_regs.margin` |
+| Hold, every corner, extracted | met | +0.045 ns (shift, fast) | +0.045 ns |
+| Scan shift, setup and hold | 40 ns | setup +4.444 ns, hold +0.045 ns | |
+| Insertion delay / skew of `clk_core` | 3.0 ns / 0.6 ns | slow 2.478 / 0.664 (skew over), typical 1.621 / 0.472, fast 1.132 / 0.342 | not measured |
+| Clock slew at the clock pins, typical | 150 ps | 168.8 ps on 2 pins of `u_search.candidate_capture[0]` | same as the base |
+| Capacitance, slew and fanout | Liberty limits, fanout 8 | 1 pin over 300 fF (313.2 fF, a delay gate used as a fanout buffer) | same pin, 313.3 fF |
 | Global routing | no overflow | 0 overflow units | |
-| Detailed routing, antennas | no violation | 0 router violations; antenna check passes | 0; passes |
-| Kit DRC deck | no violation | 3 NW.b1 at SRAM top edges | the base's 3 NW.b1 |
+| Detailed routing, antennas | no violation | 0 router violations; 1 antenna net (Metal2 ratio 304 against 200) | antenna check passes |
+| Kit DRC deck | no violation | clean | not read |
 | LVS | clean | passes | passes |
-| RTL against the final netlist | proved | every output and macro input proved; 17 of 7,218 register next states rest on random cycles | 7 registers of ECO 2 differ |
-| Gate-level bench on the final netlist | passes | passes | `margin` and `registers` fail on MARGIN reads |
-| Static IR drop | 3% a rail | 0.13% (VDD), 0.12% (VSS), fed at the TopMetal2 strap crossings | 0.13% (VDD), 0.11% (VSS) |
-| Power on the workload | | 56.8 mW, 29.6 mW of it in the clock network | 56.3 mW |
+| RTL against the final netlist | proved | passes | passes |
+| Gate-level bench on the final netlist | passes | passes | passes |
+| Frozen macros, placement and clock tree | ECO cells only | | passes |
+| Static IR drop | 3% a rail | 0.168% (VDD), 0.100% (VSS), fed at the TopMetal2 strap crossings | passes |
+| Power on the workload | | 56.66 mW | 56.77 mW |
 | Utilization at start, outline | 46%, 1.6:1, die at most 5,400,000 um2 | 46.0%, core 2,906.40 x 1,818.18 um, die 5,387,387 um2 | same outline |
 | Segment processing, 32 channels | at most 38,400 cycles | 38,400 (bench `workload`) | 38,400 |
 | Search, 16 satellites x 1,024 candidates | at most 16,500 cycles | 16,394 (bench `workload`) | 16,394 |
-| Coverage | 90% of lines and branches | 99.2% / 98.3% | 99.2% / 98.3% |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 27 of 30, 17 of 20 (on the patched RTL and bench) |
+| Coverage | 90% of lines and branches | 99.24% / 98.28% | passes |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | passes |
 | Cells | about 40,500 (planned at `TAPS` = 6, the lowest accepted value; first estimate 32,000) | 40,464 flat without buffers | |
-| Scan chains | 8 on `clk_core` within 10%, 1 each on `clk_smp`, `clk_ring` | 842 to 843, 145, 268 flops; flush passes, and fails on a cut chain | chain 2 gains 8 flops (851); flush passes on all ten |
-| ECO 1 | at most 150 added, 1% moved | | 1 added, 1 removed, 0 moved of 50,464 |
-| ECO 2 | at most 150 added, 1% moved | | 48 added, 8 removed, 0 moved of 50,464 |
+| Scan chains | 8 on `clk_core` within 10%, 1 each on `clk_smp`, `clk_ring` | 843 to 844, 145, 268 flops; flush passes, and fails on a cut chain | not measured |
+| ECO 1 | at most 150 added, 1% moved | | 7 added, 1 removed, 0 moved |
+| ECO 2 | at most 150 added, 1% moved | | 72 added, 10 removed, 0 moved of 50,713; plan proved before the database |
 
 ## Status
 
-Runs 009 and 010 closed these items of the first full pass (runs 007 and 008), each cause and fix with figures
-before and after in their records:
+Closed since the first full pass (runs 007 and 008), each cause and fix with figures before and after in records
+009, 010 and 012:
 
 - LVS passes. Its five faults were the Metal1 rail of the row along each R0 SRAM's bottom edge, which overlapped the
-  macro by 0.22 um. Rows now keep 1 um from the SRAMs' top and bottom edges, and the floorplan check holds that.
-- The kit's DRC deck went from 3,558 markers to 3.
-- Setup went from -1.209 ns to +0.097 ns and hold is met. The one-hot read select takes the ring channels' address
-  path from a flop. The flow's wire RC comes from the extraction (`flow/layer_rc.tcl`, table in run 009), and a
-  timing ECO stage (`flow/route_eco.tcl`) repairs the routed database on its own extraction before fill.
-- Capacitance misses went from 29 pins to 4.
+  macro. Rows now keep 2 um from the SRAMs' top and bottom edges, and the floorplan check holds that.
+- The kit's DRC deck went from 3,558 markers to 0 (run 012).
+- Setup went from -1.209 ns to +0.249 ns and hold is met at every corner in both modes. The flow's wire RC comes
+  from the extraction (`flow/layer_rc.tcl`, table in run 009), and a timing ECO stage (`flow/route_eco.tcl`)
+  repairs the routed database on its own extraction before fill.
+- Capacitance misses went from 29 pins to 1, and clock slew from 9 pins at 264 ps to 2 pins at 168.8 ps: each pin
+  channel's clock loads have their own buffer, and long nets leaving a channel are buffered at its open end.
+- ECO 2 is correct: its plan is proved equivalent to the patched synthesis before the database stage
+  (`eco/eco2_check.py`, which fails as it should on a wrong plan), and the ECO revision passes the gate-level
+  bench, `rtl`, `equiv` and `frozen`.
 
 Open in the base, each in `signoff/pending`:
 
-- **drc**: 3 NW.b1 markers where the first row above an SRAM placed MX is an FS row 1.44 um above its edge. A row
-  margin of 2 um removes that row. The floorplan must change, so this needs a full run.
-- **electrical**: 4 pins 3% to 10% over 300 fF, outputs of candidate-channel registers and one ECO buffer.
-- **clocks**: 9 register clock pins in the candidate channel hang on a tree buffer in the score channel, whose net
-  runs out of one channel and into the other (264 ps of slew). The tree must split such a net at the channel, a
-  buffer for each channel's loads.
-- **clock skew** (own): 0.655 ns at the slow corner, from a candidate-channel register (2.47 ns) to an SRAM clock
-  whose branch could not be slowed further within its slew guard. The latest registers are those of the same
-  cross-channel clock net, so the split above is also the next step for skew. Three attempts were made: the leaf
-  feeding of run 008 (0.744 ns), the channel clock cells and a smaller SRAM lead of run 009 (0.611 ns), and the
-  clock gates and the SRAM trim of run 010 (0.655 ns).
+- **antenna**: 1 net (`_35746_`, Metal2 ratio 304) after the timing ECO stage's three antenna rounds.
+- **electrical**: 1 pin, a delay gate that the ECO stage's design repair used as a fanout buffer (313.2 fF).
+- **clocks**: 2 clock pins in the candidate channel at 168.8 ps.
+- **clock skew** (own): 0.664 ns at the slow corner, from the `u_cand_ram1` clock (1.814 ns) to a candidate-channel
+  register behind that channel's split buffer (2.478 ns). Four attempts were made (runs 008, 009, 010 and 012);
+  the SRAM trim cannot slow `u_cand_ram1` further within its slew guard.
 
-Open in the ECO revision: ECO 2's patch is wrong in the database (gate-level bench, `rtl` and `equiv` fail on the
-MARGIN bits 0, 4 and 6), which also fails setup and the electrical limits on its new gates. Its plan pairs the two
-syntheses' nets by random simulation, and it must be proved at netlist level before routing. Neither ECO runs a
-timing repair, and the ECO revision was built on run 009's database, not on run 010's.
+Open in the ECO revision: setup -0.664 ns into `u_regs.margin[5]` through ECO 2's gates, whose repair on placement
+estimates read the path 0.9 ns better than the extraction; the base's electrical and clock slew misses; and the
+DRC verdict, clock report and scan flush of run 012, which were not read.
 
-The next full run needs three changes, each from the records: a row margin of 2 um (drc), a clock net split at
-each pin channel that its loads lie in (clocks and skew), and an ECO 2 plan that is proved equivalent to the
-patched synthesis before routing, then the ECO revision on the new base with a timing repair round.
-
-`scripts/scan_flush.tcl` stopped on run 010's netlist, because repair had buffered `scan_mode` through a delay
-cell that the script did not follow. It now does, and on the same netlist it passes on all ten chains and fails on
-the cut chain (record 010).
+The next run needs, from record 012: a buffer beside an early SRAM's clock pin where sizing cannot slow it (skew),
+delay gates kept out of the ECO stage's design repair (electrical), more antenna rounds, and a timing repair of
+ECO 2's cells on the routed, extracted database.
 
 The RTL is frozen at commit feafa1f, whose one-hot read select has run 008 as its reason. Coverage and mutants run
 in CI through `make test`.
@@ -135,14 +131,15 @@ make test
 
 It runs the model's tests, `signoff run signoff/acr.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with the floorplan check, `signoff run --early` on the placed database, the four-state
-reset run with its bad input, and the testbench on the ECO revision's RTL with its bad input. It ends with a line
-`N passed, M failed`. CI runs it through `.ci/run`.
+reset run with its bad input, the testbench on the ECO revision's RTL with its bad input, and the ECO 2 proof on a
+wrong plan, which must fail. It ends with a line
+`N passed, M failed`. CI runs it through `.ci/run` (7.7 minutes on this machine for commit f66c012).
 
 `make signoff` builds the base from the RTL to the routed database, the timing ECO stage, GDS, picture and
 hand-off views, runs `signoff run signoff/acr.toml --record`, and then the project's own checks: the clock report
 on the extracted views, the floorplan check, the scan flush of the final netlist and the four-state reset run, each
-with its bad input. It then builds the ECO revision from the base's routed database (`make signoff-eco`): ECO 1
-and ECO 2 with their cell counts, the views, `signoff run signoff/acr_eco.toml --record`, the clock report and the
+with its bad input. Beside the base's sign-off it builds the ECO revision from the base's routed database (`make signoff-eco`):
+ECO 1, the ECO 2 proof and ECO 2 with their cell counts, the views, `signoff run signoff/acr_eco.toml --record`, the clock report and the
 scan flush. The base takes about four hours on 8 threads, most of it in detailed routing and DRC. The project's
 checks run whatever the sign-off verdict, and `make signoff` fails if any part failed.
 
