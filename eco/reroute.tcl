@@ -65,12 +65,16 @@ proc repair_new_cells {} {
   free_scan_controls
   set_dont_use $::env(DONT_USE_CELLS)
   set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  # Delay gates serve hold repair only, as in the base's timing ECO stage
+  set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set_dont_use $delay_cells
   estimate_parasitics -placement
   puts "Timing of the edit on placement estimates, before repair:"
   report_worst_slack -max
   report_worst_slack -min
   repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+  unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   foreach net $held_nets {
     $net setDoNotTouch 0

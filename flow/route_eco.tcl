@@ -51,11 +51,79 @@ proc register_latest {} {
   return $latest
 }
 
+# Delay an SRAM clock by a buffer beside its pin, where sizing down its branch's last buffer broke the slew
+# guard before the SRAM arrived late enough (run 012: u_cand_ram1 stayed at 1.810 ns, 0.66 ns ahead of the
+# latest register). The SRAM's clock pin loads 4 fF, so a small buffer beside it delays the clock with a sharp
+# edge. The smallest delay that reaches the floor without passing the latest register is kept; where none
+# reaches it, the largest within the slew guard. The new net is routed with the other touched nets.
+proc delay_sram_clock {sram pin buffer} {
+  set block [ord::get_db_block]
+  set latest [register_latest]
+  regsub {_clock_buffer_[0-9]+$} [$buffer getName] {} stem
+  set name ${stem}_clock_delay
+  set db_pin [sta::sta_to_db_pin $pin]
+  set net [$db_pin getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  lassign [$buffer getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $output
+  $db_pin disconnect
+  $db_pin connect $output
+  set kept ""
+  set kept_arrival 0.0
+  foreach size {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1} {
+    replace_cell [get_cells $name] $size
+    sta::worst_slack_cmd max
+    set arrival [slow_arrival $pin]
+    set slew [get_property $pin slew_max]
+    if {$arrival eq ""} {
+      puts "  delay $size: no arrival of clk_core at [get_full_name $sram]"
+      continue
+    }
+    puts [format "  delay %s: %s arrives at %.3f ns, slew %.3f ns" $size [get_full_name $sram] \
+      [expr {$arrival * 1e9}] $slew]
+    if {$slew > 0.180 || $arrival > $latest} {
+      continue
+    }
+    if {$arrival > $kept_arrival} {
+      set kept $size
+      set kept_arrival $arrival
+    }
+    if {$arrival >= $::floor} {
+      break
+    }
+  }
+  if {$kept eq ""} {
+    $db_pin disconnect
+    $db_pin connect $net
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    sta::worst_slack_cmd max
+    puts "  no delay buffer kept for [get_full_name $sram]"
+    return
+  }
+  replace_cell [get_cells $name] $kept
+  sta::worst_slack_cmd max
+  puts [format "Clock of %s delayed by %s beside its pin, now at %.3f ns" [get_full_name $sram] $kept \
+    [expr {[slow_arrival $pin] * 1e9}]]
+}
+
+# The global router follows every change from here on, the SRAM clock delays included
+set_global_routing_layer_adjustment Metal2 $::env(LAYER_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(LAYER_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUST_ABOVE)
+global_route -start_incremental
+
 # Slow each SRAM clock that arrives further ahead of the latest register than the skew limit allows
 # The SRAM branches are built on estimated wires, and the extraction reads some of them up to 0.12 ns
 # earlier than planned. The last buffer of such a branch is sized down, one step at a time, until its SRAM
 # arrives within the skew limit less 50 ps, as long as the clock's slew at the SRAM stays within 180 ps at the
-# slow corner, which keeps it under sign-off's limit of 150 ps at the typical corner.
+# slow corner, which keeps it under sign-off's limit of 150 ps at the typical corner. Where that is not
+# enough, a buffer beside the SRAM's pin delays it (delay_sram_clock).
 sta::worst_slack_cmd max
 set floor [expr {[register_latest] - ($::env(CLOCK_SKEW_MAX) - 0.05) * 1e-9}]
 puts [format "SRAM clocks must arrive after %.3f ns" [expr {$floor * 1e9}]]
@@ -88,6 +156,9 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
   set arrival [slow_arrival $pin]
   puts [format "Clock of %s now arrives at %.3f ns through %s, slew %s ns" [get_full_name $sram] \
     [expr {$arrival * 1e9}] [[$buffer getMaster] getName] [get_property $pin slew_max]]
+  if {$arrival < $floor} {
+    delay_sram_clock $sram $pin $buffer
+  }
 }
 
 # Repair capacitance, slew, setup and hold
@@ -95,13 +166,15 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
 # reads a long wire as light. In the closure run a buffer of the smallest size that repair put on such a net
 # drove 214 fF and missed setup by 0.19 ns, so the two smallest buffers are left out here. Rerouting the
 # touched nets moved the capacitance of others by up to 10%, and repair keeps 15% from the limits for that.
+# Delay gates are left out of design and setup repair as well: in run 012 repair_design used an
+# sg13g2_dlygate4sd3_1 as a fanout buffer (fanout14977), which drove 313 fF against the limit of 300 fF.
+# They come back for hold repair, whose delay cells they are.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
-set_global_routing_layer_adjustment Metal2 $::env(LAYER_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(LAYER_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUST_ABOVE)
-global_route -start_incremental
+set_dont_use $delay_cells
 repair_design -cap_margin 15 -slew_margin 15
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalize with the untouched cells locked, so that only new and resized cells move
@@ -161,7 +234,9 @@ check_placement -verbose
 detailed_route -output_drc $::env(REPORTS)/9_eco_drc.rpt -verbose 1
 
 # Repair the antennas of the rerouted nets
-for {set round 0} {$round < 3 && [check_antennas -report_file $::env(REPORTS)/9_eco_antenna.rpt]} {incr round} {
+# In run 012 three rounds left one net (a Metal2 ratio of 304) after each round; the ECO revision's own
+# reroute of the same database cleared it, so the rounds go up to five.
+for {set round 0} {$round < 5 && [check_antennas -report_file $::env(REPORTS)/9_eco_antenna.rpt]} {incr round} {
   remove_fillers
   repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30
   filler_placement $::env(FILL_CELLS)
