@@ -70,14 +70,26 @@ $(ECO_REPORTS)/eco2_check.txt: $(ECO_REPORTS)/eco2_plan.txt $(ECO_RESULTS)/1_syn
 
 $(ECO_STAMPS)/eco2.sha: $(ECO_RESULTS)/6_eco1.odb $(ECO_REPORTS)/eco2_plan.txt $(ECO_REPORTS)/eco2_check.txt FORCE \
 		| $(ECO_DIRS)
-	@$(PYTHON) flow/stamp.py $@ eco/eco2.tcl eco/reroute.tcl $(COMMON) $(ECO_RESULTS)/6_eco1.odb \
-	  $(ECO_REPORTS)/eco2_plan.txt $(ECO_BASE_CHAINS)
+	@$(PYTHON) flow/stamp.py $@ eco/eco2.tcl eco/eco2_repair.tcl eco/reroute.tcl flow/extract.tcl $(COMMON) \
+	  $(ECO_RESULTS)/6_eco1.odb $(ECO_REPORTS)/eco2_plan.txt $(ECO_BASE_CHAINS)
 
+# The first round puts the plan in and repairs the new cells on placement estimates; the second repairs them
+# again on the first round's own extraction at each corner, and reroutes
 $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/scan_chains.txt &: $(ECO_STAMPS)/eco2.sha
 	ECO_START=$(ECO_RESULTS)/6_eco1.odb ECO_PLAN=$(ECO_REPORTS)/eco2_plan.txt \
 	  ECO_CHAINS_START=$(ECO_BASE_CHAINS) ECO_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
-	  ECO_RESULT=$(ECO_RESULTS)/6_final REPORTS=$(ECO_REPORTS)/eco2 \
+	  ECO_RESULT=$(ECO_RESULTS)/6_eco2_first REPORTS=$(ECO_REPORTS)/eco2 \
 	  $(OPENROAD) -no_init -no_splash -exit eco/eco2.tcl 2>&1 | tee $(ECO_LOGS)/eco2.log
+	for corner in slow fast; do \
+	  CORNER=$$corner EXTRACT_ODB=$(ECO_RESULTS)/6_eco2_first.odb \
+	  EXTRACT_SPEF=$(ECO_RESULTS)/6_eco2_first_$$corner.spef \
+	    $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco2_extract_$$corner.log; \
+	done
+	ECO_START=$(ECO_RESULTS)/6_eco2_first.odb ECO_BASE_CELLS=$(ECO_RESULTS)/6_eco2_first_base_cells.txt \
+	  ECO_START_SPEF_SLOW=$(ECO_RESULTS)/6_eco2_first_slow.spef \
+	  ECO_START_SPEF_FAST=$(ECO_RESULTS)/6_eco2_first_fast.spef \
+	  ECO_RESULT=$(ECO_RESULTS)/6_final REPORTS=$(ECO_REPORTS)/eco2 \
+	  $(OPENROAD) -no_init -no_splash -exit eco/eco2_repair.tcl 2>&1 | tee $(ECO_LOGS)/eco2_repair.log
 
 $(ECO_REPORTS)/eco2_count.txt: $(ECO_RESULTS)/6_final.odb scripts/eco_count.py
 	$(PYTHON) scripts/eco_count.py $(ECO_RESULTS)/6_eco1.odb $< --base $(ECO_BASE) --name eco2 --report $@

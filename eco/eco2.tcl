@@ -605,3 +605,8 @@ dict for {name net} $touched {
 }
 finish_round $nets
 write_result $::env(ECO_RESULT)
+
+# Name the cells of ECO 2's starting database for the second round, whose repair must leave them as they are
+set channel [open $::env(ECO_RESULT)_base_cells.txt w]
+puts $channel [join [dict keys $::round_cells] "\n"]
+close $channel

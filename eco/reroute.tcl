@@ -9,10 +9,10 @@ proc start_round {} {
   remove_fillers
   global_route -start_incremental
 
-  # Note the cells that the edit finds, so that only later ones move
+  # Note the cells that the edit finds, so that only later or resized ones move
   set ::round_cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::round_cells [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+    dict set ::round_cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   }
 }
 
@@ -33,11 +33,21 @@ proc signal_nets {inst} {
 # and another 190 fF, 1.4 ns over the setup limit. Cells of the base cannot be held as well, since repair
 # then stops on a buffer before one of their pins (RSZ-3006), so any base cell that repair resizes is
 # put back afterwards, and the round stops if repair removed one.
-proc repair_new_cells {} {
+# The base is the cells that the round found, or the names in kept. With parasitics "extracted", the timing is
+# that of the extraction read before the call, and nets that repair changes are estimated from the global
+# routes; otherwise every net is estimated from the placement.
+proc repair_new_cells {{kept ""} {parasitics placement}} {
   set block [ord::get_db_block]
+  if {$kept eq ""} {
+    set kept [dict keys $::round_cells]
+  }
+  set base [dict create]
+  foreach name $kept {
+    dict set base $name 1
+  }
   set masters [dict create]
   foreach inst [$block getInsts] {
-    if {[dict exists $::round_cells [$inst getName]]} {
+    if {[dict exists $base [$inst getName]]} {
       dict set masters [$inst getName] [$inst getMaster]
     }
   }
@@ -48,7 +58,7 @@ proc repair_new_cells {} {
     }
     set new 0
     foreach iterm [$net getITerms] {
-      if {![dict exists $::round_cells [[$iterm getInst] getName]]} {
+      if {![dict exists $base [[$iterm getInst] getName]]} {
         set new 1
         break
       }
@@ -68,8 +78,10 @@ proc repair_new_cells {} {
   # Delay gates serve hold repair only, as in the base's timing ECO stage
   set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set_dont_use $delay_cells
-  estimate_parasitics -placement
-  puts "Timing of the edit on placement estimates, before repair:"
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  }
+  puts "Timing of the edit on $parasitics parasitics, before repair:"
   report_worst_slack -max
   report_worst_slack -min
   repair_design -slew_margin 15 -cap_margin 15
@@ -93,8 +105,10 @@ proc repair_new_cells {} {
     }
   }
   puts "Repair of the new cells: $restored base cells resized by repair put back"
-  estimate_parasitics -placement
-  puts "Timing of the edit on placement estimates, after repair:"
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  }
+  puts "Timing of the edit on $parasitics parasitics, after repair:"
   report_worst_slack -max
   report_worst_slack -min
 }
@@ -103,7 +117,7 @@ proc repair_new_cells {} {
 proc finish_round {touched} {
   set block [ord::get_db_block]
 
-  # Lock the cells that were there before the edit
+  # Lock the cells that were there before the edit, unless repair resized them
   set locked {}
   set new {}
   foreach inst [$block getInsts] {
@@ -111,7 +125,8 @@ proc finish_round {touched} {
       lappend new $inst
       continue
     }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $::round_cells [$inst getName]] 2] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -138,14 +153,14 @@ proc finish_round {touched} {
     if {![dict exists $::round_cells $name]} {
       continue
     }
-    if {[dict get $::round_cells $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    if {[dict get $::round_cells $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
       incr moved
       foreach net [signal_nets $inst] {
         dict set nets [$net getName] $net
       }
     }
   }
-  puts "Round: [llength $new] new cells, $moved moved cells, [dict size $nets] nets to reroute"
+  puts "Round: [llength $new] new cells, $moved moved or resized cells, [dict size $nets] nets to reroute"
 
   # Drop the old wiring of those nets
   set destroyed 0

@@ -85,8 +85,9 @@ Open in the ECO revision: setup -0.664 ns into `u_regs.margin[5]` through ECO 2'
 estimates read the path 0.9 ns better than the extraction; the base's electrical and clock slew misses; and the
 DRC verdict, clock report and scan flush of run 012, which were not read.
 
-The commit after release 1.0 puts three of these into the timing ECO stage and ECO 2's repair; no run has
-used them yet, so `make signoff` at that commit is expected to differ from run 012. The next run needs, from record 012: a buffer beside an early SRAM's clock pin where sizing cannot slow it (skew),
+The commits after release 1.0 put all four into the timing ECO stage and into ECO 2 (a second round,
+`eco/eco2_repair.tcl`, that repairs ECO 2's cells on the routed first round's own extraction and reroutes). No
+run has used them yet, so `make signoff` after release 1.0 is expected to differ from run 012. The next run needs, from record 012: a buffer beside an early SRAM's clock pin where sizing cannot slow it (skew),
 delay gates kept out of the ECO stage's design repair (electrical), more antenna rounds, and a timing repair of
 ECO 2's cells on the routed, extracted database.
 
