@@ -12,8 +12,9 @@ files as run 012 and gave the same figures at the clock tree and global route (s
   SRAMs earlier than that, ``u_search.u_cand_ram1`` at 1.810 ns as in run 012. A ``sg13g2_buf_4`` beside each
   one's clock pin (``delay_sram_clock``) brought them to 1.951 to 2.053 ns with 48 ps of slew at the pin.
 - ECO: 89 cells added, 0 removed, 42 resized, 0 moved; 162 nets unrouted and rerouted to 0 violations.
-- Antenna rounds: the first left 1 net, the second 0 on the global router's check, and the router's passes
-  ended with 0 violations; the stage was still running when the session ended.
+- Antenna rounds: in the first round ``repair_antennas`` found 1 violation and 0 after its diode, and the router
+  ended that round with 0 violations; a further round was routing when the session ended, so the antenna check
+  still found a net after the first round.
 
 Whether the SRAM delays hold the skew within 0.6 ns on sign-off's extraction, and what they cost the setup of the
 SRAM read paths, is not known from this run.
