@@ -86,8 +86,10 @@ estimates read the path 0.9 ns better than the extraction; the base's electrical
 DRC verdict, clock report and scan flush of run 012, which were not read.
 
 The commits after release 1.0 put all four into the timing ECO stage and into ECO 2 (a second round,
-`eco/eco2_repair.tcl`, that repairs ECO 2's cells on the routed first round's own extraction and reroutes). No
-run has used them yet, so `make signoff` after release 1.0 is expected to differ from run 012. The next run needs, from record 012: a buffer beside an early SRAM's clock pin where sizing cannot slow it (skew),
+`eco/eco2_repair.tcl`, that repairs ECO 2's cells on the routed first round's own extraction and reroutes). Run 013
+(record `runs/013_partial.rst`, read before its sign-off ended) used the timing ECO stage's changes: the
+antenna and capacitance misses are gone and setup passes, but hold now misses by up to 0.044 ns into SRAM inputs,
+and `signoff/pending` after release 1.0 lists that. ECO 2's second round has not been run yet. The next run needs, from record 012: a buffer beside an early SRAM's clock pin where sizing cannot slow it (skew),
 delay gates kept out of the ECO stage's design repair (electrical), more antenna rounds, and a timing repair of
 ECO 2's cells on the routed, extracted database.
 
