@@ -86,12 +86,12 @@ estimates read the path 0.9 ns better than the extraction; the base's electrical
 DRC verdict, clock report and scan flush of run 012, which were not read.
 
 The commits after release 1.0 put all four into the timing ECO stage and into ECO 2 (a second round,
-`eco/eco2_repair.tcl`, that repairs ECO 2's cells on the routed first round's own extraction and reroutes). Run 013
-(record `runs/013_partial.rst`, read before its sign-off ended) used the timing ECO stage's changes: the
-antenna and capacitance misses are gone and setup passes, but hold now misses by up to 0.044 ns into SRAM inputs,
-and `signoff/pending` after release 1.0 lists that. ECO 2's second round has not been run yet. The next run needs, from record 012: a buffer beside an early SRAM's clock pin where sizing cannot slow it (skew),
-delay gates kept out of the ECO stage's design repair (electrical), more antenna rounds, and a timing repair of
-ECO 2's cells on the routed, extracted database.
+`eco/eco2_repair.tcl`, that repairs ECO 2's cells on the routed first round's own extraction and reroutes). Run 013 (record `runs/013_partial.rst`,
+flow of commit 05978e3, ECO scripts of commit 8225f80) used all four: DRC, LVS, antennas and the electrical limits
+pass in both revisions, the project's clock skew now passes at every corner (0.582 ns at the slow corner), and the
+ECO revision meets setup (+0.023 ns). Both revisions now miss hold by up to 0.044 ns on 7 SRAM inputs, which the
+SRAM clock delays made later, and the clock slew on 2 pins. `runs/signoff.csv`, the picture and `signoff/pending`
+at the current head come from run 013; the table above and release 1.0 remain those of run 012.
 
 The RTL is frozen at commit feafa1f, whose one-hot read select has run 008 as its reason. Coverage and mutants run
 in CI through `make test`.
