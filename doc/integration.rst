@@ -48,22 +48,21 @@ logic.
 
 The insertion delay of ``clk_core``, from the pin to the registers of the block, is capped by the clock tree plan
 of :doc:`specification` to let you balance it with the tree of the tracking engine. The Liberty view gives the
-actual insertion at each corner. On the extracted base of run 012 it is:
+actual insertion at each corner. On the extracted base of run 013 it is:
 
 =======  ==================  ========
 Corner   Latest register     Skew
 =======  ==================  ========
-slow     2.478 ns            0.664 ns
-typical  1.621 ns            0.472 ns
-fast     1.132 ns            0.342 ns
+slow     2.478 ns            0.582 ns
+typical  1.621 ns            0.411 ns
+fast     1.131 ns            0.307 ns
 =======  ==================  ========
 
 The register mean of run 012 was 2.195 ns at the slow corner at the clock tree (estimate); the means on the
-extracted views of run 012 were not kept. The SRAM clocks arrive ahead of the register mean, the earliest
-(``u_cand_ram1``) at 1.814 ns at the slow corner, and the skew includes them. Run 010's means were 2.18 ns (slow),
+extracted views were not kept. The SRAM clocks arrive ahead of the register mean; in run 013 the timing ECO stage
+put them at 1.951 to 2.053 ns at the slow corner on its own extraction, and the skew includes them. Run 010's means were 2.18 ns (slow),
 1.40 ns (typical) and 0.96 ns (fast), and the SRAMs led them by 0.19 to 0.36 ns at the slow corner and 0.09 to
-0.17 ns at the fast corner. The skew at the slow corner is over the plan's 0.6 ns, which the
-README lists as open. Your ``clk_core`` must reach the pin of the block earlier than the leaf registers
+0.17 ns at the fast corner. Your ``clk_core`` must reach the pin of the block earlier than the leaf registers
 of the tracking engine by that insertion, and the registers on both sides of the aiding link then see the same
 edge. The port budgets above count from the mean arrival at the port registers, and they already include the tree
 inside the block.
