@@ -78,12 +78,30 @@ $(eval $(call openroad_stage,route_detail,route_detail.tcl,$(RESULTS)/7_route_gl
 $(STAMPS)/route_eco.sha: $(RESULTS)/6_route.odb FORCE | $(FLOW_DIRS)
 	@$(PYTHON) flow/stamp.py $@ flow/route_eco.tcl flow/extract.tcl $(COMMON) $(SDC_FUNC) $(RESULTS)/6_route.odb
 
-$(RESULTS)/6_final.odb: $(STAMPS)/route_eco.sha
+$(RESULTS)/6_route_eco1.odb: $(STAMPS)/route_eco.sha
 	for corner in slow fast; do \
 	  CORNER=$$corner EXTRACT_ODB=$(RESULTS)/6_route.odb EXTRACT_SPEF=$(RESULTS)/6_route_$$corner.spef \
 	    $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$$corner.log; \
 	done
+	rm -f $@
 	$(OPENROAD) -no_init -no_splash -exit flow/route_eco.tcl 2>&1 | tee $(LOGS)/route_eco.log
+	test -s $@
+
+# Second round (clock slew and hold) on the first round's extraction at each corner
+$(STAMPS)/route_eco_hold.sha: $(RESULTS)/6_route_eco1.odb FORCE | $(FLOW_DIRS)
+	@$(PYTHON) flow/stamp.py $@ flow/route_eco_hold.tcl flow/reroute.tcl flow/extract.tcl $(COMMON) $(SDC_FUNC) \
+	  $(RESULTS)/6_route_eco1.odb
+
+$(RESULTS)/6_final.odb: $(STAMPS)/route_eco_hold.sha
+	pids=; for corner in slow typ fast; do \
+	  CORNER=$$corner EXTRACT_ODB=$(RESULTS)/6_route_eco1.odb EXTRACT_SPEF=$(RESULTS)/6_route_eco1_$$corner.spef \
+	    $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl > $(LOGS)/extract_eco1_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
+	rm -f $@
+	$(OPENROAD) -no_init -no_splash -exit flow/route_eco_hold.tcl 2>&1 | tee $(LOGS)/route_eco_hold.log
+	test -s $@
 
 # Timing reports at the slow corner, one session for each mode
 $(REPORTS)/%_timing_func.rpt $(REPORTS)/%_timing_shift.rpt: $(RESULTS)/%.odb flow/timing.tcl $(COMMON) $(SDC_FUNC) $(SDC_SHIFT)

@@ -44,7 +44,7 @@ $(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/synth.sha
 
 # ECO 1 on the routed base
 $(ECO_STAMPS)/eco1.sha: $(ECO_BASE) FORCE | $(ECO_DIRS)
-	@$(PYTHON) flow/stamp.py $@ eco/eco1.tcl eco/reroute.tcl $(COMMON) $(ECO_BASE)
+	@$(PYTHON) flow/stamp.py $@ eco/eco1.tcl flow/reroute.tcl $(COMMON) $(ECO_BASE)
 
 $(ECO_RESULTS)/6_eco1.odb: $(ECO_STAMPS)/eco1.sha
 	ECO_START=$(ECO_BASE) ECO_RESULT=$(ECO_RESULTS)/6_eco1 REPORTS=$(ECO_REPORTS)/eco1 \
@@ -70,7 +70,7 @@ $(ECO_REPORTS)/eco2_check.txt: $(ECO_REPORTS)/eco2_plan.txt $(ECO_RESULTS)/1_syn
 
 $(ECO_STAMPS)/eco2.sha: $(ECO_RESULTS)/6_eco1.odb $(ECO_REPORTS)/eco2_plan.txt $(ECO_REPORTS)/eco2_check.txt FORCE \
 		| $(ECO_DIRS)
-	@$(PYTHON) flow/stamp.py $@ eco/eco2.tcl eco/eco2_repair.tcl eco/reroute.tcl flow/extract.tcl $(COMMON) \
+	@$(PYTHON) flow/stamp.py $@ eco/eco2.tcl eco/eco2_repair.tcl flow/reroute.tcl flow/extract.tcl $(COMMON) \
 	  $(ECO_RESULTS)/6_eco1.odb $(ECO_REPORTS)/eco2_plan.txt $(ECO_BASE_CHAINS)
 
 # The first round puts the plan in and repairs the new cells on placement estimates; the second repairs them

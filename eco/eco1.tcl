@@ -1,6 +1,6 @@
 # ECO 1: mixer rounding by the bias tie-off
 source flow/common.tcl
-source eco/reroute.tcl
+source flow/reroute.tcl
 load_stage $::env(ECO_START)
 set block [ord::get_db_block]
 start_round

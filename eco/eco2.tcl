@@ -1,6 +1,6 @@
 # ECO 2: margin register of the best-candidate hold
 source flow/common.tcl
-source eco/reroute.tcl
+source flow/reroute.tcl
 load_stage $::env(ECO_START) {slow fast}
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -4,7 +4,7 @@
 # result at -0.664 ns. This round times the routed first round on its extraction at both corners, repairs
 # the cells that ECO 2 added with the base's cells held as in the first round, and reroutes what changed.
 source flow/common.tcl
-source eco/reroute.tcl
+source flow/reroute.tcl
 load_stage $::env(ECO_START) {slow fast}
 read_spef -corner slow $::env(ECO_START_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_START_SPEF_FAST)

@@ -248,7 +248,7 @@ if {[check_antennas -report_file $::env(REPORTS)/9_eco_antenna.rpt]} {
   puts "Antenna violations remain after $round rounds of repair, see $::env(REPORTS)/9_eco_antenna.rpt"
 }
 
-# Check the supplies and write the final database
+# Check the supplies and write the first round's database, which the second round (route_eco_hold.tcl) reads
+# on its own extraction
 check_supply_pins
-write_db $::env(RESULTS)/6_final.odb
-write_def $::env(RESULTS)/6_final.def
+write_db $::env(RESULTS)/6_route_eco1.odb

@@ -1,4 +1,4 @@
-# Incremental placement and routing round of an ECO
+# Incremental placement and routing round on a routed database, for the ECOs and the timing ECO stage
 
 # Open the round on the routed database
 proc start_round {} {
@@ -114,7 +114,7 @@ proc repair_new_cells {{kept ""} {parasitics placement}} {
 }
 
 # Legalize the new cells, fill, and reroute every net that they or the edit touched
-proc finish_round {touched} {
+proc finish_round {touched {antenna_rounds 3}} {
   set block [ord::get_db_block]
 
   # Lock the cells that were there before the edit, unless repair resized them
@@ -180,8 +180,8 @@ proc finish_round {touched} {
   check_placement -verbose
   detailed_route -output_drc $::env(REPORTS)/eco_route_drc.rpt -verbose 1
 
-  # Repair the antennas of the rerouted nets, for up to three more rounds as the flow does
-  for {set round 0} {$round < 3 && [check_antennas -report_file $::env(REPORTS)/eco_antenna.rpt]} {incr round} {
+  # Repair the antennas of the rerouted nets, for up to antenna_rounds more rounds
+  for {set round 0} {$round < $antenna_rounds && [check_antennas -report_file $::env(REPORTS)/eco_antenna.rpt]} {incr round} {
     remove_fillers
     repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30
     filler_placement $::env(FILL_CELLS)

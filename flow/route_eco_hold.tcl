@@ -1,0 +1,328 @@
+# Timing ECO, second round: clock slew and hold on the first round's own extraction
+# In run 013 the first round delayed ten early SRAM clocks by a buffer beside the pin and then repaired hold
+# with those new clock nets estimated, not routed. The extraction of the routed result read seven SRAM inputs
+# up to 0.044 ns short of hold (u_ring.bank_write[4] into u_ring_bank4 A_REN at the slow corner, u_xprod
+# addresses into u_xprod_ram at the fast corner), and two clock pins of u_search.candidate_capture[0] at 168.8 ps
+# against 150 ps at the typical corner. This round reads the first round's extraction at all three corners,
+# upsizes the driver of any clock net whose sinks pass the slew guard, repairs hold with the cells of the first
+# round held in place, and reroutes only what changed.
+source flow/common.tcl
+source flow/reroute.tcl
+load_stage $::env(RESULTS)/6_route_eco1.odb {slow typ fast}
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $::env(RESULTS)/6_route_eco1_$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints func
+free_scan_controls
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Guard on the clock slew at the typical corner, under sign-off's limit of 150 ps there
+set clock_slew_guard 0.140
+
+# Worst slew of a pin at one corner, in ns
+proc corner_slew {pin corner} {
+  set keys(-corner) $corner
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst ""
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set text [string trim [$vertex slew_scenes_string $edge $scenes max 0 4]]
+      if {![string is double -strict $text]} {
+        error "slew of [get_full_name $pin] at $corner reads '$text', not a number"
+      }
+      if {$worst eq "" || $text > $worst} {
+        set worst $text
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "no slew at [get_full_name $pin] at $corner"
+  }
+  return $worst
+}
+
+# Clock sinks: the clock pins of registers, clock gates and SRAMs
+proc clock_sinks {} {
+  set sinks [all_registers -clock_pins]
+  foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    lappend sinks [get_pins [get_full_name $sram]/A_CLK]
+  }
+  return $sinks
+}
+
+# Worst typical slew over the sinks of one net
+proc net_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [corner_slew $pin typ]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Centre of an instance, in database units
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock buffers among the loads of a net, with the number of sinks each drives
+proc child_buffers {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks [expr {[llength [[$out getNet] getITerms]] - 1}]
+    if {$sinks > 0} {
+      lappend children [list $inst $sinks]
+    }
+  }
+  return $children
+}
+
+# Hang the far register sinks of an inner tree net on a leaf
+# In run 013 the two clock pins over the limit, u_search.candidate_capture[0][18] and [1][18], were direct loads
+# of clkbuf_5_29_0_u_search.gated_clk, which also drives three leaf buffers some 550 um away beside them. They
+# see the slew at the far end of that net, one buffer ahead of their neighbours on the leaves. Each such pin
+# joins the nearest leaf of the same net that has room under the fanout limit of 8, within 100 um; where none
+# has, a new buffer of the leaves' size beside the pins drives them. Either way they arrive as their neighbours
+# do, and the inner net keeps its length.
+proc hang_on_leaf {net far children} {
+  set block [ord::get_db_block]
+  set reach [expr {100 * [$block getDbUnitsPerMicron]}]
+  set rest {}
+  foreach iterm $far {
+    lassign [inst_centre [$iterm getInst]] x y
+    set best ""
+    set best_distance $reach
+    foreach child $children {
+      lassign $child inst sinks
+      lassign [inst_centre $inst] child_x child_y
+      set distance [expr {abs($x - $child_x) + abs($y - $child_y)}]
+      if {$sinks < 8 && $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      lappend rest $iterm
+      continue
+    }
+    set leaf_net [[$best findITerm X] getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    lappend ::split_nets $leaf_net
+    set index [lsearch -index 0 $children $best]
+    lset children $index 1 [expr {[lindex $children $index 1] + 1}]
+    puts [format "Clock pin %s/%s moved from %s to the leaf %s, %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+  if {[llength $rest]} {
+    set master [[lindex $children 0 0] getMaster]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $rest {
+      lassign [inst_centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "[$net getName]_leaf"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set leaf [odb::dbInst_create $block $master $name]
+    $leaf setLocation [expr {$sum_x / [llength $rest]}] [expr {$sum_y / [llength $rest]}]
+    $leaf setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm X] connect $output
+    foreach iterm $rest {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts "Clock net [$net getName]: a new leaf $name ([$master getName]) drives [llength $rest] far sinks"
+  }
+  lappend ::split_nets $net
+  sta::worst_slack_cmd max
+}
+
+# Split a leaf net whose driver is already the largest clock buffer
+# A copy of the driver on the same parent net, placed at the centre of the sinks over the guard, takes every
+# sink that lies nearer to it than to the driver. Both halves stay at the same depth of the tree, so the
+# sinks that move lose the far end of a long leaf wire and arrive no later than before.
+proc split_clock_net {net driver} {
+  set block [ord::get_db_block]
+  set parent [[$driver findITerm A] getNet]
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[corner_slew $pin typ] > $::clock_slew_guard} {
+      lappend far $iterm
+      lassign [inst_centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $far]} {
+    return
+  }
+  set centre_x [expr {$sum_x / [llength $far]}]
+  set centre_y [expr {$sum_y / [llength $far]}]
+  lassign [inst_centre $driver] driver_x driver_y
+  set name "[$driver getName]_split"
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  $copy setLocation $centre_x $centre_y
+  $copy setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm X] connect $output
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [inst_centre [$iterm getInst]] x y
+    set to_copy [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    set to_driver [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$to_copy < $to_driver} {
+      $iterm disconnect
+      $iterm connect $output
+      incr moved
+    }
+  }
+  lappend ::split_nets $net
+  sta::worst_slack_cmd max
+  puts [format "Clock net %s: %d sinks over the guard, %d sinks moved to %s at (%.1f, %.1f) um, %d left on %s" \
+    [$net getName] [llength $far] $moved $name [expr {$centre_x / double([$block getDbUnitsPerMicron])}] [expr {$centre_y / double([$block getDbUnitsPerMicron])}] \
+    [llength [$net getITerms]] [$driver getName]]
+}
+
+puts "Timing on the first round's extraction:"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+start_round
+
+# Clock slew: upsize the driver of each clock net whose sinks pass the guard
+# A resized cell keeps its nets' extracted parasitics, so each step is timed on the extraction.
+sta::worst_slack_cmd max
+set slow_nets [dict create]
+foreach pin [clock_sinks] {
+  set slew [corner_slew $pin typ]
+  if {$slew > $clock_slew_guard} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set slow_nets [$net getName] $net
+    puts [format "Clock pin %s: %.1f ps at the typical corner" [get_full_name $pin] [expr {$slew * 1e3}]]
+  }
+}
+set split_nets {}
+set clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+dict for {name net} $slow_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "clock net $name has no driver"
+  }
+  set before [net_sink_slew $net]
+  set size [[$driver getMaster] getName]
+  set start [lsearch $clock_sizes $size]
+  if {$start < 0} {
+    puts "Clock net $name: driver [$driver getName] is $size, not a clock buffer size; left as it is"
+    continue
+  }
+  foreach larger [lrange $clock_sizes [expr {$start + 1}] end] {
+    replace_cell [get_cells [$driver getName]] $larger
+    sta::worst_slack_cmd max
+    set size $larger
+    if {[net_sink_slew $net] <= $::clock_slew_guard} {
+      break
+    }
+  }
+  set after [net_sink_slew $net]
+  puts [format "Clock net %s: driver %s now %s, worst sink slew %.1f ps from %.1f ps at the typical corner" \
+    $name [$driver getName] $size [expr {$after * 1e3}] [expr {$before * 1e3}]]
+  if {$after <= $::clock_slew_guard} {
+    continue
+  }
+  set children [child_buffers $net]
+  if {[llength $children]} {
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -index 0 $children [$iterm getInst]] < 0} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[corner_slew $pin typ] > $::clock_slew_guard} {
+          lappend far $iterm
+        }
+      }
+    }
+    hang_on_leaf $net $far $children
+  } else {
+    split_clock_net $net $driver
+  }
+  puts [format "Clock net %s: worst sink slew now %.1f ps at the typical corner, new wires unextracted" \
+    $name [expr {[net_sink_slew $net] * 1e3}]]
+}
+
+# Hold: repair on the extraction, with the two smallest buffers left out as in the first round
+# The only nets estimated here are the new ones, which are short, beside the pins they delay.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Repair can leave a few endpoints short of the margin (RSZ-0064). A delay gate before each such pin mends it,
+# where the pin's setup slack leaves room for the gate.
+set mended 0
+set ends [find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-9}] \
+  -group_path_count 200 -endpoint_path_count 1]
+foreach path_end $ends {
+  set pin [$path_end pin]
+  set hold [expr {[$path_end slack] * 1e9}]
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup < 0.5} {
+    puts [format "Hold at %s: %.3f ns left, setup slack %s ns leaves no room for a delay gate" \
+      [get_full_name $pin] $hold $setup]
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins $pin \
+    -buffer_name hold_mend_$mended -net_name hold_mend_${mended}_net
+  sta::worst_slack_cmd max
+  puts [format "Hold at %s: %.3f ns, now %.3f ns behind hold_mend_%d" [get_full_name $pin] $hold \
+    [get_property $pin slack_min] $mended]
+  incr mended
+}
+puts "Hold: $mended endpoints mended by a delay gate after repair"
+puts "Timing after the second round's repair, before rerouting:"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The nets that a split left with fewer sinks are rerouted too
+finish_round $split_nets 5
+check_supply_pins
+write_db $::env(RESULTS)/6_final.odb
+write_def $::env(RESULTS)/6_final.def
