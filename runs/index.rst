@@ -28,7 +28,7 @@ Run  Commit      Stage        WNS (ns)         TNS (ns)    Hold (ns)  Overflow  
 Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`, :doc:`004_clock_tree`,
 :doc:`005_global_route_overflow`, :doc:`006_channel_routing`, :doc:`007_first_signoff`,
 :doc:`008_routed_signoff`, :doc:`009_closure`, :doc:`010_closure_clock`, :doc:`011_eco_revision`,
-:doc:`012_closure_channels`, :doc:`013_partial`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3, runs 006 to 008 the RTL of
+:doc:`012_closure_channels`, :doc:`013_closure_sram_clock`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3, runs 006 to 008 the RTL of
 commit c8e760c. Runs 006 and 007 used the flow of commit 0940e29 without the fixes that record 007 names, so their
 commit is that of the nearest committed flow. Runs 007 and 008 time the routed layout on extracted parasitics
 (sign-off's own extraction), run 006 on the global routes' estimate. The DRC column counts the kit deck's

@@ -1,5 +1,5 @@
-013: closure run with the SRAM clock delays, base sign-off read in part
-================================================================================
+013: closure run with the SRAM clock delays
+===========================================
 
 Run 013 is ``make signoff`` from a clean clone of commit 05978e3, with commit 8225f80 pulled in before its ECO
 revision's stages, started late in the session that wrote this record. Both revisions' sign-off and the project's

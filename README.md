@@ -22,7 +22,7 @@ clock slew limit on 2 clock pins. Each miss is listed with its figure and cause 
 
 The figures of both revisions come from run 013, one `make signoff` from a clean clone whose flow files are those
 of commit 05978e3 and whose ECO scripts are those of commit 8225f80, the same as at release 1.0 (record
-`runs/013_partial.rst`; the run before it, with the remaining misses of the base then, is `runs/012_closure_channels.rst`).
+`runs/013_closure_sram_clock.rst`; the run before it, with the remaining misses of the base then, is `runs/012_closure_channels.rst`).
 
 ## Targets and results
 
