@@ -46,7 +46,7 @@ were fixed and covered in the same way.
      - ``search``, and in the ECO revision ``margin`` (an incumbent held over near-equal candidates, a lead of
        exactly the margin kept and one more replaced, margins 0 and 255, a MARGIN write refused during a
        search, the first search after a clear and after a core reset), run in CI (``make eco-bench``) and in
-       the ECO revision's sign-off of run 012, where the gate-level ``margin`` case
+       the ECO revision's sign-off of runs 012 to 014 (signed off in run 014), where the gate-level ``margin`` case
        passes on the final netlist and ``eco/eco2_check.py`` proved the plan before the database
    * - R5
      - ECO 1 as a plain rounding stage needs 6 to 8 cells an output, because the library has no adder cells. The 32
@@ -55,7 +55,7 @@ were fixed and covered in the same way.
      - serious
      - Every mixer sum is odd, which makes rounding a constant bias. The base adds that bias from the kept tie cell
        ``u_bias_tie``, and the ECO swaps only that cell. The ECO is measured by applying it to the base database.
-     - ECO 1's counts of cells added, removed and moved on the routed base (run 011: 1, 1 and 0; run 012: 7, 1 and 0).
+     - ECO 1's counts of cells added, removed and moved on the routed base (run 011: 1, 1 and 0; run 012: 7, 1 and 0; runs 013 and 014: 1, 1 and 0).
        Every case of the ECO revision (``tests/cases/eco``) expects rounded mixer outputs, ``full_scale`` at
        full scale.
    * - R6
@@ -70,7 +70,7 @@ were fixed and covered in the same way.
        a new buffer in the frozen tree.
      - serious
      - Leaf clusters near the mixers, the register bank and the top-eight list drive at most 6 sinks.
-     - floorplan and scan target check; runs 011 and 012, where the eight flops hang on existing leaves of
+     - floorplan and scan target check; runs 011 to 014, where the eight flops hang on existing leaves of
        ``u_regs.regs_clk`` with no new clock buffer, and the ECO revision's sign-off, whose gate-level runs of the
        ``margin`` and ``registers`` cases write and read the new flops on the final netlist
    * - R8

@@ -48,21 +48,22 @@ logic.
 
 The insertion delay of ``clk_core``, from the pin to the registers of the block, is capped by the clock tree plan
 of :doc:`specification` to let you balance it with the tree of the tracking engine. The Liberty view gives the
-actual insertion at each corner. On the extracted base of run 013 it is:
+actual insertion at each corner. On the extracted base of run 014 (the signed-off release) it is:
 
-=======  ==================  ========
-Corner   Latest register     Skew
-=======  ==================  ========
-slow     2.478 ns            0.582 ns
-typical  1.621 ns            0.411 ns
-fast     1.131 ns            0.307 ns
-=======  ==================  ========
+=======  ==================  ========  ============================
+Corner   Latest register     Skew      Mean at the port registers
+=======  ==================  ========  ============================
+slow     2.483 ns            0.587 ns  2.057 ns
+typical  1.624 ns            0.415 ns  1.313 ns
+fast     1.134 ns            0.309 ns  0.900 ns
+=======  ==================  ========  ============================
 
-The register mean of run 012 was 2.195 ns at the slow corner at the clock tree (estimate); the means on the
-extracted views were not kept. The SRAM clocks arrive ahead of the register mean; in run 013 the timing ECO stage
-put them at 1.951 to 2.053 ns at the slow corner on its own extraction, and the skew includes them. Run 010's means were 2.18 ns (slow),
-1.40 ns (typical) and 0.96 ns (fast), and the SRAMs led them by 0.19 to 0.36 ns at the slow corner and 0.09 to
-0.17 ns at the fast corner. Your ``clk_core`` must reach the pin of the block earlier than the leaf registers
+The ECO revision's figures differ by at most 4 ps (slow: 2.484 ns, 0.586 ns, 2.060 ns). The means at the port
+registers are sign-off's, over the 141 registers behind the ``clk_core`` ports, whose arrivals spread by at most
+0.091 ns at the slow corner. The skew counts every sink, the SRAM clocks included: the timing ECO stage delays the
+early SRAM clocks so that they arrive no more than 0.55 ns ahead of the latest register at the slow corner on its
+own extraction (1.927 ns in run 014).
+Your ``clk_core`` must reach the pin of the block earlier than the leaf registers
 of the tracking engine by that insertion, and the registers on both sides of the aiding link then see the same
 edge. The port budgets above count from the mean arrival at the port registers, and they already include the tree
 inside the block.

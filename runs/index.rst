@@ -23,12 +23,14 @@ Run  Commit      Stage        WNS (ns)         TNS (ns)    Hold (ns)  Overflow  
 012  7f56c12     ECO sign-off -0.664           not read    +0.045     0           not read  46.0%  +68
 013  8225f80     sign-off     +0.023           0.00        -0.044     0           0         46.0%  40,464
 013  8225f80     ECO sign-off +0.023           0.00        -0.044     0           0         46.0%  +61
+014  938f0da     sign-off     +0.080           0.00        +0.036     0           0         46.0%  40,464
+014  938f0da     ECO sign-off +0.080           0.00        +0.035     0           0         46.0%  +60
 ===  ==========  ===========  ===============  ==========  =========  ==========  ========  =====  ==============
 
 Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`, :doc:`004_clock_tree`,
 :doc:`005_global_route_overflow`, :doc:`006_channel_routing`, :doc:`007_first_signoff`,
 :doc:`008_routed_signoff`, :doc:`009_closure`, :doc:`010_closure_clock`, :doc:`011_eco_revision`,
-:doc:`012_closure_channels`, :doc:`013_closure_sram_clock`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3, runs 006 to 008 the RTL of
+:doc:`012_closure_channels`, :doc:`013_closure_sram_clock`, :doc:`014_signed_off`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3, runs 006 to 008 the RTL of
 commit c8e760c. Runs 006 and 007 used the flow of commit 0940e29 without the fixes that record 007 names, so their
 commit is that of the nearest committed flow. Runs 007 and 008 time the routed layout on extracted parasitics
 (sign-off's own extraction), run 006 on the global routes' estimate. The DRC column counts the kit deck's
@@ -41,4 +43,7 @@ from a clean clone whose flow files are those of commit 22e8c1d for the base and
 commit 7f56c12; ``runs/signoff.csv`` holds its figures for both ``acr`` and ``acr_eco``. Its ECO row counts cells
 added less removed over both ECOs (7 - 1 and 72 - 10), and its TNS and DRC were not read before the machine that
 held the run stopped. Run 013 is one ``make signoff`` from a clean clone of
-05978e3 with commit 8225f80 pulled in before the ECO stages; ``runs/signoff.csv`` now holds its figures.
+05978e3 with commit 8225f80 pulled in before the ECO stages. Run 014 is one clean clone: ``make route``
+at e7fa3f2, ``make signoff`` at 9ebae48 (the same flow files up to detailed routing), and ``make signoff`` again at
+938f0da, which only empties ``signoff/pending``; both revisions are signed off there, and ``runs/signoff.csv`` holds
+that pass's figures.
