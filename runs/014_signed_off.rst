@@ -1,5 +1,5 @@
-014: closure run with the timing ECO stage's second round
-=========================================================
+014: both revisions signed off
+==============================
 
 Run 014 is one clean clone under ``/var/cache`` with ``build/`` linked to an empty folder and an empty ``HOME``.
 ``make route`` ran at commit e7fa3f2; the clone was then brought to commit 9ebae48, whose flow files differ from
@@ -22,7 +22,20 @@ Every other item of both passed. Commit 938f0da empties ``signoff/pending``; the
 ``make signoff`` ran again. The stamps kept every stage, the views and the ECO revision's databases, so this second
 pass ran both sign-offs and the project's checks on the same databases:
 
-The second pass was still running when this part of the record was written.
+   PASS  drc          3 of 3 items passed, 3790 s
+   SIGNOFF PASS acr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 3845 s
+   SIGNOFF PASS acr_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+``lock`` finds no reference copy to compare from a clone under ``/var/cache``, as in every earlier run; ``frozen`` applies to
+the ECO revision alone, and ``rebuilt``, ``levels`` and ``faults`` name nothing in this project. In the same pass the
+project's checks passed: the clock report at every corner of both revisions (and it fails on its bad input), the
+floorplan check, the scan flush of both revisions' final netlists on all ten chains (and it fails on the cut chain
+4), the four-state reset run (and it fails on its bad input), and the ECO 2 proof fails as it should on the wrong
+plan. ``make signoff`` ended without an error. The figures below are those of the first pass; the second pass
+timed the same databases and gave the same slack, slew and skew.
+
+``runs/signoff.csv`` is that second pass's ``--record``.
 
 The timing ECO stage's second round
 -----------------------------------
@@ -125,6 +138,22 @@ shift  slow_1p08V_125C +4.402      +0.066
 shift  typ_1p20V_25C   +6.127      +0.064
 shift  fast_1p32V_m40C +7.050      +0.036
 =====  ==============  ==========  =========
+
+Worst slack of each mode and corner, ECO revision, from its sign-off's timing reports on its own extraction:
+
+=====  ==============  ==========  =========  ================================================================
+Mode   Corner          Setup (ns)  Hold (ns)  Worst setup path; worst hold path
+=====  ==============  ==========  =========  ================================================================
+func   slow_1p08V_125C +0.080      +0.066     ``u_ring_bank1`` ``A_DOUT[32]`` to ``u_ring.pair_capture[0][32]``;
+                                              ``u_ring.write_data[0][52]`` to ``u_ring_bank1`` ``A_DIN[52]``
+func   typ_1p20V_25C   +2.373      +0.064     ``res_ready`` to ``u_results.res_data[59]``;
+                                              ``u_ring.write_data[1][62]`` to ``u_ring_bank3`` ``A_DIN[62]``
+func   fast_1p32V_m40C +3.011      +0.035     ``res_ready`` to ``u_results.res_data[59]``;
+                                              ``u_search.score_address[5]`` to ``u_score_ram1`` ``A_ADDR[5]``
+shift  slow_1p08V_125C +4.284      +0.066     ``rst_core_n`` to ``ANTENNA_201/A``; as func
+shift  typ_1p20V_25C   +6.055      +0.064     ``rst_core_n`` to ``ANTENNA_201/A``; as func
+shift  fast_1p32V_m40C +7.049      +0.035     ``rst_core_n`` to ``u_ring_port.held_request_data[27]``; as func
+=====  ==============  ==========  =========  ================================================================
 
 The project's clock report on the extracted views (``scripts/clock_report.tcl``, one corner a session)::
 

@@ -8,7 +8,7 @@ heading. It is one flat level of about 40,500 cells (50,000 placed, with buffers
 
 <img src="doc/images/acr_routed.png" alt="Routed block" width="480">
 
-The picture is the routed base of run 013, drawn from its GDS: ring banks in the west column, candidate and
+The picture is the routed base of run 014, drawn from its GDS: ring banks in the west column, candidate and
 score RAMs in the east column, context and cross-product RAMs along the south. Each facing pair of SRAMs shares a
 pin channel that holds its own registers.
 
@@ -16,23 +16,25 @@ pin channel that holds its own registers.
 
 Release 1.0 is the commit tagged `release-1.0`. It holds two revisions of the block: the frozen base, and the ECO
 revision, which carries ECO 1 (mixer rounding) and ECO 2 (best candidate held by a margin) on the base's routed
-database. **Neither revision is signed off.** Both pass DRC, LVS, antennas, the electrical limits, setup, IR drop,
-the function checks and the project's clock skew, and both miss hold by up to 0.044 ns on 7 SRAM inputs and the
-clock slew limit on 2 clock pins. Each miss is listed with its figure and cause in `signoff/pending` and below.
+database. **Both revisions are signed off**: `signoff run` gives `SIGNOFF PASS` for `acr` and for `acr_eco` in
+both modes at the slow, typical and fast corners, DRC and LVS included, and the project's clock report, floorplan
+check, scan flush and four-state reset run pass. `signoff/pending` is empty.
 
-The figures of both revisions come from run 013, one `make signoff` from a clean clone whose flow files are those
-of commit 05978e3 and whose ECO scripts are those of commit 8225f80, the same as at release 1.0 (record
-`runs/013_closure_sram_clock.rst`; the run before it, with the remaining misses of the base then, is `runs/012_closure_channels.rst`).
+The figures of both revisions come from run 014 (record `runs/014_signed_off.rst`): a clean clone, `make route`
+at commit e7fa3f2 and `make signoff` at commit 9ebae48, whose flow files up to detailed routing are the same; its
+first sign-off failed only on the four pending rows of run 013, under which nothing failed any more. Commit
+938f0da removed them, and `make signoff` at that commit, in the same clone, kept every stage and database by their
+content stamps and signed both revisions off. The flow and ECO files of release 1.0 are those of that run.
 
 ## Targets and results
 
-| Target | Specification | Base, run 013 | ECO revision, run 013 |
+| Target | Specification | Base, run 014 | ECO revision, run 014 |
 |---|---|---|---|
-| Core clock, setup at the slow corner, extracted | 8.68 ns | +0.023 ns | +0.023 ns |
-| Hold, every corner, extracted | met | -0.036 ns (slow, 1 endpoint), -0.044 ns (fast, 6 endpoints), SRAM inputs | same endpoints |
-| Scan shift, setup and hold | 40 ns | setup +4.40 ns, hold as func | |
-| Insertion delay / skew of `clk_core` | 3.0 ns / 0.6 ns | slow 2.478 / 0.582, typical 1.621 / 0.411, fast 1.131 / 0.307 | slow 2.477 / 0.579, typical 1.620 / 0.409, fast 1.131 / 0.306 |
-| Clock slew at the clock pins, typical | 150 ps | 168.8 ps on 2 pins of `u_search.candidate_capture[0]` | same pins |
+| Core clock, setup at the slow corner, extracted | 8.68 ns | +0.080 ns | +0.080 ns |
+| Hold, every corner, extracted | met | +0.066 ns slow, +0.064 ns typical, +0.036 ns fast | +0.066, +0.064, +0.035 ns |
+| Scan shift, setup and hold | 40 ns | setup +4.40 ns (slow), hold +0.036 ns (fast) | setup +4.28 ns, hold +0.035 ns |
+| Insertion delay / skew of `clk_core` | 3.0 ns / 0.6 ns | slow 2.483 / 0.587, typical 1.624 / 0.415, fast 1.134 / 0.309 | slow 2.484 / 0.586, typical 1.625 / 0.414, fast 1.134 / 0.309 |
+| Clock slew at the clock pins, typical | 150 ps | 114.1 ps, 0 of 7,189 pins over | 124.0 ps, 0 of 7,197 pins over |
 | Capacitance, slew and fanout | Liberty limits, fanout 8 | met | met |
 | Global routing | no overflow | 0 overflow units | |
 | Detailed routing, antennas | no violation | 0 router violations; antenna check passes | passes |
@@ -42,7 +44,7 @@ of commit 05978e3 and whose ECO scripts are those of commit 8225f80, the same as
 | Gate-level bench on the final netlist | passes | passes | passes |
 | Frozen macros, placement and clock tree | ECO cells only | | passes |
 | Static IR drop | 3% a rail | passes, fed at the TopMetal2 strap crossings | passes |
-| Power on the workload | | 56.73 mW | 56.84 mW |
+| Power on the workload | | 56.76 mW | 56.87 mW |
 | Utilization at start, outline | 46%, 1.6:1, die at most 5,400,000 um2 | 46.0%, core 2,906.40 x 1,818.18 um, die 5,387,387 um2 | same outline |
 | Segment processing, 32 channels | at most 38,400 cycles | 38,400 (bench `workload`) | 38,400 |
 | Search, 16 satellites x 1,024 candidates | at most 16,500 cycles | 16,394 (bench `workload`) | 16,394 |
@@ -51,37 +53,41 @@ of commit 05978e3 and whose ECO scripts are those of commit 8225f80, the same as
 | Cells | about 40,500 (planned at `TAPS` = 6, the lowest accepted value; first estimate 32,000) | 40,464 flat without buffers | |
 | Scan chains | 8 on `clk_core` within 10%, 1 each on `clk_smp`, `clk_ring` | flush passes on all ten, and fails on a cut chain | flush passes on all ten |
 | ECO 1 | at most 150 added, 1% moved | | 1 added, 1 removed, 0 moved |
-| ECO 2 | at most 150 added, 1% moved | | 71 added, 10 removed, 0 moved of 50,751; plan proved before the database |
+| ECO 2 | at most 150 added, 1% moved | | 70 added (67 without antenna diodes, sign-off's count), 10 removed, 0 moved of 50,759; plan proved before the database |
 
 ## Status
 
 Closed since the first full pass (runs 007 and 008), each cause and fix with figures before and after in records
-009, 010, 012 and 013:
+009, 010, 012, 013 and 014:
 
 - LVS passes. Its five faults were the Metal1 rail of the row along each R0 SRAM's bottom edge, which overlapped the
   macro. Rows now keep 2 um from the SRAMs' top and bottom edges, and the floorplan check holds that.
-- The kit's DRC deck went from 3,558 markers to 0 (runs 012 and 013).
-- Setup went from -1.209 ns to +0.023 ns in both revisions. The flow's wire RC comes from the extraction
-  (`flow/layer_rc.tcl`, table in run 009), and a timing ECO stage (`flow/route_eco.tcl`) repairs the routed
-  database on its own extraction before fill.
-- Capacitance misses went from 29 pins to 0 (delay gates now serve hold repair only), antennas pass, and clock
-  slew went from 9 pins at 264 ps to 2 pins at 168.8 ps: each pin channel's clock loads have their own buffer, and
-  long nets leaving a channel are buffered at its open end.
-- The project's clock skew passes at every corner (0.582 ns at the slow corner, from 0.744 ns in run 008): where
-  sizing cannot slow an early SRAM clock within its slew guard, a buffer beside the SRAM's clock pin delays it
-  (run 013, after four attempts in runs 008 to 012).
+- The kit's DRC deck went from 3,558 markers to 0 (runs 012 to 014).
+- Setup went from -1.209 ns to +0.080 ns in both revisions. The flow's wire RC comes from the extraction
+  (`flow/layer_rc.tcl`, table in run 009), and a timing ECO stage repairs the routed database on its own
+  extraction before fill, in two rounds (`flow/route_eco.tcl`, then `flow/route_eco_hold.tcl` on the first
+  round's extraction).
+- Hold went from -0.044 ns on 7 SRAM inputs (run 013) to +0.036 ns at the fast corner: the second round repairs
+  hold once the first round's SRAM clock delay nets are routed and extracted (run 014).
+- Capacitance misses went from 29 pins to 0 (delay gates now serve hold repair only) and antennas pass. Clock
+  slew went from 9 pins at 264 ps (run 010) to 2 pins at 168.8 ps (runs 012 and 013) and to none, worst 114.1 ps
+  (run 014): each pin channel's clock loads have their own buffer, long nets leaving a channel are buffered at its
+  open end, and the second round moves registers that hang on an inner tree net far from its driver onto a leaf
+  beside them.
+- The project's clock skew passes at every corner (0.587 ns at the slow corner, from 0.744 ns in run 008): where
+  sizing cannot slow an early SRAM clock within its slew guard, a delay buffer in its branch slows it (run 013,
+  after four attempts in runs 008 to 012).
 - ECO 2 is correct: its plan is proved equivalent to the patched synthesis before the database stage
   (`eco/eco2_check.py`, which fails as it should on a wrong plan), and the ECO revision passes the gate-level
   bench, `rtl`, `equiv` and `frozen`. A second round repairs ECO 2's cells on the routed first round's own
-  extraction (`eco/eco2_repair.tcl`), which took its setup from -0.664 ns (run 012) to +0.023 ns.
+  extraction (`eco/eco2_repair.tcl`), which took its setup from -0.664 ns (run 012) to +0.023 ns (run 013).
 
-Open in both revisions, each in `signoff/pending`:
+Nothing is open in `signoff/pending`. Weaknesses that the sign-off does not judge, each in record 014 or below:
 
-- **slack (hold)**: -0.036 ns at the slow corner (`u_ring.bank_write[4]` into `u_ring_bank4`'s `A_REN`) and
-  -0.044 ns at the fast corner on 6 SRAM inputs. The SRAM clock delays made those pins later, and the timing ECO
-  stage's hold repair ran before the delays' nets were rerouted and extracted. The next fix is a hold repair of the
-  SRAM inputs on the extraction after the reroute.
-- **clocks**: 2 clock pins of `u_search.candidate_capture[0]` in the candidate channel at 168.8 ps.
+- The first round's SRAM clock delay buffer stands where its branch's last buffer stands, not beside the SRAM's
+  clock pin, so the net to the pin stays long; six such pins came within 10 ps of the slew limit before the
+  second round upsized their buffers.
+- Setup at the slow corner has 80 ps of margin and the skew 13 ps; both bind on the SRAM clocks.
 
 The RTL is frozen at commit feafa1f, whose one-hot read select has run 008 as its reason. Coverage and mutants run
 in CI through `make test`.
