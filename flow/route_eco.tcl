@@ -51,11 +51,13 @@ proc register_latest {} {
   return $latest
 }
 
-# Delay an SRAM clock by a buffer beside its pin, where sizing down its branch's last buffer broke the slew
+# Delay an SRAM clock by a buffer after its branch's last buffer, where sizing down that buffer broke the slew
 # guard before the SRAM arrived late enough (run 012: u_cand_ram1 stayed at 1.810 ns, 0.66 ns ahead of the
-# latest register). The SRAM's clock pin loads 4 fF, so a small buffer beside it delays the clock with a sharp
-# edge. The smallest delay that reaches the floor without passing the latest register is kept; where none
-# reaches it, the largest within the slew guard. The new net is routed with the other touched nets.
+# latest register). The delay buffer is placed where the branch's last buffer stands, not beside the SRAM's
+# clock pin, so it drives the branch's whole last net to the pin (80 fF at u_ring_bank1 in run 014); the second
+# round (route_eco_hold.tcl) upsizes it where the pin's slew comes near the limit. The smallest delay that
+# reaches the floor without passing the latest register is kept; where none reaches it, the largest within the
+# slew guard. The new net is routed with the other touched nets.
 proc delay_sram_clock {sram pin buffer} {
   set block [ord::get_db_block]
   set latest [register_latest]
@@ -108,7 +110,7 @@ proc delay_sram_clock {sram pin buffer} {
   }
   replace_cell [get_cells $name] $kept
   sta::worst_slack_cmd max
-  puts [format "Clock of %s delayed by %s beside its pin, now at %.3f ns" [get_full_name $sram] $kept \
+  puts [format "Clock of %s delayed by %s after its branch, now at %.3f ns" [get_full_name $sram] $kept \
     [expr {[slow_arrival $pin] * 1e9}]]
 }
 
@@ -123,7 +125,7 @@ global_route -start_incremental
 # earlier than planned. The last buffer of such a branch is sized down, one step at a time, until its SRAM
 # arrives within the skew limit less 50 ps, as long as the clock's slew at the SRAM stays within 180 ps at the
 # slow corner, which keeps it under sign-off's limit of 150 ps at the typical corner. Where that is not
-# enough, a buffer beside the SRAM's pin delays it (delay_sram_clock).
+# enough, a delay buffer after the branch's last buffer delays it (delay_sram_clock).
 sta::worst_slack_cmd max
 set floor [expr {[register_latest] - ($::env(CLOCK_SKEW_MAX) - 0.05) * 1e-9}]
 puts [format "SRAM clocks must arrive after %.3f ns" [expr {$floor * 1e9}]]

@@ -89,6 +89,10 @@ Nothing is open in `signoff/pending`. Weaknesses that the sign-off does not judg
   second round upsized their buffers.
 - Setup at the slow corner has 80 ps of margin and the skew 13 ps; both bind on the SRAM clocks.
 
+After release 1.0, main corrects a comment and a log message in `flow/route_eco.tcl` that placed the SRAM delay
+buffer beside the pin. No command changed, but the stage's content stamp did, so `make signoff` on main reruns the
+timing ECO stage and what follows; that rerun has not been made.
+
 The RTL is frozen at commit feafa1f, whose one-hot read select has run 008 as its reason. Coverage and mutants run
 in CI through `make test`.
 
