@@ -137,7 +137,7 @@ It runs the model's tests, `signoff run signoff/acr.toml --only lock,design,benc
 through global placement with the floorplan check, `signoff run --early` on the placed database, the four-state
 reset run with its bad input, the testbench on the ECO revision's RTL with its bad input, and the ECO 2 proof on a
 wrong plan, which must fail. It ends with a line
-`N passed, M failed`. CI runs it through `.ci/run` (7.7 minutes on this machine for commit f66c012).
+`N passed, M failed`. CI runs it through `.ci/run` (14.9 minutes on this machine for commit 4c38120, release 1.0, with an empty `HOME`).
 
 `make signoff` builds the base from the RTL to the routed database, the timing ECO stage, GDS, picture and
 hand-off views, runs `signoff run signoff/acr.toml --record`, and then the project's own checks: the clock report
