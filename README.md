@@ -14,7 +14,7 @@ pin channel that holds its own registers.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. It holds two revisions of the block: the frozen base, and the ECO
+Release 1.0 is commit 4c38120. It holds two revisions of the block: the frozen base, and the ECO
 revision, which carries ECO 1 (mixer rounding) and ECO 2 (best candidate held by a margin) on the base's routed
 database. **Both revisions are signed off**: `signoff run` gives `SIGNOFF PASS` for `acr` and for `acr_eco` in
 both modes at the slow, typical and fast corners, DRC and LVS included, and the project's clock report, floorplan
@@ -25,6 +25,9 @@ at commit e7fa3f2 and `make signoff` at commit 9ebae48, whose flow files up to d
 first sign-off failed only on the four pending rows of run 013, under which nothing failed any more. Commit
 938f0da removed them, and `make signoff` at that commit, in the same clone, kept every stage and database by their
 content stamps and signed both revisions off. The flow and ECO files of release 1.0 are those of that run.
+
+To rebuild release 1.0, check out commit 4c38120 in a clone of its own (`git worktree add ../acr-1.0 4c38120`),
+link its `build/` to an empty folder, and run `make signoff` there.
 
 ## Targets and results
 
@@ -89,9 +92,12 @@ Nothing is open in `signoff/pending`. Weaknesses that the sign-off does not judg
   second round upsized their buffers.
 - Setup at the slow corner has 80 ps of margin and the skew 13 ps; both bind on the SRAM clocks.
 
-After release 1.0, main corrects a comment and a log message in `flow/route_eco.tcl` that placed the SRAM delay
-buffer beside the pin. No command changed, but the stage's content stamp did, so `make signoff` on main reruns the
-timing ECO stage and what follows; that rerun has not been made.
+After release 1.0, commit 03e1544 corrected a comment and a log message in `flow/route_eco.tcl` that placed the
+SRAM delay buffer beside the pin. No command changed, but the stage's content stamp did. A `make signoff` from a
+clean clone of 4e6c9d9, with `build/` linked to an empty folder and an empty `HOME`, reran every stage and ended
+with exit 0 in 143 minutes on 8 threads: `SIGNOFF PASS` for `acr` (29 passed, the lock check included) and for
+`acr_eco` (30 passed), the same clock report figures at every corner, and a `runs/signoff.csv` identical to the
+committed one.
 
 The RTL is frozen at commit feafa1f, whose one-hot read select has run 008 as its reason. Coverage and mutants run
 in CI through `make test`.
@@ -144,7 +150,8 @@ hand-off views, runs `signoff run signoff/acr.toml --record`, and then the proje
 on the extracted views, the floorplan check, the scan flush of the final netlist and the four-state reset run, each
 with its bad input. Beside the base's sign-off it builds the ECO revision from the base's routed database (`make signoff-eco`):
 ECO 1, the ECO 2 proof and ECO 2 with their cell counts, the views, `signoff run signoff/acr_eco.toml --record`, the clock report and the
-scan flush. The base takes about four hours on 8 threads, most of it in detailed routing and DRC. The project's
+scan flush. One such run of commit 4e6c9d9 took 143 minutes on 8 threads of this machine, most of it in detailed
+routing and DRC; the time depends on the machine. The project's
 checks run whatever the sign-off verdict, and `make signoff` fails if any part failed.
 
 Other targets: `make place`, `make route-global`, `make route`, `make route-eco`, `make gds`, `make views`,
