@@ -150,7 +150,7 @@ hand-off views, runs `signoff run signoff/acr.toml --record`, and then the proje
 on the extracted views, the floorplan check, the scan flush of the final netlist and the four-state reset run, each
 with its bad input. Beside the base's sign-off it builds the ECO revision from the base's routed database (`make signoff-eco`):
 ECO 1, the ECO 2 proof and ECO 2 with their cell counts, the views, `signoff run signoff/acr_eco.toml --record`, the clock report and the
-scan flush. One such run of commit 4e6c9d9 took 143 minutes on 8 threads of this machine, most of it in detailed
+scan flush. One such run of commit 4e6c9d9 took 143 minutes on 8 threads, most of it in detailed
 routing and DRC; the time depends on the machine. The project's
 checks run whatever the sign-off verdict, and `make signoff` fails if any part failed.
 
