@@ -24,7 +24,7 @@ export TOP KIT PLATFORM_DIR TECH_LEF STD_LEF STD_LIB_SLOW SRAM_MACROS SRAM_LEFS 
 export STD_LIB_TYP STD_LIB_FAST SRAM_LIBS_TYP SRAM_LIBS_FAST STD_GDS SRAM_GDS CORNER_SLOW CORNER_TYP CORNER_FAST
 export RCX_RULES RC_SCALE_SLOW RC_SCALE_TYP RC_SCALE_FAST
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS SRAM_CLOCK_LEAD CLOCK_LAYERS
-export CLOCK_INSERTION_MAX CLOCK_SKEW_MAX HOLD_MARGIN ROUTE_SETUP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export CLOCK_INSERTION_MAX CLOCK_SKEW_MAX CLOCK_SKEW_TARGET LEAF_SINKS_MAX HOLD_MARGIN ROUTE_SETUP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export LAYER_ADJUST_METAL2 LAYER_ADJUST_METAL3 LAYER_ADJUST_ABOVE ANTENNA_CELL FILL_CELLS
 export ABC_PERIOD_PS ABC_DRIVER ABC_LOAD_FF DONT_USE_CELLS SDC_FUNC SDC_SHIFT
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO MACRO_ROW_MARGIN PIN_CHANNEL PIN_STEP_MAX PIN_SPAN_MIN
@@ -34,7 +34,7 @@ export MACRO_STRIPE_WIDTH MACRO_STRIPE_PITCH PLACE_DENSITY CHANNEL_STRIP CHANNEL
 export SCAN_CHAINS_CORE SCAN_BALANCE
 export RESULTS REPORTS
 
-.PHONY: all synth scan floorplan pdn place-global place cts route-global route route-eco timing image gds views \
+.PHONY: all synth scan floorplan pdn place-global spares place cts route-global route route-eco timing image gds views \
 	clock-report test-clock-report signoff signoff-base ci-flow check-floorplan check-floorplan-global test-check-floorplan \
 	clean-flow FORCE
 
@@ -69,14 +69,16 @@ $(eval $(call openroad_stage,scan,scan.tcl,$(RESULTS)/1_synth.v,2_scan.odb))
 $(eval $(call openroad_stage,floorplan,floorplan.tcl,$(RESULTS)/2_scan.odb flow/macro_place.tcl flow/pin_place.tcl $(SDC_FUNC),3_floorplan.odb))
 $(eval $(call openroad_stage,pdn,pdn.tcl,$(RESULTS)/3_floorplan.odb,4_pdn.odb))
 $(eval $(call openroad_stage,place_global,place_global.tcl,$(RESULTS)/4_pdn.odb flow/channel_nets.tcl $(SDC_FUNC),5_1_place_global.odb))
-$(eval $(call openroad_stage,place,place.tcl,$(RESULTS)/5_1_place_global.odb flow/scan_stitch.tcl flow/channel_nets.tcl $(SDC_FUNC),5_place.odb))
+$(eval $(call openroad_stage,spares,spares.tcl,$(RESULTS)/5_1_place_global.odb flow/channel_nets.tcl,5_2_spares.odb))
+$(eval $(call openroad_stage,place,place.tcl,$(RESULTS)/5_2_spares.odb flow/scan_stitch.tcl flow/channel_nets.tcl $(SDC_FUNC),5_place.odb))
 $(eval $(call openroad_stage,cts,cts.tcl,$(RESULTS)/5_place.odb flow/channel_nets.tcl $(SDC_FUNC),6_cts.odb))
 $(eval $(call openroad_stage,route_global,route_global.tcl,$(RESULTS)/6_cts.odb flow/channel_nets.tcl $(SDC_FUNC),7_route_global.odb))
 $(eval $(call openroad_stage,route_detail,route_detail.tcl,$(RESULTS)/7_route_global.odb,6_route.odb))
 
 # Timing ECO on the routed database, from its extraction at the slow and fast corners
 $(STAMPS)/route_eco.sha: $(RESULTS)/6_route.odb FORCE | $(FLOW_DIRS)
-	@$(PYTHON) flow/stamp.py $@ flow/route_eco.tcl flow/extract.tcl $(COMMON) $(SDC_FUNC) $(RESULTS)/6_route.odb
+	@$(PYTHON) flow/stamp.py $@ flow/route_eco.tcl flow/clock_leaves.tcl flow/channel_nets.tcl flow/extract.tcl $(COMMON) \
+	  $(SDC_FUNC) $(RESULTS)/6_route.odb
 
 $(RESULTS)/6_route_eco1.odb: $(STAMPS)/route_eco.sha
 	for corner in slow fast; do \
@@ -89,7 +91,8 @@ $(RESULTS)/6_route_eco1.odb: $(STAMPS)/route_eco.sha
 
 # Second round (clock slew and hold) on the first round's extraction at each corner
 $(STAMPS)/route_eco_hold.sha: $(RESULTS)/6_route_eco1.odb FORCE | $(FLOW_DIRS)
-	@$(PYTHON) flow/stamp.py $@ flow/route_eco_hold.tcl flow/reroute.tcl flow/extract.tcl $(COMMON) $(SDC_FUNC) \
+	@$(PYTHON) flow/stamp.py $@ flow/route_eco_hold.tcl flow/reroute.tcl flow/clock_leaves.tcl flow/extract.tcl \
+	  $(COMMON) $(SDC_FUNC) \
 	  $(RESULTS)/6_route_eco1.odb
 
 $(RESULTS)/6_final.odb: $(STAMPS)/route_eco_hold.sha
@@ -216,6 +219,7 @@ scan: $(RESULTS)/2_scan.odb
 floorplan: $(RESULTS)/3_floorplan.odb
 pdn: $(RESULTS)/4_pdn.odb
 place-global: $(RESULTS)/5_1_place_global.odb
+spares: $(RESULTS)/5_2_spares.odb
 place: $(RESULTS)/5_place.odb
 cts: $(RESULTS)/6_cts.odb
 route-global: $(RESULTS)/7_route_global.odb

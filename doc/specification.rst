@@ -382,8 +382,9 @@ serves the registers. The fanout of a driver in the tree is held to the limit of
 sinks lie in the north-west corner, a core height and more than half a core width from the pin. The trunk therefore
 needs upper-layer wiring with a non-default rule. The rule is chosen on the first floorplan.
 
-Leaf clusters near the mixers, the register bank and the top-eight list are kept two sinks below the fanout limit.
-A flop that an ECO adds there joins an existing leaf without a change to the frozen tree. The clock gates of the
+Every leaf is kept two sinks below the fanout limit, at 6 registers or fewer, by the tree builder and after every
+repair stage. A flop that a later change adds joins an existing leaf without a change to the frozen tree, and the
+base aims its skew at 0.55 ns at the slow corner, 50 ps inside the limit, to leave room for such flops. The clock gates of the
 search, the cross product and CORDIC, the line-of-sight bank and the register bank sit at the head of their own
 branches.
 
@@ -396,8 +397,8 @@ Target, at every corner                     Value
 insertion delay, pin to any sink            at most 3.0 ns
 skew over every sink of ``clk_core``        at most 0.6 ns
 loads on one driver                         at most 8 (kit limit)
-sinks on a leaf near the mixers, the        at most 6
-register bank or the top-eight list
+register sinks on a leaf                    at most 6
+skew of the base at the slow corner         0.55 ns or less (aim)
 SRAM clock pins against the register mean   about 0.3 ns early
 ==========================================  ==========================
 
@@ -437,6 +438,49 @@ No chain crosses a clock domain, and none needs a lockup latch. The clock gates 
 ``acr_clock_gate``, with their test enable on ``scan_en``, which lets the gated registers shift. They gate the
 search, the cross product and CORDIC, the line-of-sight bank and the register bank. In ``shift`` the reset
 synchronizers pass their reset pins through, and the reset ports control the reset of each flop.
+
+Spare cells
+-----------
+
+The base holds spare cells, so that a change after the base layers go to masks can be made in metal and vias
+only. The mix follows the cells that ECO 2 of release 1.0 needed and the cells that synthesis uses most. That ECO
+took 67 logic cells (8 flops, 15 ``nand2``, 9 ``inv``, 8 ``o21ai``, 8 ``a21o`` and a few wider gates and
+buffers), and the base netlist uses ``nand2`` (6,909), ``o21ai`` (4,491), ``inv`` (4,108), ``nor2`` (3,258),
+``a21oi`` (3,175), ``xnor2`` (2,204), ``xor2`` (1,435) and ``mux2`` (985) most. A wider gate of a change is
+mapped onto these (an ``a21o`` is an ``a21oi`` and an ``inv``). Every spare is named ``spare_<group>_<kind>_<index>``,
+and the scan stitcher, the chain check and the ECO's chain search skip that prefix.
+
+=========  ======  =================================================================================  =====
+Group      Where   Cells                                                                              Total
+=========  ======  =================================================================================  =====
+grid       core    2 flops, 4 nand2, 2 nor2, 2 o21ai, 2 a21oi, 1 xor2, 1 xnor2, 2 mux2, 4 inv,        34
+                   1 buf_4, 1 buf_8, 4 antenna diodes, 7 low ties, 1 high tie
+dense      units   1 flop, 2 nand2, 1 nor2, 1 o21ai, 1 a21oi, 1 xnor2, 1 mux2, 2 inv, 1 buf_4,         18
+                   2 antenna diodes, 4 low ties, 1 high tie
+channel    mouth   1 flop, 1 mux2, 2 nand2, 2 antenna diodes, 2 low ties, 1 high tie                   9
+=========  ======  =================================================================================  =====
+
+The flops are ``sg13g2_sdfrbpq_1``, the base's scan flop, and the gates are the kit's smallest of each kind. Every
+input of a spare, the flops' ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` and the diodes' pins included, is tied
+to a low tie of its own group, and no tie drives more than 8 pins. The outputs are open, and the high tie drives
+nothing, so that a change which needs a constant 1 finds one. All spares but the flops are marked do not touch.
+A flop so marked stops the clock tree builder.
+
+The groups are placed after global placement by ``flow/spares.tcl``, which finds the macros, pin channels and
+registers by query:
+
+* Grid groups stand at the centres of a 480 x 420 um grid over the core. A point that falls in a keep-out moves to
+  the nearest allowed point within 100 um, or is dropped.
+* Dense groups cover the registers of ``u_mixer``, ``u_search``, ``u_top8``, ``u_regs`` and ``u_ring_port``, the
+  units that the designed changes touch. They are picked greedily until every such register outside a pin
+  channel has a dense group within 90 um, so that after legalization every one has a group within 100 um. A flop
+  added 100 um from a leaf adds 7 to 28 ps to that leaf's arrival.
+* One channel group stands beyond the open end of each pin channel, for a change to a channel's registers.
+
+No spare lies inside a pin channel or within 45 um of a macro (the 40 um halo and a row), where the routing to the
+SRAM pins and the rows cut beside the macros leave no room. The floorplan check holds the count, the mix, the ties,
+the keep-out, the coverage and the spread of each group, and fails on a bad input. The spares count against
+neither the starting utilization, which is taken before they are placed, nor the outline.
 
 Late changes
 ------------

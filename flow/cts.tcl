@@ -146,7 +146,7 @@ proc pick_driver {x y target head exclude} {
     set best {}
     foreach driver $::drivers {
       lassign $driver inst net driver_head arrival
-      if {$driver_head ne $head || $inst eq $exclude || [llength [$net getITerms]] > 8} {
+      if {$driver_head ne $head || $inst eq $exclude || $inst in $::rehung || [llength [$net getITerms]] > 8} {
         continue
       }
       lassign [$inst getLocation] driver_x driver_y
@@ -216,7 +216,10 @@ proc hang {stem pin inst net} {
 # Hang each pin on a branch, then fit the model to the measured branches and pick again where a branch
 # missed its target by over 30 ps, allowing for that branch's own residual. A branch is given as
 # {pin name, stem, pin, target, head, excluded driver}.
+# No branch hangs from a leaf that is itself being fed again in the same batch. Two such leaves fed from each
+# other's outputs would close a loop and lose their clock, which stopped the first tree with spare cells.
 proc settle {branches} {
+  set ::rehung [lmap branch $branches {lindex $branch 5}]
   set placed {}
   foreach branch $branches {
     lassign $branch name stem pin target head exclude

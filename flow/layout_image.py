@@ -16,6 +16,7 @@ STYLES = {
     "cell": (3, 0x3060c0, 0),
     "macro": (4, 0x404040, 0),
     "pin": (5, 0xd02020, 0),
+    "spare": (6, 0x10a010, 0),
 }
 
 
@@ -27,6 +28,9 @@ def main():
     library = read_lef(lefs)
     dbu = design["dbu"]
 
+    # Spare groups, drawn as their bounding boxes grown by 10 um so that they show at this scale
+    groups = {}
+
     # Draw the outline, halos, cells, macros and pins as boxes
     layout = db.Layout()
     layout.dbu = 1.0 / dbu
@@ -36,12 +40,19 @@ def main():
     top.shapes(layers["die"]).insert(db.Box(left, bottom, right, top_edge))
     for x1, y1, x2, y2 in design["blockages"]:
         top.shapes(layers["halo"]).insert(db.Box(x1, y1, x2, y2))
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         if component["status"] is None or component["master"] not in library:
             continue
         kind = "macro" if library[component["master"]]["class"] == "BLOCK" else "cell"
         x1, y1, x2, y2 = (round(value * dbu) for value in box_of(component, library, dbu))
         top.shapes(layers[kind]).insert(db.Box(x1, y1, x2, y2))
+        if name.startswith("spare_"):
+            group = name.split("_")[1]
+            box = groups.get(group, (x1, y1, x2, y2))
+            groups[group] = (min(box[0], x1), min(box[1], y1), max(box[2], x2), max(box[3], y2))
+    grow = round(10 * dbu)
+    for x1, y1, x2, y2 in groups.values():
+        top.shapes(layers["spare"]).insert(db.Box(x1 - grow, y1 - grow, x2 + grow, y2 + grow))
     size = round(4 * dbu)
     for pin in design["pins"].values():
         if pin["x"] is not None:

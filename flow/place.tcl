@@ -1,7 +1,7 @@
 # Repair, detailed placement and scan stitching
 source flow/common.tcl
 source flow/channel_nets.tcl
-load_stage $::env(RESULTS)/5_1_place_global.odb
+load_stage $::env(RESULTS)/5_2_spares.odb
 read_constraints func
 free_scan_controls
 set_dont_use $::env(DONT_USE_CELLS)

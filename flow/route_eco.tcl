@@ -1,5 +1,7 @@
 # Timing ECO on the routed database
 source flow/common.tcl
+source flow/channel_nets.tcl
+source flow/clock_leaves.tcl
 load_stage $::env(RESULTS)/6_route.odb {slow fast}
 set ::clock_tree_built 1
 read_constraints func
@@ -24,40 +26,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Latest arrival of clk_core at a pin at the slow corner
-proc slow_arrival {pin} {
-  set found {}
-  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
-    lassign $key clock path_corner edge
-    if {$clock eq "clk_core" && $edge eq "rise" && $path_corner eq "slow"} {
-      lappend found $time
-    }
-  }
-  return [expr {[llength $found] ? [tcl::mathfunc::max {*}$found] : ""}]
-}
 
-# Latest arrival of clk_core at the registers, clock gates apart
-proc register_latest {} {
-  set latest 0.0
-  foreach pin [all_registers -clock_pins] {
-    if {[string match sg13g2_*lgcp* [get_name [[$pin instance] cell]]]} {
-      continue
-    }
-    set time [slow_arrival $pin]
-    if {$time ne "" && $time > $latest} {
-      set latest $time
-    }
-  }
-  return $latest
-}
-
-# Delay an SRAM clock by a buffer after its branch's last buffer, where sizing down that buffer broke the slew
+# Delay an SRAM clock by a buffer beside its clock pin, where sizing down the branch's last buffer broke the slew
 # guard before the SRAM arrived late enough (run 012: u_cand_ram1 stayed at 1.810 ns, 0.66 ns ahead of the
-# latest register). The delay buffer is placed where the branch's last buffer stands, not beside the SRAM's
-# clock pin, so it drives the branch's whole last net to the pin (80 fF at u_ring_bank1 in run 014); the second
-# round (route_eco_hold.tcl) upsizes it where the pin's slew comes near the limit. The smallest delay that
+# latest register). The branch's last buffer keeps driving its long net, now into the delay buffer, and the delay
+# buffer drives only the few microns to the pin. In run 014 it stood at the branch's last buffer and drove the
+# whole last net (80 fF at u_ring_bank1), and six of them came near the slew limit. The smallest delay that
 # reaches the floor without passing the latest register is kept; where none reaches it, the largest within the
-# slew guard. The new net is routed with the other touched nets.
+# slew guard. A delay buffer in a pin channel joins that channel's fence. The new net is routed with the other
+# touched nets.
 proc delay_sram_clock {sram pin buffer} {
   set block [ord::get_db_block]
   set latest [register_latest]
@@ -66,9 +43,18 @@ proc delay_sram_clock {sram pin buffer} {
   set db_pin [sta::sta_to_db_pin $pin]
   set net [$db_pin getNet]
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  lassign [$buffer getLocation] x y
+  set box [$db_pin getBBox]
+  set macro [[$db_pin getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set gap [expr {2 * [$block getDbUnitsPerMicron]}]
+  if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
+    set y [expr {[$macro yMin] - $gap - [[$delay getMaster] getHeight]}]
+  } else {
+    set y [expr {[$macro yMax] + $gap}]
+  }
   $delay setLocation $x $y
   $delay setPlacementStatus PLACED
+  join_channel $delay [pin_channels]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$delay findITerm A] connect $net
@@ -123,11 +109,11 @@ global_route -start_incremental
 # Slow each SRAM clock that arrives further ahead of the latest register than the skew limit allows
 # The SRAM branches are built on estimated wires, and the extraction reads some of them up to 0.12 ns
 # earlier than planned. The last buffer of such a branch is sized down, one step at a time, until its SRAM
-# arrives within the skew limit less 50 ps, as long as the clock's slew at the SRAM stays within 180 ps at the
+# arrives within the skew target less 50 ps, as long as the clock's slew at the SRAM stays within 180 ps at the
 # slow corner, which keeps it under sign-off's limit of 150 ps at the typical corner. Where that is not
 # enough, a delay buffer after the branch's last buffer delays it (delay_sram_clock).
 sta::worst_slack_cmd max
-set floor [expr {[register_latest] - ($::env(CLOCK_SKEW_MAX) - 0.05) * 1e-9}]
+set floor [expr {[register_latest] - ($::env(CLOCK_SKEW_TARGET) - 0.05) * 1e-9}]
 puts [format "SRAM clocks must arrive after %.3f ns" [expr {$floor * 1e9}]]
 foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
   set pin [get_pins [get_full_name $sram]/A_CLK]
@@ -162,6 +148,10 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     delay_sram_clock $sram $pin $buffer
   }
 }
+
+# Hang the registers that arrive ahead of the floor on leaves
+set split_nets {}
+hang_early_registers $floor
 
 # Repair capacitance, slew, setup and hold
 # The nets that repair changes lose their extracted parasitics and are timed with the wire load model, which
@@ -217,6 +207,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $split_nets {
+  dict set touched [$net getName] $net
 }
 set removed [expr {[dict size $before] - ([llength [$block getInsts]] - $added)}]
 set unrouted 0

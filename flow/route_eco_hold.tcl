@@ -8,6 +8,7 @@
 # round held in place, and reroutes only what changed.
 source flow/common.tcl
 source flow/reroute.tcl
+source flow/clock_leaves.tcl
 load_stage $::env(RESULTS)/6_route_eco1.odb {slow typ fast}
 foreach corner {slow typ fast} {
   read_spef -corner $corner $::env(RESULTS)/6_route_eco1_$corner.spef
@@ -65,97 +66,6 @@ proc net_sink_slew {net} {
     }
   }
   return $worst
-}
-
-# Centre of an instance, in database units
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Clock buffers among the loads of a net, with the number of sinks each drives
-proc child_buffers {net} {
-  set children {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set out [$inst findITerm X]
-    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
-      continue
-    }
-    set sinks [expr {[llength [[$out getNet] getITerms]] - 1}]
-    if {$sinks > 0} {
-      lappend children [list $inst $sinks]
-    }
-  }
-  return $children
-}
-
-# Hang the far register sinks of an inner tree net on a leaf
-# In run 013 the two clock pins over the limit, u_search.candidate_capture[0][18] and [1][18], were direct loads
-# of clkbuf_5_29_0_u_search.gated_clk, which also drives three leaf buffers some 550 um away beside them. They
-# see the slew at the far end of that net, one buffer ahead of their neighbours on the leaves. Each such pin
-# joins the nearest leaf of the same net that has room under the fanout limit of 8, within 100 um; where none
-# has, a new buffer of the leaves' size beside the pins drives them. Either way they arrive as their neighbours
-# do, and the inner net keeps its length.
-proc hang_on_leaf {net far children} {
-  set block [ord::get_db_block]
-  set reach [expr {100 * [$block getDbUnitsPerMicron]}]
-  set rest {}
-  foreach iterm $far {
-    lassign [inst_centre [$iterm getInst]] x y
-    set best ""
-    set best_distance $reach
-    foreach child $children {
-      lassign $child inst sinks
-      lassign [inst_centre $inst] child_x child_y
-      set distance [expr {abs($x - $child_x) + abs($y - $child_y)}]
-      if {$sinks < 8 && $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      lappend rest $iterm
-      continue
-    }
-    set leaf_net [[$best findITerm X] getNet]
-    $iterm disconnect
-    $iterm connect $leaf_net
-    lappend ::split_nets $leaf_net
-    set index [lsearch -index 0 $children $best]
-    lset children $index 1 [expr {[lindex $children $index 1] + 1}]
-    puts [format "Clock pin %s/%s moved from %s to the leaf %s, %.1f um away" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-  }
-  if {[llength $rest]} {
-    set master [[lindex $children 0 0] getMaster]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $rest {
-      lassign [inst_centre [$iterm getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set name "[$net getName]_leaf"
-    regsub -all {[^A-Za-z0-9_]} $name _ name
-    set leaf [odb::dbInst_create $block $master $name]
-    $leaf setLocation [expr {$sum_x / [llength $rest]}] [expr {$sum_y / [llength $rest]}]
-    $leaf setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$leaf findITerm A] connect $net
-    [$leaf findITerm X] connect $output
-    foreach iterm $rest {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    puts "Clock net [$net getName]: a new leaf $name ([$master getName]) drives [llength $rest] far sinks"
-  }
-  lappend ::split_nets $net
-  sta::worst_slack_cmd max
 }
 
 # Split a leaf net whose driver is already the largest clock buffer
@@ -223,6 +133,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 start_round
 
+# Floor of the register clocks, on the extraction before any change
+sta::worst_slack_cmd max
+set floor [expr {[register_latest] - ($::env(CLOCK_SKEW_TARGET) - 0.05) * 1e-9}]
+puts [format "Register clocks should arrive after %.3f ns" [expr {$floor * 1e9}]]
+
 # Clock slew: upsize the driver of each clock net whose sinks pass the guard
 # A resized cell keeps its nets' extracted parasitics, so each step is timed on the extraction.
 sta::worst_slack_cmd max
@@ -286,6 +201,9 @@ dict for {name net} $slow_nets {
   puts [format "Clock net %s: worst sink slew now %.1f ps at the typical corner, new wires unextracted" \
     $name [expr {[net_sink_slew $net] * 1e3}]]
 }
+
+# Hang the registers that still arrive ahead of the floor on leaves
+hang_early_registers $floor
 
 # Hold: repair on the extraction, with the two smallest buffers left out as in the first round
 # The only nets estimated here are the new ones, which are short, beside the pins they delay.

@@ -146,9 +146,10 @@ foreach iterm [$scan_mode getITerms] {
 
 # Sort scan flops by the clock that reaches them
 set domains [dict create clk_core {} clk_smp {} clk_ring {}]
+# Spare flops stay out of every chain, with their scan pins tied
 foreach inst [$block getInsts] {
   set scan_data [$inst findITerm SCD]
-  if {$scan_data eq "NULL"} {
+  if {$scan_data eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_port [$inst findITerm CLK]]

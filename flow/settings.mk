@@ -99,6 +99,10 @@ CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 SRAM_CLOCK_LEAD = 0.25
 CLOCK_INSERTION_MAX = 3.0
 CLOCK_SKEW_MAX = 0.6
+# The base aims 50 ps inside the limit, the room that two flops of a late change take on a leaf
+CLOCK_SKEW_TARGET = 0.55
+# Leaves keep room for two more flops under the fanout limit of 8 after every repair stage
+LEAF_SINKS_MAX = 6
 # A margin of 0.03 ns left two paths 2 ps short after extraction (sign-off of run 007)
 HOLD_MARGIN = 0.06
 
