@@ -35,7 +35,7 @@ export SCAN_CHAINS_CORE SCAN_BALANCE
 export RESULTS REPORTS
 
 .PHONY: all synth scan floorplan pdn place-global spares place cts route-global route route-eco timing image gds views \
-	clock-report test-clock-report signoff signoff-base ci-flow check-floorplan check-floorplan-global test-check-floorplan \
+	clock-report test-clock-report spare-budget signoff signoff-base ci-flow check-floorplan check-floorplan-global test-check-floorplan \
 	clean-flow FORCE
 
 all: timing image check-floorplan
@@ -183,9 +183,15 @@ signoff: timing $(RESULTS)/6_final.gds $(REPORTS)/6_final.png views
 signoff-base: timing $(RESULTS)/6_final.gds $(REPORTS)/6_final.png views
 	status=0; \
 	signoff run signoff/acr.toml --record || status=1; \
-	$(MAKE) -k clock-report test-clock-report check-floorplan scan-flush test-scan-flush-bad xcheck test-xcheck-bad \
-	  || status=1; \
+	$(MAKE) -k clock-report test-clock-report check-floorplan check-clock-leaves test-check-spares spare-budget \
+	  scan-flush test-scan-flush-bad xcheck test-xcheck-bad || status=1; \
 	exit $$status
+
+# Count, area and leakage of the spare cells
+spare-budget: $(REPORTS)/spare_budget.txt
+
+$(REPORTS)/spare_budget.txt: $(RESULTS)/5_place.odb scripts/spare_budget.py
+	$(PYTHON) scripts/spare_budget.py $(RESULTS)/5_place.def --lef $(LEFS) --liberty $(STD_LIB_TYP) --report $@
 
 # Floorplan and scan check
 LEFS = $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)

@@ -4,7 +4,8 @@ Design review
 The plan of ``acr`` was reviewed before any design work by readers who had only the requirements and the plan.
 They worked concrete cases through it and reported only the faults that they could show. The plan was then fixed,
 and the design carries each fix. Rows R1 to R9 come from that review. Rows S1 to S5 are cases found later, which
-were fixed and covered in the same way.
+were fixed and covered in the same way. Rows R10 to R14 are the cases that the spare-cell plan of release 1.1 had
+to answer, so that both late changes can be made in metal only.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +120,39 @@ were fixed and covered in the same way.
      - ``CONTROL.search_hold`` keeps the next search from starting, ``STATUS.search_busy`` shows a running one, and
        an access to the search's memories during a search is refused with ``STATUS.collision`` set.
      - ``search``
+   * - R10
+     - A metal-only change reroutes nets, and a long one can break the antenna rule. Metal5 is the top signal
+       layer, so no jumper can go above it, and a new diode would add a cell to the base layers.
+     - serious
+     - Every spare group holds antenna diodes on its low ties. The metal-only round moves the nearest free diode
+       onto a net that fails the antenna check, and runs none of ``repair_antennas``, ``repair_design`` and
+       ``repair_timing``.
+     - antenna and ``frozen`` checks of the ECO revision (base layers kept, 0 cells added or moved)
+   * - R11
+     - A flop added 100 um from a leaf adds 7 to 28 ps to that leaf. With 13 ps of skew margin at the slow corner
+       (run 014) and leaves filled to 8 loads by the second timing ECO round, a change could break the skew limit
+       or find no leaf with room.
+     - serious
+     - The base aims its skew at 0.55 ns at the slow corner. Registers left on inner tree nets are hung on leaves,
+       and every leaf keeps 6 register sinks or fewer after each repair stage. ECO flops prefer leaves that arrive
+       30 ps or more before the latest sink.
+     - clock reports of both revisions, leaf check of the base (``make check-clock-leaves``)
+   * - R12
+     - A spare flop that the stitcher takes into a chain is no longer free, and with its clock tied it would stop
+       the chain from shifting.
+     - serious
+     - Spares carry the prefix ``spare_``, which the stitcher, the chain check and the ECO's chain search skip.
+     - scan flush of the base, chain check failing on a spare flop put into a chain
+   * - R13
+     - A spare in a pin channel or beside an SRAM takes the rows and tracks that the channel's registers and the
+       SRAM pins need, and a change to a channel's registers finds no spare near them.
+     - moderate
+     - No spare lies in a pin channel or within 45 um of a macro. A small group stands beyond the open end of each
+       channel.
+     - floorplan check on the spares, failing on a spare in a channel
+   * - R14
+     - Spares cost area and leakage in every part, whether a change uses them or not.
+     - moderate
+     - The budget is held to about 1,300 cells, under 3% of the placed cells, and the record of each release run
+       gives their count, area and leakage.
+     - spare budget in run record 015

@@ -143,6 +143,43 @@ Each timing model is written in a session with only its own corner loaded, from 
 driving cell. With several corners loaded, the fast view would take the slow corner's clock-to-output and hide hold
 misses at the chip level, and a driving cell would be counted into each arc.
 
+Spare cells
+-----------
+
+The base holds 1,329 spare cells in 63 groups, 15,794 um² in all, which leak about 0.19 uW at the typical
+corner. They let you make a later change in metal and vias only, on cells that the base layers already hold.
+``build/flow/reports/spares.txt`` lists each group with its kind and site, and ``make spare-budget`` counts the
+spares, their area and leakage by cell.
+
+=========  ======  ==================================================================================
+Kind       Groups  Where
+=========  ======  ==================================================================================
+grid       15      centres of a 480 x 420 um grid over the core, outside the keep-outs
+dense      43      over ``u_mixer``, ``u_search``, ``u_top8``, ``u_regs`` and ``u_ring_port``, so that
+                   every register of those units outside a pin channel has a group within 100 um
+channel    5       beyond the open end of each pin channel
+=========  ======  ==================================================================================
+
+The cells of each kind are listed in :doc:`specification` (Spare cells). Every spare is named
+``spare_<group>_<kind>_<index>``, for example ``spare_d07_nand2_0``. Its inputs sit on the low ties
+``spare_<group>_tielo_*`` of its group and its outputs are open. The high tie ``spare_<group>_tiehi_0`` of each
+group drives nothing. The spare flops are left out of every scan chain, and their clock, scan enable and scan input
+are tied low.
+
+A later change in metal only goes as ECO 1 and ECO 2 do:
+
+1. Write the change as an RTL patch in ``eco/`` and map its gates onto the spare kinds, as ``eco/eco2_map.py``
+   does, so that the plan uses only the cells that the groups hold.
+2. Prove the mapped plan on the base synthesis against the patched synthesis (``eco/eco2_check.py``) before you
+   touch the database.
+3. On the routed base, take a free spare of each kind near the cell's connections, move its inputs off their tie,
+   and wire it as the plan says. A new flop joins an existing clock leaf with room under the fanout limit of 8 and
+   an existing scan chain, by wiring. Unroute and reroute the touched nets, and connect a free spare diode to any
+   net that then breaks the antenna rule.
+4. Run ``signoff run`` on the revision's own configuration, whose ``[frozen]`` table keeps the base layers, the
+   clock tree, the pins and the outline, with 0 cells added and 0 moved, and run the clock report and the scan
+   flush on it.
+
 ECO revision
 ------------
 

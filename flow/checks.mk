@@ -2,7 +2,7 @@
 
 CHECKS = build/checks
 
-.PHONY: xcheck test-xcheck-bad scan-flush test-scan-flush-bad
+.PHONY: xcheck test-xcheck-bad scan-flush test-scan-flush-bad check-clock-leaves test-check-spares
 
 $(CHECKS):
 	mkdir -p $@
@@ -39,3 +39,35 @@ test-scan-flush-bad: $(SCAN_FLUSH_ODB) | $(CHECKS)
 	@grep -q "scan_out\[4\] never shows the pattern" $(CHECKS)/scan_flush_bad.log || \
 	  { echo "the scan flush failed, but not on chain 4"; exit 1; }
 	@echo "failed as it should: $$(grep -m1 'never shows the pattern' $(CHECKS)/scan_flush_bad.log | sed 's/^ *//')"
+
+# Register clock pins on the leaves of the final tree
+check-clock-leaves: $(RESULTS)/6_final.odb
+	$(CHECK_FLOORPLAN) --routed $(RESULTS)/6_final.def --only settings leaves
+
+# Show that the spare, chain and leaf checks pass the good case and fail on each bad one
+SPARE_CASES = tests/cases/spares
+CHECK_SPARE_CASE = $(PYTHON) scripts/check_floorplan.py --settings $(SPARE_CASES)/settings.mk --lef $(LEFS)
+
+test-check-spares: | $(CHECKS)
+	@mkdir -p $(CHECKS)/spares
+	@echo "check_floorplan.py --only spares and --only leaves on $(SPARE_CASES)/good.def"
+	@$(CHECK_SPARE_CASE) --placed $(SPARE_CASES)/good.def --only spares > $(CHECKS)/spares/good_spares.log 2>&1 || \
+	  { cat $(CHECKS)/spares/good_spares.log; echo "the spares check failed the good case"; exit 1; }
+	@$(CHECK_SPARE_CASE) --routed $(SPARE_CASES)/good.def --only leaves > $(CHECKS)/spares/good_leaves.log 2>&1 || \
+	  { cat $(CHECKS)/spares/good_leaves.log; echo "the leaves check failed the good case"; exit 1; }
+	@echo "  passed as it should"
+	@for case in "spare_in_channel|--placed|spares|lies inside the pin channel" \
+	    "wrong_mix|--placed|spares|has the wrong dense mix" \
+	    "tie_nine_loads|--placed|spares|drives 9 pins, over 8" \
+	    "chain_through_spare|--chains --placed|chains|passes through the spare flop" \
+	    "leaf_seven|--routed|leaves|carries 7 register clock pins"; do \
+	  IFS="|" read -r name option check symptom <<< "$$case"; \
+	  log=$(CHECKS)/spares/$$name.log; \
+	  echo "check_floorplan.py --only $$check on $(SPARE_CASES)/$$name.def"; \
+	  if $(CHECK_SPARE_CASE) $$option $(SPARE_CASES)/$$name.def --only $$check > $$log 2>&1; then \
+	    echo "the $$check check passed $$name.def"; exit 1; \
+	  fi; \
+	  grep -q "$$symptom" $$log || \
+	    { cat $$log; echo "the $$check check failed $$name.def, but not on its defect"; exit 1; }; \
+	  echo "  failed as it should: $$(grep -m1 "$$symptom" $$log | sed 's/^ *//')"; \
+	done

@@ -205,9 +205,20 @@ dict for {name net} $slow_nets {
 # Hang the registers that still arrive ahead of the floor on leaves
 hang_early_registers $floor
 
+# Repair slew, capacitance and setup on the extraction, as the first round does on its estimates
+# The first round's repair sees the nets that it touches only as estimates. In the first run with spare cells
+# its own extraction then read a bank read path 0.146 ns short of setup (u_ring_bank2 A_DOUT[26] into
+# pair_capture[1][26], behind an sg13g2_mux2_1 that drove 163 fF) and two SRAM data inputs at 0.61 ns against
+# their limit of 0.60 ns, which none of this round's other steps would mend.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set_dont_use $delay_cells
+repair_design -cap_margin 15 -slew_margin 15
+repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+unset_dont_use $delay_cells
+
 # Hold: repair on the extraction, with the two smallest buffers left out as in the first round
 # The only nets estimated here are the new ones, which are short, beside the pins they delay.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Repair can leave a few endpoints short of the margin (RSZ-0064). A delay gate before each such pin mends it,
