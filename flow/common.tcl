@@ -46,6 +46,11 @@ proc check_constrained {mode} {
       if {$kind eq "unconstrained_endpoints" && [unstitched_scan_pin $name]} {
         continue
       }
+
+      # Spare flops have their clock pin tied low until a change wires them
+      if {$kind in {no_clock unconstrained_endpoints} && [string match spare_* $name]} {
+        continue
+      }
       lappend open "$kind $name"
     }
   }

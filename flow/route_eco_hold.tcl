@@ -217,6 +217,40 @@ repair_design -cap_margin 15 -slew_margin 15
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $delay_cells
 
+# Upsize the driver of each SRAM data pin that repair left over its slew limit
+# In run 015 repair_design left u_cand_ram0 and u_cand_ram1 A_DIN[1] at 0.607 ns against 0.595 ns, both on one
+# sg13g2_buf_2 across the candidate pair's channel.
+# The SRAM views give every input a max_transition of 0.5952 ns at the slow corner, which get_property cannot
+# read, so the limit stands here.
+set limit 0.5952
+set data_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+  foreach pin [get_pins -filter "direction == input" [get_full_name $sram]/*] {
+    if {[get_full_name $pin] eq "[get_full_name $sram]/A_CLK" || [get_property $pin slew_max] <= 0.97 * $limit} {
+      continue
+    }
+    set driver ""
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set start [lsearch $data_sizes [[$driver getMaster] getName]]
+    foreach larger [lrange $data_sizes [expr {$start + 1}] end] {
+      if {$start < 0 || [get_property $pin slew_max] <= 0.97 * $limit} {
+        break
+      }
+      replace_cell [get_cells [$driver getName]] $larger
+      sta::worst_slack_cmd max
+    }
+    puts [format "SRAM pin %s: slew %.3f ns against %.3f ns, driven by %s" [get_full_name $pin] \
+      [get_property $pin slew_max] $limit [[$driver getMaster] getName]]
+  }
+}
+
 # Hold: repair on the extraction, with the two smallest buffers left out as in the first round
 # The only nets estimated here are the new ones, which are short, beside the pins they delay.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

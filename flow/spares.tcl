@@ -23,8 +23,9 @@ set mixes {
 }
 
 # Keep-out: the pin channels and a band round each macro, one row wider than its halo
+# Sites keep 10 um more than that, since legalization moved cells of a group up to 8 um towards an SRAM.
 set keepouts {}
-set band [expr {round(($::env(MACRO_HALO) + 5) * $micron)}]
+set band [expr {round(($::env(MACRO_HALO) + 15) * $micron)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
@@ -95,9 +96,10 @@ for {set column 0} {$column < $columns} {incr column} {
 puts "Grid: [llength $sites] groups on a $columns by $rows grid, $dropped points in keep-outs"
 
 # Cover the registers of the units that late changes touch, outside the pin channels
-# Each dense group covers the registers within 90 um of it, 10 um inside the 100 um that the plan allows, so
-# that legalization cannot take a register out of reach. Groups are picked greedily, most uncovered
-# registers first, from a 20 um lattice of allowed points, with the registers counted in 20 um bins.
+# Each dense group covers the registers within 80 um of it, 20 um inside the 100 um that the plan allows.
+# Groups are picked greedily, most uncovered registers first, from a 20 um lattice of allowed points, with the
+# registers counted in 20 um bins. With a reach of 90 um, bin rounding and legalization left seven registers
+# up to 109 um from the nearest group.
 set units {u_mixer u_search u_top8 u_regs u_ring_port}
 set bin [expr {20 * $micron}]
 set bins [dict create]
@@ -117,7 +119,7 @@ foreach inst [$block getInsts] {
   dict incr bins "[expr {$x / $bin}] [expr {$y / $bin}]"
   incr registers
 }
-set reach 4.5
+set reach 4.0
 set candidates {}
 set low_x [$core xMax]
 set low_y [$core yMax]
@@ -181,7 +183,11 @@ puts "Dense: [llength [lsearch -all -index 0 $sites dense]] groups cover $regist
 foreach channel $channels {
   lassign [lindex $channel 4] x y
   set shift [expr {$x > ([lindex $channel 0] + [lindex $channel 2]) / 2 ? $group_width / 2 : -$group_width / 2}]
-  lappend sites [list channel [expr {$x + $shift}] $y]
+  set point [nearest_allowed [expr {$x + $shift}] $y]
+  if {![llength $point]} {
+    error "no allowed site for a spare group near the open end of the channel at [lrange $channel 0 3]"
+  }
+  lappend sites [list channel {*}$point]
 }
 
 # Build each group in rows of about 24 um round its site, inputs tied and outputs open
