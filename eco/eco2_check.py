@@ -12,6 +12,7 @@ from pathlib import Path
 INSTANCE = re.compile(r"^  (\S+) (\\\S+ |[\w$]+) \((.*?)\n  \);\n", re.DOTALL | re.MULTILINE)
 CONNECTION = re.compile(r"\.(\w+)\((.*?)\)(?=,?\n)")
 TRANSPARENT = re.compile(r"^sg13g2_(buf_|dlygate)")
+SCAN_PINS = {"SCD", "SCE"}
 
 
 def fail(message):
@@ -36,6 +37,70 @@ def read_directions(paths):
             elif direction and pin is not None:
                 pins[pin] = direction
     return directions
+
+
+# Text of one cell's group in the Liberty, without its test view
+def cell_group(paths, cell):
+    for path in paths:
+        text = Path(path).read_text()
+        match = re.search(rf"\bcell\s*\(\s*\"?{cell}\"?\s*\)\s*\{{", text)
+        if match is None:
+            continue
+        group = text[match.start():group_end(text, match.end() - 1)]
+        test = re.search(r"\btest_cell\s*\(\s*\)\s*\{", group)
+        if test:
+            group = group[:test.start()] + group[group_end(group, test.end() - 1):]
+        return group
+    fail(f"no Liberty group of {cell}")
+
+
+def group_end(text, index):
+    depth = 0
+    for position in range(index, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[position], 0)
+        if depth == 0:
+            return position + 1
+    fail("a Liberty group does not close")
+
+
+# Twin without scan of a scan flop, with the Liberty's proof that the scan flop acts as it with SCE at 0
+def scan_twin(paths, directions, master):
+    twin = re.sub(r"^sg13g2_s(df)", r"sg13g2_\1", master)
+    if twin == master or twin not in directions:
+        fail(f"the scan flop {master} has no twin without scan in the Liberty")
+    if {pin: direction for pin, direction in directions[master].items() if pin not in SCAN_PINS} != \
+            directions[twin]:
+        fail(f"{master} and {twin} differ in more pins than {' and '.join(sorted(SCAN_PINS))}")
+    views = {}
+    for cell in (master, twin):
+        group = cell_group(paths, cell)
+        flop = re.search(r"\bff\s*\([^)]*\)\s*\{([^{}]*)\}", group)
+        if flop is None:
+            fail(f"{cell} has no ff group in the Liberty")
+        views[cell] = {
+            "flop": dict(re.findall(r"\b(\w+)\s*:\s*\"([^\"]*)\"", flop.group(1))),
+            "outputs": dict(re.findall(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?\bfunction\s*:\s*\"([^\"]*)\"",
+                                       group)),
+        }
+    scan, plain = views[master], views[twin]
+    if scan["outputs"] != plain["outputs"]:
+        fail(f"the outputs of {master} and {twin} differ")
+    attributes = set(scan["flop"]) | set(plain["flop"])
+    if {name for name in attributes if scan["flop"].get(name) != plain["flop"].get(name)} != {"next_state"}:
+        fail(f"the ff groups of {master} and {twin} differ in more than next_state")
+
+    # Compare the next states on every input with SCE at 0
+    def state(expression, values):
+        return eval(expression.replace("!", "~").replace("*", "&").replace("+", "|"), {}, values) & 1
+
+    expressions = [scan["flop"]["next_state"], plain["flop"]["next_state"]]
+    names = sorted(set(re.findall(r"[A-Za-z_]\w*", " ".join(expressions))) - {"SCE"})
+    for number in range(1 << len(names)):
+        values = {name: number >> bit & 1 for bit, name in enumerate(names)}
+        values["SCE"] = 0
+        if state(expressions[0], values) != state(expressions[1], values):
+            fail(f"{master} with SCE at 0 does not load as {twin} at {values}")
+    return twin
 
 
 # Verilog name of a database name: escaped brackets belong to the name, plain ones select a bus bit
@@ -131,6 +196,8 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--top", default="acr")
+    parser.add_argument("--spare-cells", nargs="+", help="masters that every gate of the plan must use")
+    parser.add_argument("--spare-flop", help="master that every register of the plan must use")
     parser.add_argument("--abc", default="yosys-abc")
     parser.add_argument("--engine", choices=["abc", "equiv"], default="abc",
                         help="ABC's equivalence check, or Yosys equiv_simple on each cut point (slower)")
@@ -176,8 +243,23 @@ def main():
     bias["pins"] = {"L_HI": bias["pins"]["L_LO"]}
     print(f"ECO 1: {ties[0]} turned high on {bias['pins']['L_HI'].strip()}", flush=True)
 
+    # Hold a plan for spare cells to their masters
+    for entry in plan:
+        if args.spare_cells and entry[0] == "cell" and len(entry) >= 3 and entry[2] not in args.spare_cells:
+            fail(f"gate {entry[1]} is a {entry[2]}, which is not among the spare cells")
+        if args.spare_flop and entry[0] == "register" and len(entry) >= 3 and entry[2] != args.spare_flop:
+            fail(f"register {entry[1]} is a {entry[2]}, not the spare flop {args.spare_flop}")
+    if args.spare_cells:
+        print(f"Spare cells: every gate is one of {len(args.spare_cells)} masters", flush=True)
+    if args.spare_flop:
+        print(f"Spare cells: every register is a {args.spare_flop}", flush=True)
+
     # Create the new registers and gates
-    # The database gets the scan twin of each register, whose function with scan enable low is this one.
+    # The database gets the scan twin of a register of the plain master. A register on a scan master goes in
+    # here as its twin without scan, which the Liberty shows to act alike with SCE at 0, and its scan pins stay
+    # for the ECO script to join to a chain.
+    twins = {}
+    scan_registers = set()
     for entry in plan:
         if entry[0] in ("register", "cell"):
             if len(entry) < 3:
@@ -187,7 +269,15 @@ def main():
                 fail(f"the base already has an instance {entry[1]}")
             if entry[2] not in directions:
                 fail(f"{entry[1]} is a {entry[2]}, which the Liberty lacks")
-            added[name] = {"master": entry[2], "pins": {}, "name": verilog_name(entry[1]).rstrip() + " "}
+            master = entry[2]
+            if entry[0] == "register" and SCAN_PINS <= set(directions[master]):
+                if master not in twins:
+                    twins[master] = scan_twin(args.liberty, directions, master)
+                    print(f"Registers on {master} go in as {twins[master]}, which acts alike with SCE at 0",
+                          flush=True)
+                master = twins[master]
+                scan_registers.add(name)
+            added[name] = {"master": master, "pins": {}, "name": verilog_name(entry[1]).rstrip() + " "}
     registers = sum(entry[0] == "register" for entry in plan)
     print(f"Created {registers} registers and {len(added) - registers} gates", flush=True)
 
@@ -200,6 +290,8 @@ def main():
         if entry[0] != "pin" or len(entry) < 5:
             fail(f"unknown plan line: {' '.join(entry)}")
         name, pin, kind, arguments = key(verilog_name(entry[1])), entry[2], entry[3], entry[4:]
+        if name in scan_registers and pin in SCAN_PINS:
+            fail(f"the plan connects {entry[1]}/{pin}, which the ECO script joins to scan")
         target = editable(name)
         direction = directions[target["master"]].get(pin)
         if direction not in ("input", "output"):
