@@ -1,4 +1,4 @@
-# Late changes on the frozen database
+# Late changes on the frozen database, in metal only, on the base's spare cells
 
 # Base revision that both ECOs start from
 ECO_BASE ?= $(RESULTS)/6_final.odb
@@ -14,11 +14,15 @@ ECO_STAMPS = $(ECO_FLOW)/stamps
 ECO_SOURCE = $(ECO_FLOW)/source
 ECO_PATCHES = eco/eco1.patch eco/eco2.patch
 ECO_DIRS = $(ECO_RESULTS) $(ECO_REPORTS)/eco1 $(ECO_REPORTS)/eco2 $(ECO_LOGS) $(ECO_STAMPS)
+ECO_SCRIPTS = eco/spares.tcl flow/reroute.tcl $(COMMON)
+
+# Plan of ECO 2 with spare masters only, which eco/eco2.tcl puts on the spares
+ECO2_PLAN ?= $(ECO_REPORTS)/eco2_spare_plan.txt
 
 # Each margin tie of the base gives its net to the register bit of the same number
 ECO_MARGIN_TIES = $(foreach bit,0 1 2 3 4 5 6 7,'u_search.u_margin_tie$(bit)=u_regs.margin[$(bit)]_reg')
 
-.PHONY: eco eco1 eco2 eco2-plan eco2-plan-check eco-gds eco-timing eco-scan-flush test-eco-count test-eco2-plan-bad
+.PHONY: eco eco1 eco2 eco2-plan eco2-spare-plan eco2-plan-check eco-gds eco-timing eco-scan-flush test-eco-count test-eco2-plan-bad
 
 eco: eco1 eco2 eco-gds
 eco1: $(ECO_REPORTS)/eco1_count.txt
@@ -42,9 +46,9 @@ $(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/synth.sha
 	RTL_FILES="$(addprefix $(ECO_SOURCE)/,$(RTL_FILES))" RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) \
 	  $(YOSYS) -q -l $(ECO_LOGS)/1_synth.log -c flow/synth.tcl
 
-# ECO 1 on the routed base
+# ECO 1 on the routed base: the bias net moves to a spare high tie
 $(ECO_STAMPS)/eco1.sha: $(ECO_BASE) FORCE | $(ECO_DIRS)
-	@$(PYTHON) flow/stamp.py $@ eco/eco1.tcl flow/reroute.tcl $(COMMON) $(ECO_BASE)
+	@$(PYTHON) flow/stamp.py $@ eco/eco1.tcl $(ECO_SCRIPTS) $(ECO_BASE)
 
 $(ECO_RESULTS)/6_eco1.odb: $(ECO_STAMPS)/eco1.sha
 	ECO_START=$(ECO_BASE) ECO_RESULT=$(ECO_RESULTS)/6_eco1 REPORTS=$(ECO_REPORTS)/eco1 \
@@ -53,30 +57,48 @@ $(ECO_RESULTS)/6_eco1.odb: $(ECO_STAMPS)/eco1.sha
 $(ECO_REPORTS)/eco1_count.txt: $(ECO_RESULTS)/6_eco1.odb scripts/eco_count.py
 	$(PYTHON) scripts/eco_count.py $(ECO_BASE) $< --name eco1 --report $@
 
-# ECO 2: the changed registers' cones from the two syntheses, copied onto ECO 1
+# ECO 2: the changed registers' cones from the two syntheses
 $(ECO_REPORTS)/eco2_plan.txt: $(ECO_RESULTS)/1_synth.v $(ECO_BASE_SYNTH) eco/eco2_cones.py | $(ECO_DIRS)
 	$(PYTHON) eco/eco2_cones.py $(ECO_BASE_SYNTH) $< --liberty $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) \
 	  --replace $(ECO_MARGIN_TIES) --prefix eco2 --plan $@ 2>&1 | tee $(ECO_LOGS)/eco2_cones.log
 
-# Proof of the plan on the base synthesis, which the database waits for
+# The plan on the spare cells: gates on the spare logic masters, registers on the spare flop, whose scan pins
+# the ECO script joins to a chain
+ECO2_SPARE_CELLS = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_o21ai_1 sg13g2_a21oi_1 sg13g2_xor2_1 sg13g2_xnor2_1 \
+	sg13g2_mux2_1 sg13g2_inv_1 sg13g2_buf_4 sg13g2_buf_8
+ECO2_SPARE_FLOP = sg13g2_sdfrbpq_1
+
+eco2-spare-plan: $(ECO_REPORTS)/eco2_spare_plan.txt
+
+$(ECO_REPORTS)/eco2_spare_plan.txt: $(ECO_REPORTS)/eco2_plan.txt eco/eco2_map.py | $(ECO_DIRS)
+	$(PYTHON) eco/eco2_map.py $< --liberty $(STD_LIB_SLOW) --cells $(ECO2_SPARE_CELLS) --flop $(ECO2_SPARE_FLOP) \
+	  --yosys $(YOSYS) --build $(ECO_FLOW)/eco2_map --mapped $@ 2>&1 | tee $(ECO_LOGS)/eco2_map.log
+
+# Proof of the spare plan on the base synthesis, which the database waits for
 ECO2_CHECK = $(PYTHON) eco/eco2_check.py $(ECO_BASE_SYNTH) $(ECO_RESULTS)/1_synth.v \
 	--liberty $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) --yosys $(YOSYS) --top $(TOP)
+ECO2_SPARE_CHECK = $(ECO2_CHECK) --spare-cells $(ECO2_SPARE_CELLS) --spare-flop $(ECO2_SPARE_FLOP)
 
-$(ECO_REPORTS)/eco2_check.txt: $(ECO_REPORTS)/eco2_plan.txt $(ECO_RESULTS)/1_synth.v $(ECO_BASE_SYNTH) \
-		eco/eco2_check.py eco/eco2_check.tcl | $(ECO_DIRS)
-	$(ECO2_CHECK) --plan $< --build $(ECO_FLOW)/eco2_check 2>&1 | tee $(ECO_LOGS)/eco2_check.log
+$(ECO_REPORTS)/eco2_check.txt: $(ECO2_PLAN) $(ECO_RESULTS)/1_synth.v $(ECO_BASE_SYNTH) eco/eco2_check.py \
+		eco/eco2_check.tcl | $(ECO_DIRS)
+	$(ECO2_SPARE_CHECK) --plan $< --build $(ECO_FLOW)/eco2_check 2>&1 | tee $(ECO_LOGS)/eco2_check.log
 	grep -q "^ECO2 CHECK PASS" $(ECO_LOGS)/eco2_check.log
 	cp $(ECO_LOGS)/eco2_check.log $@
 
-$(ECO_STAMPS)/eco2.sha: $(ECO_RESULTS)/6_eco1.odb $(ECO_REPORTS)/eco2_plan.txt $(ECO_REPORTS)/eco2_check.txt FORCE \
-		| $(ECO_DIRS)
-	@$(PYTHON) flow/stamp.py $@ eco/eco2.tcl eco/eco2_repair.tcl flow/reroute.tcl flow/extract.tcl $(COMMON) \
-	  $(ECO_RESULTS)/6_eco1.odb $(ECO_REPORTS)/eco2_plan.txt $(ECO_BASE_CHAINS)
+# ECO 1 at the slow corner, whose clock leaf arrivals steer ECO 2's flops to the early leaves
+$(ECO_RESULTS)/6_eco1_slow.spef: $(ECO_RESULTS)/6_eco1.odb flow/extract.tcl $(COMMON)
+	CORNER=slow EXTRACT_ODB=$< EXTRACT_SPEF=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco1_extract_slow.log
 
-# The first round puts the plan in and repairs the new cells on placement estimates; the second repairs them
-# again on the first round's own extraction at each corner, and reroutes
+$(ECO_STAMPS)/eco2.sha: $(ECO_RESULTS)/6_eco1.odb $(ECO_RESULTS)/6_eco1_slow.spef $(ECO2_PLAN) \
+		$(ECO_REPORTS)/eco2_check.txt FORCE | $(ECO_DIRS)
+	@$(PYTHON) flow/stamp.py $@ eco/eco2.tcl eco/eco2_repair.tcl $(ECO_SCRIPTS) flow/clock_leaves.tcl \
+	  flow/extract.tcl $(ECO_RESULTS)/6_eco1.odb $(ECO_RESULTS)/6_eco1_slow.spef $(ECO2_PLAN) $(ECO_BASE_CHAINS)
+
+# The first round puts the plan on spares and routes it; the second times the first on its own extraction at
+# each corner and closes what fails with other spares and routing alone
 $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/scan_chains.txt &: $(ECO_STAMPS)/eco2.sha
-	ECO_START=$(ECO_RESULTS)/6_eco1.odb ECO_PLAN=$(ECO_REPORTS)/eco2_plan.txt \
+	ECO_START=$(ECO_RESULTS)/6_eco1.odb ECO_START_SPEF=$(ECO_RESULTS)/6_eco1_slow.spef ECO_PLAN=$(ECO2_PLAN) \
 	  ECO_CHAINS_START=$(ECO_BASE_CHAINS) ECO_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
 	  ECO_RESULT=$(ECO_RESULTS)/6_eco2_first REPORTS=$(ECO_REPORTS)/eco2 \
 	  $(OPENROAD) -no_init -no_splash -exit eco/eco2.tcl 2>&1 | tee $(ECO_LOGS)/eco2.log
@@ -85,14 +107,14 @@ $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/scan_chains.txt &: $(ECO_STAMPS)/eco2.
 	  EXTRACT_SPEF=$(ECO_RESULTS)/6_eco2_first_$$corner.spef \
 	    $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco2_extract_$$corner.log; \
 	done
-	ECO_START=$(ECO_RESULTS)/6_eco2_first.odb ECO_BASE_CELLS=$(ECO_RESULTS)/6_eco2_first_base_cells.txt \
+	ECO_START=$(ECO_RESULTS)/6_eco2_first.odb \
 	  ECO_START_SPEF_SLOW=$(ECO_RESULTS)/6_eco2_first_slow.spef \
 	  ECO_START_SPEF_FAST=$(ECO_RESULTS)/6_eco2_first_fast.spef \
 	  ECO_RESULT=$(ECO_RESULTS)/6_final REPORTS=$(ECO_REPORTS)/eco2 \
 	  $(OPENROAD) -no_init -no_splash -exit eco/eco2_repair.tcl 2>&1 | tee $(ECO_LOGS)/eco2_repair.log
 
 $(ECO_REPORTS)/eco2_count.txt: $(ECO_RESULTS)/6_final.odb scripts/eco_count.py
-	$(PYTHON) scripts/eco_count.py $(ECO_RESULTS)/6_eco1.odb $< --base $(ECO_BASE) --name eco2 --report $@
+	$(PYTHON) scripts/eco_count.py $(ECO_RESULTS)/6_eco1.odb $< --name eco2 --report $@
 
 # GDS of the ECO revision
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb flow/gds.py
@@ -112,16 +134,34 @@ $(ECO_REPORTS)/6_final_timing_func.rpt $(ECO_REPORTS)/6_final_timing_shift.rpt &
 eco-scan-flush: $(ECO_RESULTS)/6_final.odb $(ECO_REPORTS)/scan_chains.txt | $(CHECKS)
 	$(PYTHON) scripts/scan_flush.py --odb $< --chains $(ECO_REPORTS)/scan_chains.txt --build $(CHECKS)/eco_scan_flush
 
-# Show that the count fails on a block moved in the floorplan
+# Show that the count fails on a block moved in the floorplan and on a resized spare, and lists a reconnected one
+ECO_COUNT_CASES = tests/cases/eco_count
+
 test-eco-count: | $(CHECKS)
-	@echo "eco_count.py on tests/cases/eco_count/moved_block.def"
-	@if $(PYTHON) scripts/eco_count.py tests/cases/eco_count/start.def tests/cases/eco_count/moved_block.def \
+	@echo "eco_count.py on $(ECO_COUNT_CASES)/moved_block.def"
+	@if $(PYTHON) scripts/eco_count.py $(ECO_COUNT_CASES)/start.def $(ECO_COUNT_CASES)/moved_block.def \
 	    --name moved_block > $(CHECKS)/test_eco_count.log 2>&1; then \
 	  cat $(CHECKS)/test_eco_count.log; echo "the ECO count passed a moved SRAM"; exit 1; \
 	fi
 	@grep -q "cells_moved 1 is over the budget" $(CHECKS)/test_eco_count.log || \
 	  { cat $(CHECKS)/test_eco_count.log; echo "the ECO count failed, but not on the moved SRAM"; exit 1; }
 	@echo "  failed as it should: $$(grep -m1 'ECO COUNT FAIL' $(CHECKS)/test_eco_count.log)"
+	@echo "eco_count.py on $(ECO_COUNT_CASES)/spare_resized.def"
+	@if $(PYTHON) scripts/eco_count.py $(ECO_COUNT_CASES)/spare_start.def $(ECO_COUNT_CASES)/spare_resized.def \
+	    --name spare_resized > $(CHECKS)/test_eco_count_resized.log 2>&1; then \
+	  cat $(CHECKS)/test_eco_count_resized.log; echo "the ECO count passed a resized spare"; exit 1; \
+	fi
+	@grep -q "cells_resized 1 is over the budget" $(CHECKS)/test_eco_count_resized.log || \
+	  { cat $(CHECKS)/test_eco_count_resized.log; echo "the ECO count failed, but not on the resized spare"; exit 1; }
+	@echo "  failed as it should: $$(grep -m1 'ECO COUNT FAIL' $(CHECKS)/test_eco_count_resized.log)"
+	@echo "eco_count.py on $(ECO_COUNT_CASES)/spare_reconnected.def"
+	@$(PYTHON) scripts/eco_count.py $(ECO_COUNT_CASES)/spare_start.def $(ECO_COUNT_CASES)/spare_reconnected.def \
+	    --name spare_reconnected --report $(CHECKS)/test_eco_count_reconnected.txt \
+	    > $(CHECKS)/test_eco_count_reconnected.log 2>&1 || \
+	  { cat $(CHECKS)/test_eco_count_reconnected.log; echo "the ECO count failed a change in metal only"; exit 1; }
+	@grep -q "^reconnected spare_d07_nand2_0 " $(CHECKS)/test_eco_count_reconnected.txt || \
+	  { cat $(CHECKS)/test_eco_count_reconnected.txt; echo "the ECO count did not list the reconnected spare"; exit 1; }
+	@echo "  passed and listed: $$(grep -m1 '^reconnected' $(CHECKS)/test_eco_count_reconnected.txt)"
 
 # Show that the proof fails on a plan whose margin[5] flop holds its own output
 test-eco2-plan-bad: $(ECO_RESULTS)/1_synth.v $(ECO_BASE_SYNTH) | $(CHECKS)

@@ -1,17 +1,19 @@
-# ECO 2: margin register of the best-candidate hold
+# ECO 2: margin register on spare cells
 source flow/common.tcl
 source flow/reroute.tcl
-load_stage $::env(ECO_START) {slow fast}
+source flow/clock_leaves.tcl
+source eco/spares.tcl
+load_stage $::env(ECO_START) {slow}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set fanout_limit 8
-start_round
+set flop_master sg13g2_sdfrbpq_1
 
-# Read the plan of new registers, copied gates and rewired pins
+# Read the plan of registers, gates and rewired pins
 set plan {}
 set channel [open $::env(ECO_PLAN)]
 while {[gets $channel line] >= 0} {
-  if {[string trim $line] ne ""} {
+  if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
     lappend plan [regexp -all -inline {\S+} $line]
   }
 }
@@ -53,22 +55,7 @@ proc resolve {tokens} {
   error "no net in the database carries the signal $tokens"
 }
 
-proc load_count {net} {
-  set count [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Nets that carry the same signal through buffers that repair added
+# Nets that carry the same signal through buffers
 proc equivalents {net} {
   set found [list $net]
   for {set index 0} {$index < [llength $found]} {incr index} {
@@ -85,117 +72,80 @@ proc equivalents {net} {
   return $found
 }
 
-# Pick the copy of a signal with a load nearest to a point and room for one more load
-proc nearest_net {nets x y} {
-  set best {}
+# Pins of the copies of a signal that have room for one more load
+proc copy_points {nets} {
+  set points {}
   foreach net $nets {
-    if {[load_count $net] >= $::fanout_limit} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      lassign [center [$iterm getInst]] pin_x pin_y
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {![llength $best] || $distance < [lindex $best 0]} {
-        set best [list $distance $net]
+    if {[load_count $net] < $::fanout_limit} {
+      foreach iterm [$net getITerms] {
+        lappend points [centre [$iterm getInst]]
       }
     }
   }
-  if {[llength $best]} {
-    return [lindex $best 1]
-  }
-
-  # Every copy is full, so a buffer takes over the nearest load and serves the new one too
-  set best {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      lassign [center [$iterm getInst]] pin_x pin_y
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-      if {![llength $best] || $distance < [lindex $best 0]} {
-        set best [list $distance $net $iterm]
-      }
-    }
-  }
-  lassign $best distance net load
-  set name eco2_buffer_[incr ::buffers]
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-  set output [odb::dbNet_create $::block ${name}_net]
-  $buffer setLocation {*}[center [$load getInst]]
-  $buffer setPlacementStatus PLACED
-  $load disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  $load connect $output
-  puts "Every copy of [$net getName] is full: $name takes over [[$load getInst] getName]"
-  return $output
-}
-set buffers 0
-
-# Clock leaves under a clock root: nets that reach register clock pins
-proc clock_leaves {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm X] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        incr sinks
-      }
-    }
-    if {$sinks} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
+  return $points
 }
 
-# Scan twins of the flops that synthesis gives
-array set scan_twin {
-  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+proc nearest_gap {point points} {
+  set best ""
+  foreach other $points {
+    set gap [distance $point $other]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+    }
+  }
+  return $best
 }
 
-# Create the new registers and gates, unplaced for now
-set created {}
+# Check each cell of the plan against the spares before anything changes
+set elements [dict create]
 set registers {}
 foreach entry $plan {
   lassign $entry kind name master
-  if {$kind ni {cell register}} {
-    continue
-  }
-  if {[$block findInst $name] ne "NULL"} {
-    error "the database already has an instance $name"
+  switch -- $kind {
+    register - cell {}
+    pin {
+      continue
+    }
+    default {
+      error "unknown line in the plan: $entry"
+    }
   }
   if {$kind eq "register"} {
-    if {![info exists scan_twin($master)]} {
-      error "register $name is a $master, which has no scan twin"
+    # A register may still name the plain flop that synthesis gave, whose scan twin the spare flops are
+    if {$master eq "sg13g2_dfrbpq_1"} {
+      set master $flop_master
     }
-    set master $scan_twin($master)
+    if {$master ne $flop_master} {
+      error "register $name is a $master, and the spare flops are $flop_master"
+    }
     lappend registers $name
   }
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  if {$inst eq "NULL"} {
-    error "could not create $name of $master"
+  if {[dict exists $elements $name] || [$block findInst $name] ne "NULL"} {
+    error "the plan names $name twice or as a cell that the database already has"
   }
-  dict set created $name $inst
+  dict set elements $name $master
 }
-puts "Created [llength $registers] registers and [expr {[dict size $created] - [llength $registers]}] gates"
+set needs [dict create]
+dict for {name master} $elements {
+  dict lappend needs $master $name
+}
+set spares_of [dict create]
+set short {}
+dict for {master names} $needs {
+  dict set spares_of $master [free_spares $master]
+  set have [llength [dict get $spares_of $master]]
+  if {!$have} {
+    lappend short "[llength $names] $master (no spare of that master, first [lindex $names 0])"
+  } elseif {$have < [llength $names]} {
+    lappend short "[llength $names] $master ($have free spares)"
+  }
+}
+if {[llength $short]} {
+  error "the base has too few spares for the plan: [join $short {, }]"
+}
+puts "Spares: [dict size $elements] cells of the plan on [dict size $needs] masters, each with enough free spares"
 
-# Resolve the signals and note where each new cell connects
-set touched [dict create]
-set anchors [dict create]
-set neighbours [dict create]
+# Resolve the plan's pins against the start database
 set connections {}
 foreach entry $plan {
   lassign $entry kind name pin reference
@@ -203,130 +153,242 @@ foreach entry $plan {
     continue
   }
   set arguments [lrange $entry 4 end]
-  if {[dict exists $created $name]} {
-    set inst [dict get $created $name]
+  if {[dict exists $elements $name]} {
+    set mterm [[$db findMaster [dict get $elements $name]] findMTerm $pin]
+    if {$mterm eq "NULL"} {
+      error "$name ([dict get $elements $name]) has no pin $pin"
+    }
+    set output [expr {[$mterm getIoType] eq "OUTPUT"}]
   } else {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "the plan rewires $name, which the database lacks"
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+      error "the plan rewires $name/$pin, which the database lacks"
     }
-  }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "$name has no pin $pin"
+    set output [[$inst findITerm $pin] isOutputSignal]
   }
   switch -- $reference {
-    signal {
-      set net [resolve $arguments]
-      lappend connections [list $inst $iterm signal $net]
-      if {[dict exists $created $name] && $pin ne "RESET_B"} {
-        set points {}
-        foreach other [$net getITerms] {
-          lappend points [center [$other getInst]]
-        }
-        dict lappend anchors $name {*}[lrange $points 0 7]
-      }
+    signal - clock {
+      set value [resolve $arguments]
     }
     net {
-      lappend connections [list $inst $iterm net [lindex $arguments 0]]
-      dict lappend neighbours [lindex $arguments 0] $name
-    }
-    clock {
-      lappend connections [list $inst $iterm clock [resolve $arguments]]
+      set value [lindex $arguments 0]
     }
     const {
-      lappend connections [list $inst $iterm const [lindex $arguments 0]]
+      set value [lindex $arguments 0]
+      if {$value ni {0 1}} {
+        error "the plan ties $name/$pin to $value"
+      }
     }
     default {
       error "unknown reference $reference in the plan"
     }
   }
+  lappend connections [list $name $pin $reference $value $output]
 }
 
-# Hang each new register on the nearest clock leaf with room, among that leaf's sinks
-# The tree keeps its buffers, so a register sits by its leaf and its data wires run to it instead.
-proc mean {points} {
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    incr sum_x [lindex $point 0]
-    incr sum_y [lindex $point 1]
+# Clock leaves under a clock root: nets of a buffer that drive register clock pins and no further buffer
+proc clock_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set sinks 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+        incr buffers
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      }
+    }
+    if {$sinks && !$buffers && $net ne $root} {
+      lappend leaves $net
+    }
   }
-  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  return $leaves
 }
-set positions [dict create]
-set fixed [dict create]
+
+# Measure each leaf's latest register at the slow corner on the start's extraction
+set arrivals [dict create]
+set latest ""
+if {[info exists ::env(ECO_START_SPEF)]} {
+  read_spef -corner slow $::env(ECO_START_SPEF)
+  set ::clock_tree_built 1
+  read_constraints func
+  sta::worst_slack_cmd max
+  foreach pin [all_registers -clock_pins] {
+    set time [slow_arrival $pin]
+    if {$time eq ""} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {![dict exists $arrivals [$net getName]] || $time > [dict get $arrivals [$net getName]]} {
+      dict set arrivals [$net getName] $time
+    }
+  }
+  set latest [register_latest]
+  puts [format "Latest register of clk_core at %.3f ns at the slow corner" [expr {$latest * 1e9}]]
+} else {
+  puts "No extraction of the start given: clock leaves are chosen by distance alone"
+}
+
+# Leaves with room, each with its pins and whether it arrives 30 ps or more before the latest register
+# A flop on a leaf makes the leaf slower by its load, so an early leaf keeps the skew where it is.
+set leaf_info [dict create]
 foreach connection $connections {
-  lassign $connection inst iterm kind value
-  if {$kind ne "clock"} {
+  lassign $connection name pin reference value
+  if {$reference ne "clock" || [dict exists $leaf_info [$value getName]]} {
     continue
   }
-  set name [$inst getName]
-  if {![dict exists $anchors $name]} {
-    error "no data connection places register $name"
-  }
-  lassign [mean [dict get $anchors $name]] x y
   set leaves {}
   foreach leaf [clock_leaves $value] {
-    if {[load_count $leaf] < $fanout_limit} {
-      lappend leaves $leaf
+    if {[load_count $leaf] + 1 < $fanout_limit} {
+      set early [expr {$latest ne "" && [dict exists $arrivals [$leaf getName]]
+        && [dict get $arrivals [$leaf getName]] <= $latest - 30e-12}]
+      set points [lmap iterm [$leaf getITerms] {centre [$iterm getInst]}]
+      lappend leaves [list $leaf $early $points]
     }
   }
   if {![llength $leaves]} {
-    error "no leaf of [$value getName] has room for $name"
+    error "no leaf under [$value getName] has room for another flop"
   }
-  set leaf [nearest_net $leaves $x $y]
-  set sinks {}
-  foreach other [$leaf getITerms] {
-    if {[$other isInputSignal]} {
-      lappend sinks [center [$other getInst]]
-    }
-  }
-  puts "$name joins clock leaf [$leaf getName] ([load_count $leaf] loads before)"
-  $iterm connect $leaf
-  dict set touched [$leaf getName] $leaf
-  dict set positions $name [mean $sinks]
-  dict set fixed $name 1
+  set early_count [llength [lsearch -all -index 1 $leaves 1]]
+  puts "Clock [$value getName]: [llength $leaves] leaves with room, $early_count of them early"
+  dict set leaf_info [$value getName] $leaves
 }
 
-# Place the new gates where their connections pull them, the registers and existing cells held
-dict for {id members} $neighbours {
-  foreach member $members {
-    if {![dict exists $created $member]} {
-      dict lappend anchors "net $id" [center [$block findInst $member]]
-    }
-  }
-}
-for {set pass 0} {$pass < 30} {incr pass} {
-  dict for {name inst} $created {
-    if {[dict exists $fixed $name]} {
-      continue
-    }
-    set points [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : {}}]
-    dict for {id members} $neighbours {
-      if {$name ni $members} {
+# Terms of each cell's placement cost: a point set whose nearest point counts, or a net of the plan
+# A reset reaches every register of the block, so its pin does not pull a spare.
+set terms [dict create]
+set members [dict create]
+set fixed [dict create]
+foreach connection $connections {
+  lassign $connection name pin reference value output
+  set element [dict exists $elements $name]
+  switch -- $reference {
+    signal {
+      if {!$element || $pin eq "RESET_B"} {
         continue
       }
-      foreach member $members {
-        if {$member ne $name && [dict exists $positions $member]} {
-          lappend points [dict get $positions $member]
+      if {$output} {
+        set points {}
+        foreach iterm [$value getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend points [centre [$iterm getInst]]
+          }
+        }
+      } else {
+        set copies [equivalents $value]
+        set points [copy_points $copies]
+        if {![llength $points]} {
+          set points [lmap iterm [concat {*}[lmap net $copies {$net getITerms}]] {centre [$iterm getInst]}]
         }
       }
-      if {[dict exists $anchors "net $id"]} {
-        lappend points {*}[dict get $anchors "net $id"]
-      }
+      dict lappend terms $name [list points $points]
     }
-    if {[llength $points]} {
-      dict set positions $name [mean $points]
+    clock {
+      set leaves [dict get $leaf_info [$value getName]]
+      if {[lsearch -index 1 $leaves 1] >= 0} {
+        set leaves [lsearch -all -inline -index 1 $leaves 1]
+      }
+      dict lappend terms $name [list points [concat {*}[lmap leaf $leaves {lindex $leaf 2}]]]
+    }
+    net {
+      if {$element} {
+        dict lappend members $value $name
+        dict lappend terms $name [list net $value]
+      } else {
+        dict lappend fixed $value [centre [$block findInst $name]]
+      }
     }
   }
 }
-dict for {name inst} $created {
-  if {![dict exists $positions $name]} {
-    error "no connection places $name"
+
+# Cost of a cell of the plan at a point, from the spares chosen so far
+proc cost {name point} {
+  set total 0
+  if {![dict exists $::terms $name]} {
+    return 0
   }
-  $inst setLocation {*}[dict get $positions $name]
-  $inst setPlacementStatus PLACED
+  foreach term [dict get $::terms $name] {
+    lassign $term kind value
+    if {$kind eq "points"} {
+      if {[llength $value]} {
+        incr total [nearest_gap $point $value]
+      }
+      continue
+    }
+    set others [expr {[dict exists $::fixed $value] ? [dict get $::fixed $value] : {}}]
+    foreach member [dict get $::members $value] {
+      if {$member ne $name && [dict exists $::chosen $member]} {
+        lappend others [centre [dict get $::chosen $member]]
+      }
+    }
+    if {[llength $others]} {
+      set sum 0
+      foreach other $others {
+        incr sum [distance $point $other]
+      }
+      incr total [expr {$sum / [llength $others]}]
+    }
+  }
+  return $total
+}
+
+# Give a cell the free spare of its master at the lowest cost
+proc choose {name} {
+  set taken {}
+  dict for {other inst} $::chosen {
+    if {$other ne $name} {
+      lappend taken $inst
+    }
+  }
+  set best ""
+  foreach inst [dict get $::spares_of [dict get $::elements $name]] {
+    if {$inst in $taken} {
+      continue
+    }
+    set value [cost $name [centre $inst]]
+    if {$best eq "" || $value < $best_value} {
+      set best $inst
+      set best_value $value
+    }
+  }
+  dict set ::chosen $name $best
+  return $best_value
+}
+
+# Choose greedily, cells with the most fixed connections first, then improve each choice in turn
+set order {}
+dict for {name master} $elements {
+  set anchored 0
+  if {[dict exists $terms $name]} {
+    foreach term [dict get $terms $name] {
+      lassign $term kind value
+      if {$kind eq "points" || [dict exists $fixed $value]} {
+        incr anchored
+      }
+    }
+  }
+  lappend order [list $name $anchored]
+}
+set order [lmap item [lsort -integer -decreasing -index 1 $order] {lindex $item 0}]
+set chosen [dict create]
+foreach name $order {
+  choose $name
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set total 0
+  foreach name $order {
+    incr total [choose $name]
+  }
+  puts "Spare choice, pass $pass: total cost [microns $total] um"
 }
 
 # Dead cells before the change, which the sweep leaves alone
@@ -334,7 +396,8 @@ proc dead_cells {} {
   set dead {}
   foreach inst [$::block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp|sighold|antenna|fill|decap)} $master]} {
+    if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp|sighold|antenna|fill|decap)} $master]
+        || [string match spare_* [$inst getName]]} {
       continue
     }
     set live 0
@@ -360,66 +423,139 @@ proc dead_cells {} {
 }
 set dead_before [lmap inst [dead_cells] {$inst getName}]
 
-# Connect the new cells and rewire the changed register pins
+# Pick the copy of a signal nearest to a point that has room for one more load
+# Where every copy is full, a spare buffer beside the point takes over the copy's nearest load and serves
+# the new one too, so that the copy keeps its count.
+proc copy_with_room {net point} {
+  set copies [equivalents $net]
+  set best ""
+  foreach copy $copies {
+    if {[load_count $copy] >= $::fanout_limit} {
+      continue
+    }
+    set gap [nearest_gap $point [lmap iterm [$copy getITerms] {centre [$iterm getInst]}]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $copy
+      set best_gap $gap
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
+  set buffer [nearest_spare sg13g2_buf_4 $point]
+  set best ""
+  foreach copy $copies {
+    foreach iterm [$copy getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set gap [distance [centre $buffer] [centre [$iterm getInst]]]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $iterm
+        set best_gap $gap
+        set best_copy $copy
+      }
+    }
+  }
+  set output [new_net eco2_split]
+  reconnect $best $output
+  reconnect [$buffer findITerm X] $output
+  reconnect [$buffer findITerm A] $best_copy
+  lappend ::uses [list [$buffer getName] "buffer of [$best_copy getName] for [[$best getInst] getName] and the plan"]
+  puts "Every copy of [$net getName] is full: [$buffer getName] takes over [[$best getInst] getName]"
+  return $output
+}
+set uses {}
+
+# Connect the spares and rewire the changed pins
+start_metal_round
 set new_nets [dict create]
 foreach connection $connections {
-  lassign $connection inst iterm kind value
-  if {$kind eq "clock"} {
-    continue
+  lassign $connection name pin reference value output
+  if {$reference eq "net" && ![dict exists $new_nets $value]} {
+    if {[$block findNet eco2_net_$value] ne "NULL"} {
+      error "the database already has a net eco2_net_$value"
+    }
+    dict set new_nets $value [odb::dbNet_create $block eco2_net_$value]
   }
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    dict set touched [$old getName] $old
-    $iterm disconnect
-  }
-  lassign [center $inst] x y
-  switch -- $kind {
+}
+foreach name $order {
+  lappend uses [list [[dict get $chosen $name] getName] "$name of the plan"]
+}
+foreach connection $connections {
+  lassign $connection name pin reference value output
+  set inst [expr {[dict exists $elements $name] ? [dict get $chosen $name] : [$block findInst $name]}]
+  set iterm [$inst findITerm $pin]
+  switch -- $reference {
     net {
-      if {![dict exists $new_nets $value]} {
-        dict set new_nets $value [odb::dbNet_create $block eco2_net_$value]
-      }
-      set net [dict get $new_nets $value]
+      reconnect $iterm [dict get $new_nets $value]
     }
     signal {
-      if {[$iterm isOutputSignal]} {
-        # Take the net over from the tie that drove it
-        foreach driver [$value getITerms] {
-          if {[$driver isOutputSignal]} {
-            puts "[[$driver getInst] getName] gives [$value getName] to [$inst getName]"
-            [$driver getInst] setDoNotTouch 0
-            $driver disconnect
-          }
+      if {$output} {
+        # Take the net over from the cell that drove it
+        foreach driver [drivers $value] {
+          puts "[[$driver getInst] getName] gives [$value getName] to [$inst getName] ($name)"
+          reconnect $driver NULL
         }
-        $value setDoNotTouch 0
-        set net $value
+        reconnect $iterm $value
       } else {
-        set net [nearest_net [equivalents $value] $x $y]
+        reconnect $iterm [copy_with_room $value [centre $inst]]
       }
     }
     const {
-      set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-      set ties {}
-      foreach candidate [$block getInsts] {
-        if {[[$candidate getMaster] getName] eq $master && ![$candidate isDoNotTouch]} {
-          set tie_net [[$candidate findITerm [expr {$value ? "L_HI" : "L_LO"}]] getNet]
-          if {$tie_net ne "NULL"} {
-            lappend ties $tie_net
-          }
-        }
+      if {$value} {
+        set tie [nearest_spare sg13g2_tiehi [centre $inst]]
+        set high [odb::dbNet_create $block eco2_high_[$tie getName]]
+        reconnect [$tie findITerm L_HI] $high
+        reconnect $iterm $high
+        lappend uses [list [$tie getName] "high tie for $name/$pin"]
+      } else {
+        tie_off $iterm
       }
-      set net [nearest_net $ties $x $y]
     }
   }
-  $iterm connect $net
-  dict set touched [$net getName] $net
 }
 
-# Join the new registers to scan: enable from the nearest copy of scan_en, data into the nearest chain
+# Hang each flop on the nearest leaf of its clock with room, early leaves first
+set leaves_used [dict create]
+foreach connection $connections {
+  lassign $connection name pin reference value
+  if {$reference ne "clock"} {
+    continue
+  }
+  set flop [dict get $chosen $name]
+  set point [centre $flop]
+  set best ""
+  foreach leaf [dict get $leaf_info [$value getName]] {
+    lassign $leaf net early points
+    if {[load_count $net] + 1 >= $fanout_limit} {
+      continue
+    }
+    # A late leaf counts 200 um further away
+    set gap [expr {[nearest_gap $point $points] + ($early ? 0 : 200 * [$block getDbUnitsPerMicron])}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+      set best_early $early
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$value getName] has room for $name"
+  }
+  set before [load_count $best]
+  reconnect [$flop findITerm $pin] $best
+  set arrival [expr {[dict exists $arrivals [$best getName]] ?
+    [format "%.3f ns" [expr {[dict get $arrivals [$best getName]] * 1e9}]] : "not measured"}]
+  puts "[$flop getName] ($name) joins clock leaf [$best getName]: $before loads before, latest sink $arrival,\
+    [expr {$best_early ? "early" : "not early"}]"
+  lappend uses [list [$flop getName] "clock from [$best getName]"]
+}
+
+# Join the flops to scan: enable from the nearest copy of scan_en with room
 set scan_enable [[$block findBTerm scan_en] getNet]
-foreach name $registers {
-  set inst [dict get $created $name]
-  lassign [center $inst] x y
-  [$inst findITerm SCE] connect [nearest_net [equivalents $scan_enable] $x $y]
+set flops [lmap name $registers {dict get $chosen $name}]
+foreach flop $flops {
+  reconnect [$flop findITerm SCE] [copy_with_room $scan_enable [centre $flop]]
 }
 
 # Follow a scan path from a flop to the next flop or to a scan output port
@@ -462,25 +598,23 @@ proc chain_of {flop} {
   error "the chain after [$flop getName] does not end"
 }
 
-# Insert the new registers ahead of the nearest scan flop of a core chain
-if {[llength $registers]} {
+# Insert the flops ahead of the nearest scan flop of a core chain
+if {[llength $flops]} {
   set sum_x 0
   set sum_y 0
-  foreach name $registers {
-    lassign [center [dict get $created $name]] x y
+  foreach flop $flops {
+    lassign [centre $flop] x y
     incr sum_x $x
     incr sum_y $y
   }
-  set x [expr {$sum_x / [llength $registers]}]
-  set y [expr {$sum_y / [llength $registers]}]
+  set middle [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
   set candidates {}
   foreach inst [$block getInsts] {
-    if {[dict exists $created [$inst getName]] || [$inst findITerm SCD] eq "NULL"
+    if {[string match spare_* [$inst getName]] || [$inst findITerm SCD] eq "NULL"
         || [[$inst findITerm SCD] getNet] eq "NULL"} {
       continue
     }
-    lassign [center $inst] flop_x flop_y
-    lappend candidates [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $inst]
+    lappend candidates [list [distance [centre $inst] $middle] $inst]
   }
   set host ""
   foreach candidate [lsort -integer -index 0 $candidates] {
@@ -493,45 +627,43 @@ if {[llength $registers]} {
   if {$host eq ""} {
     error "no scan flop of a core chain found"
   }
-  puts "Inserting [llength $registers] registers into chain $chain ahead of [$host getName]"
+  puts "Inserting [llength $flops] flops into chain $chain ahead of [$host getName]"
 
-  # Order the registers as a path that ends next to the host
-  lassign [center $host] path_x path_y
-  set left [lmap name $registers {dict get $created $name}]
-  set order {}
+  # Order the flops as a path that ends next to the host
+  set path_point [centre $host]
+  set left $flops
+  set path {}
   while {[llength $left]} {
-    set best {}
-    foreach inst $left {
-      lassign [center $inst] inst_x inst_y
-      set distance [expr {abs($inst_x - $path_x) + abs($inst_y - $path_y)}]
-      if {![llength $best] || $distance < [lindex $best 0]} {
-        set best [list $distance $inst]
+    set best ""
+    foreach flop $left {
+      set gap [distance [centre $flop] $path_point]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $flop
+        set best_gap $gap
       }
     }
-    set inst [lindex $best 1]
-    set order [linsert $order 0 $inst]
-    set left [lsearch -all -inline -not -exact $left $inst]
-    lassign [center $inst] path_x path_y
+    set path [linsert $path 0 $best]
+    set left [lsearch -all -inline -not -exact $left $best]
+    set path_point [centre $best]
   }
   set scan_data [[$host findITerm SCD] getNet]
-  dict set touched [$scan_data getName] $scan_data
-  [$host findITerm SCD] disconnect
-  foreach inst $order {
-    [$inst findITerm SCD] connect $scan_data
-    set scan_data [[$inst findITerm Q] getNet]
+  reconnect [$host findITerm SCD] NULL
+  foreach flop $path {
+    reconnect [$flop findITerm SCD] $scan_data
+    set scan_data [[$flop findITerm Q] getNet]
   }
-  [$host findITerm SCD] connect $scan_data
+  reconnect [$host findITerm SCD] $scan_data
 
   # Write the chain report of the ECO revision
   set input [open $::env(ECO_CHAINS_START)]
   set output [open $::env(ECO_CHAINS) w]
   while {[gets $input line] >= 0} {
-    if {[regexp {^(\d+)(\s+)(\S+)(\s+)(\d+)(\s+)(\S+) (\S+)$} $line -> number gap1 clock gap2 flops gap3 first last]
+    if {[regexp {^(\d+)(\s+)(\S+)(\s+)(\d+)(\s+)(\S+) (\S+)$} $line -> number gap1 clock gap2 count gap3 first last]
         && $number == $chain} {
       if {$first eq [$host getName]} {
-        set first [[lindex $order 0] getName]
+        set first [[lindex $path 0] getName]
       }
-      set line [format "%-6d %-9s %7d  %s %s" $number $clock [expr {$flops + [llength $order]}] $first $last]
+      set line [format "%-6d %-9s %7d  %s %s" $number $clock [expr {$count + [llength $path]}] $first $last]
     }
     puts $output $line
   }
@@ -542,12 +674,37 @@ if {[llength $registers]} {
   file copy -force $::env(ECO_CHAINS_START) $::env(ECO_CHAINS)
 }
 
-# Sweep the gates that the change left without loads, ties included
-set swept 0
+
+# Buffer each net that a spare of the plan drives to more than four loads or over more than 250 um
+# The flops' outputs are counted with the scan path that they now carry. The widest nets go first, since the
+# spare buffers near the plan's gates run out.
+set heavy_loads 4
+set heavy_span [expr {250 * [$block getDbUnitsPerMicron]}]
+set heavy {}
+foreach name $order {
+  foreach iterm [[dict get $chosen $name] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    puts "[$net getName] from [[$iterm getInst] getName] ($name): [load_count $net] loads over\
+      [microns [span $net]] um"
+    if {[load_count $net] > $heavy_loads || [span $net] > $heavy_span} {
+      lappend heavy [list $net [load_count $net] [span $net]]
+    }
+  }
+}
+foreach entry [lsort -integer -decreasing -index 1 [lsort -integer -decreasing -index 2 $heavy]] {
+  lappend uses {*}[buffer_net [lindex $entry 0]]
+}
+
+# Sweep the gates that the change left without loads, ties included: outputs open, inputs on spare ties
+# The swept cells stay in their places, as every cell of the base does.
+set swept {}
 while {1} {
   set dead {}
   foreach inst [dead_cells] {
-    if {[$inst getName] ni $dead_before} {
+    if {[$inst getName] ni $dead_before && [$inst getName] ni $swept} {
       lappend dead $inst
     }
   }
@@ -555,58 +712,49 @@ while {1} {
     break
   }
   foreach inst $dead {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
-        dict set touched [$net getName] $net
-      }
-    }
     puts "Sweeping [$inst getName] ([[$inst getMaster] getName])"
-    $inst setDoNotTouch 0
-    odb::dbInst_destroy $inst
-    incr swept
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        reconnect $iterm NULL
+      } else {
+        tie_off $iterm
+      }
+    }
+    lappend swept [$inst getName]
+  }
+}
+puts "Swept [llength $swept] cells"
 
-    # Remove the diodes and the net once nothing drives or reads it
-    foreach net $nets {
-      set drivers 0
-      set diodes {}
-      foreach iterm [$net getITerms] {
-        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-          lappend diodes [$iterm getInst]
-        } elseif {[$iterm isOutputSignal]} {
-          incr drivers
-        }
-      }
-      if {!$drivers && ![llength [$net getBTerms]]} {
-        foreach diode $diodes {
-          odb::dbInst_destroy $diode
-          incr swept
-        }
-      }
-      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-        dict unset touched [$net getName]
-        odb::dbNet_destroy $net
-      }
+# Tie off the diodes of nets that lost their driver
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [drivers $net]] || [llength [$net getBTerms]] || ![load_count $net]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      error "net $name lost its driver but still drives [[$iterm getInst] getName]"
+    }
+    tie_off $iterm
+  }
+}
+
+# Every input of a spare that the change took must have left its tie
+foreach use $uses {
+  set inst [$block findInst [lindex $use 0]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_*_low_* [[$iterm getNet] getName]]} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is still tied low after the change"
     }
   }
 }
-puts "Swept $swept dead cells"
-global_connect
 
-# Size and buffer the new cells, then legalize and reroute
-repair_new_cells
-set nets {}
-dict for {name net} $touched {
-  if {[$block findNet $name] ne "NULL"} {
-    lappend nets $net
-  }
-}
-finish_round $nets
+finish_metal_round
 write_result $::env(ECO_RESULT)
-
-# Name the cells of ECO 2's starting database for the second round, whose repair must leave them as they are
-set channel [open $::env(ECO_RESULT)_base_cells.txt w]
-puts $channel [join [dict keys $::round_cells] "\n"]
-close $channel
+foreach diode $diodes {
+  lappend uses [list [lindex $diode 0] "antenna diode on [lindex $diode 1]"]
+}
+write_spare_report $::env(REPORTS)/spares.txt $uses

@@ -1,29 +1,121 @@
-# ECO 2, second round: repair the new cells on the routed first round's own extraction, then reroute
-# In run 012 the repair of the new cells on placement estimates read the path from
-# u_ring_port.access_address[0] into u_regs.margin[5] at +0.225 ns, and sign-off's extraction of the routed
-# result at -0.664 ns. This round times the routed first round on its extraction at both corners, repairs
-# the cells that ECO 2 added with the base's cells held as in the first round, and reroutes what changed.
+# ECO 2, second round: timing on the first round's own extraction, closed with spares and routing alone
 source flow/common.tcl
 source flow/reroute.tcl
+source eco/spares.tcl
 load_stage $::env(ECO_START) {slow fast}
 read_spef -corner slow $::env(ECO_START_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_START_SPEF_FAST)
+set ::clock_tree_built 1
+read_constraints func
+free_scan_controls
+set block [ord::get_db_block]
 
-# Cells of ECO 2's starting database
-set base_cells {}
-set channel [open $::env(ECO_BASE_CELLS)]
-while {[gets $channel line] >= 0} {
-  if {[string trim $line] ne ""} {
-    lappend base_cells [string trim $line]
+# Print and write the worst slack of each corner, with its worst paths
+proc report_corners {label} {
+  set report $::env(REPORTS)/timing_$label.rpt
+  set channel [open $report w]
+  set failing 0
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      set slack [sta::worst_slack -$check -corner $corner]
+      set kind [expr {$check eq "max" ? "setup" : "hold"}]
+      puts [format "Timing %s: %s slack at the %s corner %.3f ns" $label $kind $corner $slack]
+      puts $channel [format "%s slack at the %s corner %.3f ns" $kind $corner $slack]
+      if {$slack < 0} {
+        incr failing
+      }
+    }
+  }
+  close $channel
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      report_checks -path_delay $check -corner $corner -group_path_count 5 -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 3 >> $report
+    }
+  }
+  return $failing
+}
+
+# Spares that the ECOs took, ties apart
+proc used_spares {} {
+  set used {}
+  foreach inst [spare_cells] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_antennanp} && ![spare_free $inst]} {
+      lappend used $inst
+    }
+  }
+  return $used
+}
+
+# Failing setup endpoints at either corner, worst first, with the nets of their worst paths
+proc failing_setup_paths {limit} {
+  set paths {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay max -corner $corner -slack_max 0 -group_path_count $limit \
+        -endpoint_path_count 1] {
+      # The path's pins run from the endpoint back to the clock source: keep those before the launch clock
+      set nets {}
+      foreach pin [[$path path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          break
+        }
+        if {[$iterm getNet] ni $nets} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      lappend paths [list [$path slack] [get_full_name [$path pin]] $corner $nets]
+    }
+  }
+  return [lsort -real -index 0 $paths]
+}
+
+set failing [report_corners first]
+set fixes {}
+set diodes {}
+if {!$failing} {
+  puts "Timing met at both corners: no spare changes"
+} else {
+  start_metal_round
+  # Buffer each net of a failing path that a spare gate drives to more than one load or over 150 um
+  # The first round buffered the nets of more than four loads or 250 um, which estimates judged enough.
+  set used [used_spares]
+  set buffered {}
+  foreach path [failing_setup_paths 50] {
+    lassign $path slack endpoint corner nets
+    foreach net $nets {
+      set driver [lindex [drivers $net] 0]
+      if {$net in $buffered || $driver eq "" || [$driver getInst] ni $used
+          || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set unbuffered 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          incr unbuffered
+        }
+      }
+      if {!$unbuffered || ([load_count $net] < 2 && [span $net] < 150 * [$block getDbUnitsPerMicron])} {
+        continue
+      }
+      puts [format "Setup %.3f ns at %s (%s corner): buffering %s" [expr {$slack * 1e9}] $endpoint $corner \
+        [$net getName]]
+      lappend fixes {*}[buffer_net $net]
+      lappend buffered $net
+    }
+  }
+  if {![llength $fixes]} {
+    puts "No failing path runs through a spare net that buffering would help, see $::env(REPORTS)/timing_first.rpt"
   }
 }
-close $channel
-puts "Second round: [llength $base_cells] cells of the starting database held"
-if {![llength $base_cells]} {
-  error "$::env(ECO_BASE_CELLS) names no cells"
+if {[llength $fixes]} {
+  finish_metal_round
 }
-
-start_round
-repair_new_cells $base_cells extracted
-finish_round {}
 write_result $::env(ECO_RESULT)
+if {[llength $fixes]} {
+  write_spare_report $::env(REPORTS)/spares_repair.txt [concat $fixes \
+    [lmap diode $::diodes {list [lindex $diode 0] "antenna diode on [lindex $diode 1]"}]]
+}

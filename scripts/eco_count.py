@@ -6,14 +6,15 @@ import re
 import subprocess
 import sys
 import tempfile
+from collections import defaultdict
 from pathlib import Path
 
-# Fill and decap carry no logic and are placed again in every round
-PHYSICAL = re.compile(r"sg13g2_(fill|decap)_\d+$")
 COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*?);", re.DOTALL)
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+NET = re.compile(r"^\s*-\s+(\S+)(.*?);", re.DOTALL | re.MULTILINE)
+PIN = re.compile(r"\(\s*(spare_\S+)\s+(\S+)\s*\)")
 
-# Components of a database as DEF writes them: lower left corner and DEF orientation
+# Components of a database as DEF writes them, lower left corner and DEF orientation, and the nets of the spares
 DUMP_TCL = """
 read_db {odb}
 set channel [open {out} w]
@@ -26,6 +27,19 @@ foreach inst [[ord::get_db_block] getInsts] {{
   puts $channel "- [$inst getName] [[$inst getMaster] getName] + $status ( [$box xMin] [$box yMin] ) $orient ;"
 }}
 puts $channel "END COMPONENTS"
+puts $channel "NETS"
+foreach inst [[ord::get_db_block] getInsts] {{
+  if {{![string match spare_* [$inst getName]]}} {{
+    continue
+  }}
+  foreach iterm [$inst getITerms] {{
+    set net [$iterm getNet]
+    if {{$net ne "NULL" && [$net getSigType] ni {{POWER GROUND}}}} {{
+      puts $channel "- [$net getName] ( [$inst getName] [[$iterm getMTerm] getName] ) ;"
+    }}
+  }}
+}}
+puts $channel "END NETS"
 close $channel
 """
 
@@ -35,18 +49,21 @@ def fail(message):
     sys.exit(1)
 
 
-# Read the components section of a DEF, or of a DEF-like dump of a database
-def read_components(path):
+def section(text, name, path):
+    start = re.search(rf"^{name}\b.*$", text, re.MULTILINE)
+    end = re.search(rf"^END {name}", text, re.MULTILINE)
+    if start is None or end is None:
+        fail(f"{path} has no {name} section")
+    return text[start.end():end.start()]
+
+
+# Read the components of a DEF, or of a DEF-like dump of a database, and the nets on the spares' pins
+def read_layout(path):
     if not path.is_file():
         fail(f"{path} is missing")
     text = path.read_text()
-    start = re.search(r"^COMPONENTS\b.*$", text, re.MULTILINE)
-    end = re.search(r"^END COMPONENTS", text, re.MULTILINE)
-    if start is None or end is None:
-        fail(f"{path} has no COMPONENTS section")
-    body = text[start.end():end.start()]
     cells = {}
-    for match in COMPONENT.finditer(body):
+    for match in COMPONENT.finditer(section(text, "COMPONENTS", path)):
         name, master, rest = match.groups()
         placement = PLACEMENT.search(rest)
         if placement is None:
@@ -55,12 +72,17 @@ def read_components(path):
         cells[name] = (master, int(x), int(y), orient)
     if not cells:
         fail(f"{path} lists no components")
-    return cells
+    spares = defaultdict(dict)
+    if re.search(r"^NETS\b", text, re.MULTILINE):
+        for net, body in NET.findall(section(text, "NETS", path)):
+            for inst, pin in PIN.findall(body):
+                spares[inst][pin] = net
+    return cells, spares
 
 
 def read_database(path):
     if path.suffix == ".def":
-        return read_components(path)
+        return read_layout(path)
     if path.suffix != ".odb":
         fail(f"{path} is neither a DEF nor an odb")
     if not path.is_file():
@@ -77,81 +99,82 @@ def read_database(path):
         if result.returncode != 0 or not dump.is_file():
             print(result.stdout[-2000:] + result.stderr[-2000:], flush=True)
             fail(f"openroad could not read {path}")
-        return read_components(dump)
+        return read_layout(dump)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Count the cells that an ECO added, removed and moved")
+    parser = argparse.ArgumentParser(description="Count the cells that an ECO added, removed, moved and resized")
     parser.add_argument("before", help="start database or DEF of the ECO")
     parser.add_argument("after", help="database or DEF after the ECO")
-    parser.add_argument("--base", help="base database or DEF whose placed cells the moved budget counts "
-                                       "(default: the start)")
     parser.add_argument("--name", default="eco")
     parser.add_argument("--report", help="file for the counts and the cell lists")
-    parser.add_argument("--max-added", type=int, default=150)
-    parser.add_argument("--max-moved-pct", type=float, default=1.0)
+    parser.add_argument("--max-added", type=int, default=0)
+    parser.add_argument("--max-removed", type=int, default=0)
+    parser.add_argument("--max-moved", type=int, default=0)
+    parser.add_argument("--max-resized", type=int, default=0)
     args = parser.parse_args()
 
-    # Read both sides, leaving out fill
+    # Read both sides, fill included, since a metal-only change keeps every cell where it was
     print(f"Reading {args.before}", flush=True)
-    before = read_database(Path(args.before))
+    before, spares_before = read_database(Path(args.before))
     print(f"Reading {args.after}", flush=True)
-    after = read_database(Path(args.after))
-    before = {name: cell for name, cell in before.items() if not PHYSICAL.match(cell[0])}
-    after = {name: cell for name, cell in after.items() if not PHYSICAL.match(cell[0])}
-    if args.base and args.base != args.before:
-        print(f"Reading {args.base}", flush=True)
-        base = read_database(Path(args.base))
-        placed = sum(1 for cell in base.values() if not PHYSICAL.match(cell[0]))
-    else:
-        placed = len(before)
+    after, spares_after = read_database(Path(args.after))
 
-    # Compare names, places and orientations
+    # Compare names, places, orientations and masters
     added = sorted(name for name in after if name not in before)
     removed = sorted(name for name in before if name not in after)
     moved = sorted(name for name in before if name in after and before[name][1:] != after[name][1:])
     resized = sorted(name for name in before if name in after and name not in moved
                      and before[name][0] != after[name][0])
-    moved_limit = placed * args.max_moved_pct / 100
+
+    # Spares whose pins changed nets
+    reconnected = sorted(name for name in set(spares_before) | set(spares_after)
+                         if name in after and spares_before.get(name, {}) != spares_after.get(name, {}))
 
     lines = [
         f"{args.name} before {args.before}",
         f"{args.name} after {args.after}",
-        f"placed_cells {placed}",
+        f"cells {len(before)}",
         f"cells_added {len(added)}",
         f"cells_removed {len(removed)}",
         f"cells_moved {len(moved)}",
         f"cells_resized {len(resized)}",
-        f"moved_pct {100 * len(moved) / placed:.4f}",
+        f"spares_reconnected {len(reconnected)}",
     ]
     for title, names, side in (("added", added, after), ("removed", removed, before),
                                ("moved", moved, after), ("resized", resized, after)):
         for name in names:
             master, x, y, orient = side[name]
             detail = f" from {before[name][1:]}" if title == "moved" else ""
+            detail += f" from {before[name][0]}" if title == "resized" else ""
             lines.append(f"{title} {name} {master} {x} {y} {orient}{detail}")
+    for name in reconnected:
+        old, new = spares_before.get(name, {}), spares_after.get(name, {})
+        pins = " ".join(f"{pin}={old.get(pin, 'open')}->{new.get(pin, 'open')}" for pin in sorted(set(old) | set(new))
+                        if old.get(pin) != new.get(pin))
+        lines.append(f"reconnected {name} {after[name][0]} {pins}")
 
-    # Hold the ECO to its budget
+    # Hold the ECO to its budget, which is none for a change in metal only
     verdicts = []
-    if len(added) > args.max_added:
-        verdicts.append(f"cells_added {len(added)} is over the budget of {args.max_added}")
-    if len(moved) > moved_limit:
-        verdicts.append(f"cells_moved {len(moved)} is over the budget of {moved_limit:.1f} "
-                        f"({args.max_moved_pct}% of {placed} placed cells)")
+    for figure, names, budget in (("cells_added", added, args.max_added), ("cells_removed", removed, args.max_removed),
+                                  ("cells_moved", moved, args.max_moved), ("cells_resized", resized, args.max_resized)):
+        if len(names) > budget:
+            verdicts.append(f"{figure} {len(names)} is over the budget of {budget}")
     result = "FAIL, " + "; ".join(verdicts) if verdicts else "PASS"
     lines.append(f"{args.name} {result}")
     if args.report:
         Path(args.report).write_text("\n".join(lines) + "\n")
     for line in lines[:8]:
         print(f"  {line}", flush=True)
-    for title, names in (("added", added), ("removed", removed), ("moved", moved)):
+    for title, names in (("added", added), ("removed", removed), ("moved", moved), ("resized", resized),
+                         ("reconnected", reconnected)):
         if names:
             shown = " ".join(names[:6]) + (" ..." if len(names) > 6 else "")
             print(f"  {title}: {shown}", flush=True)
     if verdicts:
         fail(f"{args.name}: " + "; ".join(verdicts))
-    print(f"ECO COUNT PASS: {args.name} added {len(added)}, removed {len(removed)}, moved {len(moved)}",
-          flush=True)
+    print(f"ECO COUNT PASS: {args.name} added {len(added)}, removed {len(removed)}, moved {len(moved)}, "
+          f"resized {len(resized)}, {len(reconnected)} spares reconnected", flush=True)
 
 
 if __name__ == "__main__":

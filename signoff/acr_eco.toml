@@ -15,30 +15,25 @@ synth = "build/flow_eco/results/1_synth.v"
 odb = "build/flow_eco/results/$final.odb"
 gds = "build/flow_eco/results/6_final.gds"
 
-# Macros, placement and clock tree of the base, less the cells that the ECOs add or remove
+# Every cell of the base in its place, fill included, with the base's pins, outline and clock tree
+# Both ECOs change metal and vias only. The spare flops that ECO 2 hangs on clock leaves are the only change to
+# the tree.
 [frozen]
 start = "build/flow/results/6_final.odb"
-keep = ["placement", "clock_tree", "pins", "outline"]
+keep = ["base_layers", "clock_tree", "pins", "outline"]
 except = [
-  "u_mixer.u_bias_tie.*",
-  "u_search.u_margin_tie*",
-  "u_regs.margin*",
-  "_67360_",
-  "_67365_",
+  "SPARE_FLOPS",
 ]
-reason = "ECO 1 swaps the mixer's bias tie for a high tie. ECO 2 replaces the eight margin ties by the margin register, whose flops join existing clock leaves, and adds its write decode and read-back gates, which are new cells and change nothing that is frozen. Its new collision-flag cone leaves the old one's two gates (_67360_, _67365_ of the base synthesis) without loads, and eco2.tcl removes them."
+reason = "ECO 2 makes the margin register of eight spare flops of the base, whose clock pins leave their spare ties for existing leaves of the register bank's gated clock, so the tree gains those eight sinks and nothing else. Every other cell, spare or not, stays where the base placed it, and both ECOs only reconnect spares in metal."
 
-# Each ECO adds at most 150 cells and moves at most 1% of the base's placed cells
-# Both bounds hold the two ECOs together to the budget of one. scripts/eco_count.py holds each ECO alone
-# to it when make eco runs.
+# Neither ECO adds or moves a cell
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 0
 
 [[goal]]
-figure = "moved_pct"
-value = "100.0 * cells_moved / (placed_cells - cells_added + cells_removed)"
-max = 1.0
+figure = "cells_moved"
+max = 0
 
 # Kit SRAMs
 [[macro]]
