@@ -46,4 +46,7 @@ held the run stopped. Run 013 is one ``make signoff`` from a clean clone of
 05978e3 with commit 8225f80 pulled in before the ECO stages. Run 014 is one clean clone: ``make route``
 at e7fa3f2, ``make signoff`` at 9ebae48 (the same flow files up to detailed routing), and ``make signoff`` again at
 938f0da, which only empties ``signoff/pending``; both revisions are signed off there, and ``runs/signoff.csv`` holds
-that pass's figures.
+that pass's figures. Run 015 is provisional: the spare-cell base built by
+``make route-eco`` in the working folder (the tree stopped once and was rerun), signed off in a worktree of
+commit 8ea9bf8. It failed only on two SRAM data pins' slew, and the ECO revision was not run; ``runs/signoff.csv``
+still holds run 014's figures.

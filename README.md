@@ -12,6 +12,19 @@ The picture is the routed base of run 014, drawn from its GDS: ring banks in the
 score RAMs in the east column, context and cross-product RAMs along the south. Each facing pair of SRAMs shares a
 pin channel that holds its own registers.
 
+## Release 1.1, open
+
+Release 1.1 puts 1,300 to 1,600 spare cells into the base (`flow/spares.tcl`, plan in `doc/specification.rst`,
+Spare cells) and makes ECO 1 and ECO 2 in metal only on them (`eco/eco1.tcl`, `eco/eco2.tcl`, mapping and proof in
+`eco/eco2_map.py` and `eco/eco2_check.py`). **It is not signed off.** Run 015 (`runs/015_spares_provisional.rst`)
+built the base with its first spare placement and signed it off once: 28 checks passed and only the slew of two
+SRAM data pins failed (0.607 ns against 0.595 ns). The skew of `clk_core` fell from 0.587 ns to 0.468 ns at the
+slow corner, and every leaf near the late-change units holds 6 register sinks or fewer. The floorplan check
+failed that placement on two spare rules, which commit 466bba7 fixes (78 groups, 1,599 cells, check passes on the
+same global placement), together with the SRAM pin slew. The metal-only ECO revision has not been run through
+`make signoff`, and its `[frozen]` except list still holds a placeholder. One `make signoff` from a clean checkout
+of main is the next step; `signoff/pending` lists what stays open.
+
 ## Release 1.0
 
 Release 1.0 is commit 4c38120. It holds two revisions of the block: the frozen base, and the ECO
@@ -85,7 +98,7 @@ Closed since the first full pass (runs 007 and 008), each cause and fix with fig
   bench, `rtl`, `equiv` and `frozen`. A second round repairs ECO 2's cells on the routed first round's own
   extraction (`eco/eco2_repair.tcl`), which took its setup from -0.664 ns (run 012) to +0.023 ns (run 013).
 
-Nothing is open in `signoff/pending`. Weaknesses that the sign-off does not judge, each in record 014 or below:
+For release 1.0 nothing was open in `signoff/pending`; the rows there now belong to release 1.1. Weaknesses that the sign-off does not judge, each in record 014 or below:
 
 - The first round's SRAM clock delay buffer stands where its branch's last buffer stands, not beside the SRAM's
   clock pin, so the net to the pin stays long; six such pins came within 10 ps of the slew limit before the
