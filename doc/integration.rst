@@ -163,7 +163,8 @@ channel    5       beyond the open end of each pin channel
 The cells of each kind are listed in :doc:`specification` (Spare cells). Every spare is named
 ``spare_<group>_<kind>_<index>``, for example ``spare_d07_nand2_0``. Its inputs sit on the low ties
 ``spare_<group>_tielo_*`` of its group and its outputs are open. The high tie ``spare_<group>_tiehi_0`` of each
-group drives nothing. The spare flops are left out of every scan chain, and their clock, scan enable and scan input
+group drives a net of its own, ``spare_<group>_high_0``, that nothing reads; a change that needs a constant 1
+takes its output. The spare flops are left out of every scan chain, and their clock, scan enable and scan input
 are tied low.
 
 A later change in metal only goes as ECO 1 and ECO 2 do:

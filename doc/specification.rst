@@ -463,7 +463,9 @@ channel    mouth   1 flop, 1 mux2, 2 nand2, 2 antenna diodes, 2 low ties, 1 high
 The flops are ``sg13g2_sdfrbpq_1``, the base's scan flop, and the gates are the kit's smallest of each kind. Every
 input of a spare, the flops' ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` and the diodes' pins included, is tied
 to a low tie of its own group, and no tie drives more than 8 pins. The outputs are open, and the high tie drives
-nothing, so that a change which needs a constant 1 finds one. All spares but the flops are marked do not touch.
+a net of its own (``spare_<group>_high_0``) that nothing reads, so that a change which needs a constant 1 finds
+one. That net keeps the high tie in the base netlist as a connected cell, as it stands in the base layers, so that
+the sign-off's comparison of the two netlists does not count it as added once a change connects it. All spares but the flops are marked do not touch.
 A flop so marked stops the clock tree builder.
 
 The groups are placed after global placement by ``flow/spares.tcl``, which finds the macros, pin channels and
@@ -485,9 +487,10 @@ neither the starting utilization, which is taken before they are placed, nor the
 Late changes
 ------------
 
-Two changes are designed into the base revision so that each can be made after netlist freeze as a placement ECO on
-the frozen database. After freeze, macros, placement and the clock tree stay as they are. Each ECO adds at most 150
-cells and moves at most 1% of the placed cells. New flops join existing leaves of the clock tree and existing scan
+Two changes are designed into the base revision so that each can be made after netlist freeze on the frozen
+database. After freeze, macros, placement and the clock tree stay as they are. In release 1.0 each ECO could add
+at most 150 cells and move at most 1% of the placed cells. From release 1.1 both are made in metal and vias only,
+on the spare cells of the base: they add no cell and move none, and the ECO round runs no repair that adds cells. New flops join existing leaves of the clock tree and existing scan
 chains, and the insertion cap still holds. The size of an ECO is measured by applying it to the base database as
 the ECO script does, never by comparing two syntheses. The base RTL and scripts stay unchanged so that make
 rebuilds the frozen database, and any RTL or test change of an ECO is a patch in ``eco/`` that make applies to a
@@ -506,8 +509,8 @@ is therefore odd, and x / 4 never lies halfway between two integers. Rounding x 
 (x + 2) >>> 2, a constant bias before the shift, and it equals rounding half away from zero.
 
 The base already adds a bias, which is 0. Its bit 1 comes from the tie cell ``u_bias_tie`` (an ``acr_tie`` kept
-through synthesis), so the adders stay in the netlist. The ECO replaces that ``sg13g2_tielo`` with an
-``sg13g2_tiehi``, which removes one cell, adds one and moves none. The tie net drives all 32 mixer outputs through
+through synthesis), so the adders stay in the netlist. The ECO moves the bias net from that ``sg13g2_tielo``
+onto the nearest spare ``sg13g2_tiehi``, and the low tie stays in its place with its output open. The tie net drives all 32 mixer outputs through
 the buffers that the flow adds for the fanout limit, and those stay as they are.
 
 ECO 2, replacement margin
@@ -522,8 +525,10 @@ compares the top entry with that score plus a margin. The margin is held at 0 by
 The ECO replaces the eight tie cells with an 8-bit register at the ``MARGIN`` address, reset to 0 and read and
 written over the register ring. Like the other search memories, it refuses a write or read while a search runs:
 the write is dropped, the read returns 0 and ``STATUS.collision`` is set. It adds eight flops, the write decode and eight bits of read path, a few dozen
-cells. The top-eight insert loop is not touched. The new flops join four leaves of the register bank, two each,
-and the nearest ``clk_core`` chain.
+cells. The top-eight insert loop is not touched. In release 1.1 the eight flops are spare flops of the base,
+whose clock pins join existing leaves of the register bank with room under the fanout limit of 8, and whose scan
+pins join the nearest ``clk_core`` chain, all by wiring. The gates are spare gates, onto which ``eco/eco2_map.py``
+maps the patch and whose plan ``eco/eco2_check.py`` proves before the database changes.
 
 Verification
 ------------

@@ -22,7 +22,8 @@ ECO2_PLAN ?= $(ECO_REPORTS)/eco2_spare_plan.txt
 # Each margin tie of the base gives its net to the register bit of the same number
 ECO_MARGIN_TIES = $(foreach bit,0 1 2 3 4 5 6 7,'u_search.u_margin_tie$(bit)=u_regs.margin[$(bit)]_reg')
 
-.PHONY: eco eco1 eco2 eco2-plan eco2-spare-plan eco2-plan-check eco-gds eco-timing eco-scan-flush test-eco-count test-eco2-plan-bad
+.PHONY: eco eco1 eco2 eco2-plan eco2-spare-plan eco2-plan-check eco-gds eco-timing eco-scan-flush test-eco-count \
+	test-eco2-plan-bad test-eco2-spare-plan-bad test-eco2-spare-cells-bad
 
 eco: eco1 eco2 eco-gds
 eco1: $(ECO_REPORTS)/eco1_count.txt
@@ -174,6 +175,37 @@ test-eco2-plan-bad: $(ECO_RESULTS)/1_synth.v $(ECO_BASE_SYNTH) | $(CHECKS)
 	  { cat $(CHECKS)/test_eco2_plan_bad.log; echo "the ECO 2 proof failed, but not on margin[5]"; exit 1; }
 	@echo "  failed as it should: $$(grep -m1 'ECO2 CHECK FAIL' $(CHECKS)/test_eco2_plan_bad.log)"
 
+# Show that the proof fails on a spare plan whose write decode has a nor2 for a nand2
+test-eco2-spare-plan-bad: $(ECO_RESULTS)/1_synth.v $(ECO_BASE_SYNTH) | $(CHECKS)
+	@echo "eco2_check.py on tests/cases/eco2/spare_decode_plan.txt"
+	@if $(ECO2_SPARE_CHECK) --plan tests/cases/eco2/spare_decode_plan.txt --build $(CHECKS)/test_eco2_spare_plan_bad \
+	    > $(CHECKS)/test_eco2_spare_plan_bad.log 2>&1; then \
+	  cat $(CHECKS)/test_eco2_spare_plan_bad.log; echo "the ECO 2 proof passed a spare plan with a wrong decode"; exit 1; \
+	fi
+	@grep -Eq "ECO2 CHECK FAIL: .*Output u_regs\.(margin|access_read_data)\[[0-7]\]_reg\.D" \
+	    $(CHECKS)/test_eco2_spare_plan_bad.log || \
+	  { cat $(CHECKS)/test_eco2_spare_plan_bad.log; echo "the ECO 2 proof failed, but not on MARGIN"; exit 1; }
+	@echo "  failed as it should: $$(grep -m1 'ECO2 CHECK FAIL' $(CHECKS)/test_eco2_spare_plan_bad.log)"
+
+# Show that the check refuses a spare plan with a gate that is no spare, and one that ties a flop's scan enable
+test-eco2-spare-cells-bad: $(ECO_RESULTS)/1_synth.v $(ECO_BASE_SYNTH) | $(CHECKS)
+	@echo "eco2_check.py on tests/cases/eco2/spare_master_plan.txt"
+	@if $(ECO2_SPARE_CHECK) --plan tests/cases/eco2/spare_master_plan.txt \
+	    --build $(CHECKS)/test_eco2_spare_master_bad > $(CHECKS)/test_eco2_spare_master_bad.log 2>&1; then \
+	  cat $(CHECKS)/test_eco2_spare_master_bad.log; echo "the ECO 2 check passed a plan with a nand2_2"; exit 1; \
+	fi
+	@grep -q "ECO2 CHECK FAIL: gate eco2_45 is a sg13g2_nand2_2" $(CHECKS)/test_eco2_spare_master_bad.log || \
+	  { cat $(CHECKS)/test_eco2_spare_master_bad.log; echo "the ECO 2 check failed, but not on the nand2_2"; exit 1; }
+	@echo "  failed as it should: $$(grep -m1 'ECO2 CHECK FAIL' $(CHECKS)/test_eco2_spare_master_bad.log)"
+	@echo "eco2_check.py on tests/cases/eco2/spare_scan_pin_plan.txt"
+	@if $(ECO2_SPARE_CHECK) --plan tests/cases/eco2/spare_scan_pin_plan.txt \
+	    --build $(CHECKS)/test_eco2_spare_scan_bad > $(CHECKS)/test_eco2_spare_scan_bad.log 2>&1; then \
+	  cat $(CHECKS)/test_eco2_spare_scan_bad.log; echo "the ECO 2 check passed a plan that ties SCE"; exit 1; \
+	fi
+	@grep -q "ECO2 CHECK FAIL: the plan connects .*margin.*0.*_reg/SCE" $(CHECKS)/test_eco2_spare_scan_bad.log || \
+	  { cat $(CHECKS)/test_eco2_spare_scan_bad.log; echo "the ECO 2 check failed, but not on the scan enable"; exit 1; }
+	@echo "  failed as it should: $$(grep -m1 'ECO2 CHECK FAIL' $(CHECKS)/test_eco2_spare_scan_bad.log)"
+
 # ECO revision's RTL and testbench, both patches applied to a copy of rtl/ and tb/
 ECO_RTL ?= build/eco/rtl
 ECO_RTL_PATCHES ?= eco/eco1.patch eco/eco2.patch
@@ -298,5 +330,6 @@ eco-clock-report: eco-views
 signoff-eco: eco eco-rtl eco-views
 	status=0; \
 	signoff run signoff/acr_eco.toml --record || status=1; \
-	$(MAKE) -k eco-clock-report eco-scan-flush test-eco2-plan-bad || status=1; \
+	$(MAKE) -k eco-clock-report eco-scan-flush test-eco2-plan-bad test-eco2-spare-plan-bad \
+	  test-eco2-spare-cells-bad || status=1; \
 	exit $$status

@@ -675,11 +675,11 @@ if {[llength $flops]} {
 }
 
 
-# Buffer each net that a spare of the plan drives to more than four loads or over more than 250 um
+# Buffer each net that a spare of the plan drives to more than three loads or over more than 200 um
 # The flops' outputs are counted with the scan path that they now carry. The widest nets go first, since the
 # spare buffers near the plan's gates run out.
-set heavy_loads 4
-set heavy_span [expr {250 * [$block getDbUnitsPerMicron]}]
+set heavy_loads 3
+set heavy_span [expr {200 * [$block getDbUnitsPerMicron]}]
 set heavy {}
 foreach name $order {
   foreach iterm [[dict get $chosen $name] getITerms] {

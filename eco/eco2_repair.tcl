@@ -81,7 +81,7 @@ if {!$failing} {
 } else {
   start_metal_round
   # Buffer each net of a failing path that a spare gate drives to more than one load or over 150 um
-  # The first round buffered the nets of more than four loads or 250 um, which estimates judged enough.
+  # The first round buffered the nets of more than three loads or 200 um, which estimates judged enough.
   set used [used_spares]
   set buffered {}
   foreach path [failing_setup_paths 50] {
@@ -107,8 +107,49 @@ if {!$failing} {
       lappend buffered $net
     }
   }
+
+  # Hand each long net of a failing path that a small buffer of the base drives to a free spare buffer
+  # The margin was a constant in the base, so the compare paths behind it were never timed there, and in the
+  # first routed trial a sg13g2_buf_1 of u_search took 1.16 ns to drive 211 fF on one of them. The spare takes
+  # the buffer's input and output nets, and the buffer stays in its place with its input on a spare tie.
+  foreach path [failing_setup_paths 50] {
+    lassign $path slack endpoint corner nets
+    foreach net $nets {
+      set driver [lindex [drivers $net] 0]
+      if {$net in $buffered || $driver eq "" || [$net getSigType] eq "CLOCK"
+          || [[[$driver getInst] getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}
+          || [string match spare_* [[$driver getInst] getName]]
+          || [span $net] < 100 * [$block getDbUnitsPerMicron]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [list $iterm {*}[centre [$iterm getInst]]]
+        }
+      }
+      set spare [cheapest_buffer [centre $inst] 2 [middle $loads]]
+      set gap [distance [centre $inst] [centre $spare]]
+      if {$gap > 150 * [$block getDbUnitsPerMicron]} {
+        puts [format "Setup %.3f ns at %s: no free spare buffer within 150 um of %s, the nearest %s um away" \
+          [expr {$slack * 1e9}] $endpoint [$inst getName] [microns $gap]]
+        lappend buffered $net
+        continue
+      }
+      puts [format "Setup %.3f ns at %s (%s corner): %s takes over %s (%s), %s um away, on %s" [expr {$slack * 1e9}] \
+        $endpoint $corner [$spare getName] [$inst getName] [[$inst getMaster] getName] [microns $gap] [$net getName]]
+      set input [[$inst findITerm A] getNet]
+      reconnect [$inst findITerm X] NULL
+      reconnect [$spare findITerm X] $net
+      reconnect [$spare findITerm A] $input
+      tie_off [$inst findITerm A]
+      lappend fixes [list [$spare getName] "takes over [$inst getName] on [$net getName]"]
+      lappend buffered $net
+    }
+  }
   if {![llength $fixes]} {
-    puts "No failing path runs through a spare net that buffering would help, see $::env(REPORTS)/timing_first.rpt"
+    puts "No failing path has a net that a spare buffer would help, see $::env(REPORTS)/timing_first.rpt"
   }
 }
 if {[llength $fixes]} {

@@ -51,7 +51,8 @@ proc spare_cells {} {
   return $::spare_cells
 }
 
-# Tell whether a spare is as the base left it: every input on a low tie of the spares, every output open
+# Tell whether a spare is as the base left it: every input on a low tie of the spares, every output open but a
+# high tie's, which drives a net of its own that nothing reads
 proc spare_free {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
@@ -59,7 +60,7 @@ proc spare_free {inst} {
     }
     set net [$iterm getNet]
     if {[$iterm isOutputSignal]} {
-      if {$net ne "NULL"} {
+      if {$net ne "NULL" && !([string match spare_*_high_* [$net getName]] && [load_count $net] == 0)} {
         return 0
       }
     } elseif {$net eq "NULL" || ![string match spare_*_low_* [$net getName]]} {
@@ -244,9 +245,11 @@ proc buffer_net {net} {
     set share [lrange $loads $first [expr {$first + $size - 1}]]
     set best [cheapest_buffer $origin 2 [middle $share]]
 
-    # A buffer further out than half way to its loads only lengthens the wire, unless the fanout needs it
-    if {$shares == 1 && 2 * [distance $origin [centre $best]] > [distance $origin [middle $share]]} {
-      puts "No spare buffer for [$net getName] stands within half way to its loads,\
+    # A repeater further out than half way to its one load only lengthens the wire
+    # Several loads round the driver put their middle next to it, so the rule holds for one load alone: in the
+    # second routed trial a spare nor left with seven loads took 2.1 ns to drive 166 fF.
+    if {[llength $loads] == 1 && 2 * [distance $origin [centre $best]] > [distance $origin [middle $share]]} {
+      puts "No spare buffer for [$net getName] stands within half way to its load,\
         [microns [distance $origin [centre $best]]] um against [microns [distance $origin [middle $share]]] um"
       continue
     }

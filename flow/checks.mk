@@ -59,6 +59,7 @@ test-check-spares: | $(CHECKS)
 	@for case in "spare_in_channel|--placed|spares|lies inside the pin channel" \
 	    "wrong_mix|--placed|spares|has the wrong dense mix" \
 	    "tie_nine_loads|--placed|spares|drives 9 pins, over 8" \
+	    "tiehi_open|--placed|spares|high tie spare_d00_tiehi_0 is on no net" \
 	    "chain_through_spare|--chains --placed|chains|passes through the spare flop" \
 	    "leaf_seven|--routed|leaves|carries 7 register clock pins"; do \
 	  IFS="|" read -r name option check symptom <<< "$$case"; \

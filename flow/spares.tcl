@@ -9,8 +9,8 @@ set core [$block getCoreArea]
 set channels [pin_channels]
 
 # Group mixes, as cell kind, master and count
-# Every input pin goes to a low tie of its group, at most 8 pins a tie. The high tie drives nothing and serves
-# a later change that needs a constant 1.
+# Every input pin goes to a low tie of its group, at most 8 pins a tie. The high tie drives a net with no load
+# and serves a later change that needs a constant 1.
 set masters {
   flop sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 o21ai sg13g2_o21ai_1 a21oi sg13g2_a21oi_1
   xor2 sg13g2_xor2_1 xnor2 sg13g2_xnor2_1 mux2 sg13g2_mux2_1 inv sg13g2_inv_1 buf4 sg13g2_buf_4
@@ -227,7 +227,13 @@ foreach entry $sites {
     }
     lappend ties $tie
   }
-  lappend ties [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] spare_${group}_tiehi_0]
+  # The high tie drives a net of its own that nothing reads yet, so that the netlist holds the cell with a
+  # connection, as the base layers hold it; a later change puts its loads on that net or takes its output
+  set high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] spare_${group}_tiehi_0]
+  set high_net [odb::dbNet_create $block spare_${group}_high_0]
+  [$high findITerm L_HI] connect $high_net
+  $high_net setDoNotTouch 1
+  lappend ties $high
   lappend cells {*}$ties
 
   # Lay the cells out in rows, for the legalizer to settle

@@ -601,11 +601,14 @@ def check_spares(design, settings, library, boxes):
                     outside = [f"{inst}/{load}" for inst, load in tied if cells.get(inst) in (None, "tielo", "tiehi")]
                     if outside:
                         problems.append(f"tie {name} of group {group} drives {outside[0]}, outside its group's spares")
+                elif direction == "OUTPUT" and kind == "tiehi" and net != f"spare_{group}_high_0":
+                    problems.append(f"high tie {name} is on {net or 'no net'}, not on spare_{group}_high_0 of its own")
                 elif direction == "OUTPUT" and net is not None and loads.get(net):
                     problems.append(f"output {name}/{pin} drives {net}, a spare output stays open in the base")
     fail_each(problems, "tie and output problems")
     if not problems:
-        passed("every spare input on a low tie of its group, at most 8 pins a tie, tiehi and spare outputs open")
+        passed("every spare input on a low tie of its group, at most 8 pins a tie, each high tie on a net of "
+               "its own that nothing reads, other spare outputs open")
 
     # Check the keep-out round the macros and the pin channels
     keepout = setting(settings, "MACRO_HALO") + SPARE_KEEPOUT_BEYOND_HALO

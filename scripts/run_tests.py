@@ -17,6 +17,9 @@ STEPS = [
     ("ECO revision bench", ["make", "-j4", "eco-bench"]),
     ("ECO bench on a bad input", ["make", "test-eco-bench-bad"]),
     ("ECO 2 proof on a bad plan", ["make", "test-eco2-plan-bad"]),
+    ("ECO 2 proof on a bad spare plan", ["make", "test-eco2-spare-plan-bad"]),
+    ("ECO 2 check on spare plans with a wrong cell or scan pin", ["make", "test-eco2-spare-cells-bad"]),
+    ("spare and leaf checks on good and bad cases", ["make", "test-check-spares"]),
 ]
 
 VERDICTS = ("SIGNOFF PASS", "SIGNOFF OPEN", "SIGNOFF PARTIAL")

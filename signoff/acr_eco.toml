@@ -21,10 +21,8 @@ gds = "build/flow_eco/results/6_final.gds"
 [frozen]
 start = "build/flow/results/6_final.odb"
 keep = ["base_layers", "clock_tree", "pins", "outline"]
-except = [
-  "SPARE_FLOPS",
-]
-reason = "ECO 2 makes the margin register of eight spare flops of the base, whose clock pins leave their spare ties for existing leaves of the register bank's gated clock, so the tree gains those eight sinks and nothing else. Every other cell, spare or not, stays where the base placed it, and both ECOs only reconnect spares in metal."
+except = ["spare_*_flop_*"]
+reason = "ECO 2 makes the margin register of eight spare flops of the base (spare_<group>_flop_<index>, the only cells that the pattern names), whose clock pins leave their spare ties for existing leaves of the register bank's gated clock, so the tree gains those eight sinks and nothing else. Which eight the ECO takes follows the leaves' arrivals, and the run's record lists them. Every other cell, spare or not, stays where the base placed it, and both ECOs change only the wiring."
 
 # Neither ECO adds or moves a cell
 [[goal]]

@@ -53,7 +53,7 @@ PINS 1 ;
         + LAYER Metal2 ( -100 -500 ) ( 100 500 )
         + FIXED ( 600000 500 ) N ;
 END PINS
-NETS 10 ;
+NETS 12 ;
     - spare_c00_low_0 ( spare_c00_tielo_0 L_LO ) ( spare_c00_flop_0 CLK ) ( spare_c00_flop_0 D ) ( spare_c00_flop_0 RESET_B ) ( spare_c00_flop_0 SCD ) ( spare_c00_flop_0 SCE ) ( spare_c00_mux2_0 A0 ) ( spare_c00_mux2_0 A1 ) ( spare_c00_mux2_0 S ) + USE SIGNAL ;
     - spare_c00_low_1 ( spare_c00_tielo_1 L_LO ) ( spare_c00_nand2_0 A ) ( spare_c00_nand2_0 B ) ( spare_c00_nand2_1 A ) ( spare_c00_nand2_1 B ) ( spare_c00_diode_0 A ) ( spare_c00_diode_1 A ) + USE SIGNAL ;
     - spare_d00_low_0 ( spare_d00_tielo_0 L_LO ) ( spare_d00_flop_0 CLK ) ( spare_d00_flop_0 D ) ( spare_d00_flop_0 RESET_B ) ( spare_d00_flop_0 SCD ) ( spare_d00_flop_0 SCE ) ( spare_d00_nand2_0 A ) ( spare_d00_nand2_0 B ) ( spare_d00_nand2_1 A ) + USE SIGNAL ;
@@ -64,5 +64,7 @@ NETS 10 ;
     - clknet_0_clk_core ( clkbuf_0_clk_core X ) ( clkbuf_leaf_0_clk_core A ) ( clkbuf_leaf_1_clk_core A ) + USE CLOCK ;
     - clknet_leaf_0_clk_core ( clkbuf_leaf_0_clk_core X ) ( u_regs.threshold\[0\]_reg CLK ) ( u_regs.threshold\[1\]_reg CLK ) ( u_regs.threshold\[2\]_reg CLK ) ( u_regs.threshold\[3\]_reg CLK ) ( u_regs.threshold\[4\]_reg CLK ) ( u_regs.threshold\[5\]_reg CLK ) ( u_regs.threshold\[6\]_reg CLK ) + USE CLOCK ;
     - clknet_leaf_1_clk_core ( clkbuf_leaf_1_clk_core X ) ( u_regs.threshold\[7\]_reg CLK ) ( clkload0 A ) + USE CLOCK ;
+    - spare_c00_high_0 ( spare_c00_tiehi_0 L_HI ) + USE SIGNAL ;
+    - spare_d00_high_0 ( spare_d00_tiehi_0 L_HI ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -154,8 +154,10 @@ make test
 
 It runs the model's tests, `signoff run signoff/acr.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with the floorplan check, `signoff run --early` on the placed database, the four-state
-reset run with its bad input, the testbench on the ECO revision's RTL with its bad input, and the ECO 2 proof on a
-wrong plan, which must fail. It ends with a line
+reset run with its bad input, the testbench on the ECO revision's RTL with its bad input, the ECO 2 proof on a
+wrong plan and on a wrong spare plan, the ECO 2 check on spare plans with a cell that is no spare and with a tied
+scan pin, and the spare, chain and leaf checks on their good and bad cases, each bad input failing as it must. It
+ends with a line
 `N passed, M failed`. CI runs it through `.ci/run` (14.9 minutes on this machine for commit 4c38120, release 1.0, with an empty `HOME`).
 
 `make signoff` builds the base from the RTL to the routed database, the timing ECO stage, GDS, picture and
