@@ -4,7 +4,7 @@ Design review
 The plan of ``acr`` was reviewed before any design work by readers who had only the requirements and the plan.
 They worked concrete cases through it and reported only the faults that they could show. The plan was then fixed,
 and the design carries each fix. Rows R1 to R9 come from that review. Rows S1 to S5 are cases found later, which
-were fixed and covered in the same way. Rows R10 to R14 are the cases that the spare-cell plan of release 1.1 had
+were fixed and covered in the same way. Rows R10 to R15 are the cases that the spare-cell plan of release 1.1 had
 to answer, so that both late changes can be made in metal only.
 
 .. list-table::
@@ -153,6 +153,17 @@ to answer, so that both late changes can be made in metal only.
    * - R14
      - Spares cost area and leakage in every part, whether a change uses them or not.
      - moderate
-     - The budget is held to about 1,300 cells, under 3% of the placed cells, and the record of each release run
-       gives their count, area and leakage.
-     - spare budget in run record 015
+     - The first estimate was about 1,300 cells, under 3% of the placed cells. The dense cover at 80 um that the
+       100 um reach needs after legalization took it to 1,599 cells in 78 groups, 3.27% of the placed cells
+       without fill, 18,924 um² and 0.22 uW of leakage at the typical corner. The record of each release run gives
+       the count, area and leakage.
+     - spare budget in run record 016
+   * - R15
+     - A spare with no connection at all does not appear in the netlist comparison of the sign-off's ``frozen``
+       check, so once a change connects it the check counts it as an added cell, although the base layers hold it.
+       On the routed base of commit 466bba7 the high tie that ECO 1 takes was counted so (1 cell added).
+     - serious
+     - Each high tie drives a net of its own, ``spare_<group>_high_0``, that nothing reads. The ECO's free-spare
+       test accepts that net, and the floorplan check requires it.
+     - ``frozen`` check of the ECO revision (0 cells added), floorplan check failing on a high tie with no net
+       (``tests/cases/spares/tiehi_open.def``)

@@ -484,6 +484,12 @@ SRAM pins and the rows cut beside the macros leave no room. The floorplan check 
 the keep-out, the coverage and the spread of each group, and fails on a bad input. The spares count against
 neither the starting utilization, which is taken before they are placed, nor the outline.
 
+On the global placement of release 1.1 this gives 15 grid, 58 dense and 5 channel groups, 15 x 34 + 58 x 18 +
+5 x 9 = 1,599 cells: 3.27% of the 48,829 placed cells without fill, 18,924 um² of cell area and 0.22 uW of
+leakage at the typical corner (``make spare-budget``). The first estimate of about 40 groups of 30 cells gave too
+few dense groups: a register of the late-change units must have a group within 100 um after legalization, which
+took a dense cover of 80 um.
+
 Late changes
 ------------
 
