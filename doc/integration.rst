@@ -146,8 +146,10 @@ misses at the chip level, and a driving cell would be counted into each arc.
 Spare cells
 -----------
 
-The base holds 1,329 spare cells in 63 groups, 15,794 um² in all, which leak about 0.19 uW at the typical
-corner. They let you make a later change in metal and vias only, on cells that the base layers already hold.
+The base holds 1,599 spare cells in 78 groups, 18,924 um² in all (3.27% of the placed cells without fill),
+which leak about 0.22 uW at the typical corner (run 016, ``make spare-budget``). They let you make a later
+change in metal and vias only, on cells that the base layers already hold. The picture
+``doc/images/acr_spares.png`` shows the groups in green on the placed base.
 ``build/flow/reports/spares.txt`` lists each group with its kind and site, and ``make spare-budget`` counts the
 spares, their area and leakage by cell.
 
@@ -155,7 +157,7 @@ spares, their area and leakage by cell.
 Kind       Groups  Where
 =========  ======  ==================================================================================
 grid       15      centres of a 480 x 420 um grid over the core, outside the keep-outs
-dense      43      over ``u_mixer``, ``u_search``, ``u_top8``, ``u_regs`` and ``u_ring_port``, so that
+dense      58      over ``u_mixer``, ``u_search``, ``u_top8``, ``u_regs`` and ``u_ring_port``, so that
                    every register of those units outside a pin channel has a group within 100 um
 channel    5       beyond the open end of each pin channel
 =========  ======  ==================================================================================
@@ -167,19 +169,26 @@ group drives a net of its own, ``spare_<group>_high_0``, that nothing reads; a c
 takes its output. The spare flops are left out of every scan chain, and their clock, scan enable and scan input
 are tied low.
 
-A later change in metal only goes as ECO 1 and ECO 2 do:
+A later change in metal only goes as ECO 1 and ECO 2 do, with these make targets:
 
-1. Write the change as an RTL patch in ``eco/`` and map its gates onto the spare kinds, as ``eco/eco2_map.py``
-   does, so that the plan uses only the cells that the groups hold.
-2. Prove the mapped plan on the base synthesis against the patched synthesis (``eco/eco2_check.py``) before you
-   touch the database.
-3. On the routed base, take a free spare of each kind near the cell's connections, move its inputs off their tie,
-   and wire it as the plan says. A new flop joins an existing clock leaf with room under the fanout limit of 8 and
-   an existing scan chain, by wiring. Unroute and reroute the touched nets, and connect a free spare diode to any
-   net that then breaks the antenna rule.
-4. Run ``signoff run`` on the revision's own configuration, whose ``[frozen]`` table keeps the base layers, the
-   clock tree, the pins and the outline, with 0 cells added and 0 moved, and run the clock report and the scan
-   flush on it.
+1. Write the change as an RTL patch in ``eco/`` and list it in ``ECO_PATCHES`` of ``eco/eco.mk``. ``make
+   eco2-plan`` cuts the changed registers' cones from the base and patched syntheses (``eco/eco2_cones.py``), and
+   ``make eco2-spare-plan`` maps them onto the spare kinds (``eco/eco2_map.py``), so that the plan uses only the
+   cells that the groups hold.
+2. ``make eco2-plan-check`` proves the mapped plan on the base synthesis against the patched synthesis
+   (``eco/eco2_check.py``) and refuses a cell that is no spare or a tied scan pin; the database stage waits for
+   it. ``make test-eco2-spare-plan-bad`` and ``make test-eco2-spare-cells-bad`` show it failing on wrong plans.
+3. ``make eco`` works on the routed base: it takes a free spare of each kind near the cell's connections, moves
+   its inputs off their tie and wires it as the plan says. A new flop joins an existing clock leaf with room under
+   the fanout limit of 8, early leaves first, and an existing scan chain, by wiring. The touched nets are unrouted
+   and routed again, and a free spare diode joins any net that then breaks the antenna rule. A second round
+   (``eco/eco2_repair.tcl``) times the first on its own extraction and closes setup with free spare buffers and
+   routing alone. No round runs ``repair_antennas``, ``repair_design`` or ``repair_timing``, and
+   ``scripts/eco_count.py`` counts cells added, moved and resized (all must be 0) and lists the reconnected spares.
+4. ``make signoff-eco`` builds the revision's views and runs ``signoff run signoff/acr_eco.toml``, whose
+   ``[frozen]`` table keeps the base layers, the clock tree, the pins and the outline (only spare flops that join
+   the tree are excepted), with goals of 0 cells added and 0 moved, and then the clock report
+   (``make eco-clock-report``) and the scan flush (``make eco-scan-flush``). All of them must pass.
 
 ECO revision
 ------------

@@ -25,12 +25,14 @@ Run  Commit      Stage        WNS (ns)         TNS (ns)    Hold (ns)  Overflow  
 013  8225f80     ECO sign-off +0.023           0.00        -0.044     0           0         46.0%  +61
 014  938f0da     sign-off     +0.080           0.00        +0.036     0           0         46.0%  40,464
 014  938f0da     ECO sign-off +0.080           0.00        +0.035     0           0         46.0%  +60
+016  1f9c839     sign-off     +0.007           0.00        +0.044     0           0         46.0%  40,452
+016  1f9c839     ECO sign-off +0.007           0.00        +0.044     0           0         46.0%  +0 (spares)
 ===  ==========  ===========  ===============  ==========  =========  ==========  ========  =====  ==============
 
 Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`, :doc:`004_clock_tree`,
 :doc:`005_global_route_overflow`, :doc:`006_channel_routing`, :doc:`007_first_signoff`,
 :doc:`008_routed_signoff`, :doc:`009_closure`, :doc:`010_closure_clock`, :doc:`011_eco_revision`,
-:doc:`012_closure_channels`, :doc:`013_closure_sram_clock`, :doc:`014_signed_off`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3, runs 006 to 008 the RTL of
+:doc:`012_closure_channels`, :doc:`013_closure_sram_clock`, :doc:`014_signed_off`, :doc:`015_spares_provisional`, :doc:`016_release_1_1`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3, runs 006 to 008 the RTL of
 commit c8e760c. Runs 006 and 007 used the flow of commit 0940e29 without the fixes that record 007 names, so their
 commit is that of the nearest committed flow. Runs 007 and 008 time the routed layout on extracted parasitics
 (sign-off's own extraction), run 006 on the global routes' estimate. The DRC column counts the kit deck's
@@ -49,4 +51,7 @@ at e7fa3f2, ``make signoff`` at 9ebae48 (the same flow files up to detailed rout
 that pass's figures. Run 015 is provisional: the spare-cell base built by
 ``make route-eco`` in the working folder (the tree stopped once and was rerun), signed off in a worktree of
 commit 8ea9bf8. It failed only on two SRAM data pins' slew, and the ECO revision was not run; ``runs/signoff.csv``
-still holds run 014's figures.
+held run 014's figures until run 016. Run 016 is one ``make signoff`` from a clean clone of 1f9c839, the release
+run of release 1.1: the base with 1,599 spare cells and the ECO revision made in metal only on them; its
+``--record`` wrote ``runs/signoff.csv``, and its cell count of the ECO revision is 0 added, since both ECOs only
+reconnect spares.

@@ -4,26 +4,29 @@
 115.2 MHz. It buffers 2-bit I/Q samples of antennas A and B in a ring of six SRAMs, correlates up to 32 L1 C/A
 channels one at a time with six half-chip taps per antenna, forms A times the conjugate of B per tap, turns the
 10 ms sums into differential carrier phase with a CORDIC, and scores 1,024 candidate baselines to report the
-heading. It is one flat level of about 40,500 cells (50,000 placed, with buffers) and 12 SRAM macros.
+heading. It is one flat level of about 40,500 cells (52,300 placed, with buffers and 1,599 spare cells) and 12
+SRAM macros.
 
 <img src="doc/images/acr_routed.png" alt="Routed block" width="480">
 
-The picture is the routed base of run 014, drawn from its GDS: ring banks in the west column, candidate and
+The picture is the routed base of run 016 (release 1.1), drawn from its GDS: ring banks in the west column, candidate and
 score RAMs in the east column, context and cross-product RAMs along the south. Each facing pair of SRAMs shares a
 pin channel that holds its own registers.
 
-## Release 1.1, open
+## Release 1.1
 
-Release 1.1 puts 1,300 to 1,600 spare cells into the base (`flow/spares.tcl`, plan in `doc/specification.rst`,
-Spare cells) and makes ECO 1 and ECO 2 in metal only on them (`eco/eco1.tcl`, `eco/eco2.tcl`, mapping and proof in
-`eco/eco2_map.py` and `eco/eco2_check.py`). **It is not signed off.** Run 015 (`runs/015_spares_provisional.rst`)
-built the base with its first spare placement and signed it off once: 28 checks passed and only the slew of two
-SRAM data pins failed (0.607 ns against 0.595 ns). The skew of `clk_core` fell from 0.587 ns to 0.468 ns at the
-slow corner, and every leaf near the late-change units holds 6 register sinks or fewer. The floorplan check
-failed that placement on two spare rules, which commit 466bba7 fixes (78 groups, 1,599 cells, check passes on the
-same global placement), together with the SRAM pin slew. The metal-only ECO revision has not been run through
-`make signoff`, and its `[frozen]` except list still holds a placeholder. One `make signoff` from a clean checkout
-of main is the next step; `signoff/pending` lists what stays open.
+Release 1.1 is commit 1f9c839. It puts 1,599 spare cells in 78 groups into the base (`flow/spares.tcl`, plan in
+`doc/specification.rst`, Spare cells; groups in `doc/images/acr_spares.png`) and makes ECO 1 and ECO 2 in metal
+and vias only on them (`eco/eco1.tcl`, `eco/eco2.tcl`, `eco/eco2_repair.tcl`; mapping and proof in
+`eco/eco2_map.py` and `eco/eco2_check.py`). **Both revisions are signed off**: `signoff run` gives `SIGNOFF PASS acr: 29 passed` and `SIGNOFF PASS
+acr_eco: 30 passed`, DRC and LVS included. ECO 1 and ECO 2 add no cell and move none, and the ECO revision's
+`frozen` check passes with the base layers, clock tree, pins and outline kept (only the eight spare flops that
+join clock leaves are excepted). The project's clock report, floorplan and leaf checks, spare checks, scan flush
+and four-state reset run pass, and every bad input fails as it must. `signoff/pending` is empty.
+
+Its figures come from run 016 (record `runs/016_release_1_1.rst`): one `make signoff` from a clean clone of
+1f9c839, with `build/` linked to an empty folder, an empty `HOME` and the locked limits beside the checkout, on
+8 threads. It ended with exit 0 after 293 minutes, while the second ECO trial, its checks and a CI run shared the machine. The commits after 1f9c839 change only documents, records, pictures and `signoff/pending`.
 
 ## Release 1.0
 
@@ -44,32 +47,34 @@ link its `build/` to an empty folder, and run `make signoff` there.
 
 ## Targets and results
 
-| Target | Specification | Base, run 014 | ECO revision, run 014 |
+| Target | Specification | Base, run 016 | ECO revision, run 016 |
 |---|---|---|---|
-| Core clock, setup at the slow corner, extracted | 8.68 ns | +0.080 ns | +0.080 ns |
-| Hold, every corner, extracted | met | +0.066 ns slow, +0.064 ns typical, +0.036 ns fast | +0.066, +0.064, +0.035 ns |
-| Scan shift, setup and hold | 40 ns | setup +4.40 ns (slow), hold +0.036 ns (fast) | setup +4.28 ns, hold +0.035 ns |
-| Insertion delay / skew of `clk_core` | 3.0 ns / 0.6 ns | slow 2.483 / 0.587, typical 1.624 / 0.415, fast 1.134 / 0.309 | slow 2.484 / 0.586, typical 1.625 / 0.414, fast 1.134 / 0.309 |
-| Clock slew at the clock pins, typical | 150 ps | 114.1 ps, 0 of 7,189 pins over | 124.0 ps, 0 of 7,197 pins over |
+| Core clock, setup at the slow corner, extracted | 8.68 ns | +0.007 ns | +0.007 ns (the same SRAM read path) |
+| Hold, every corner, extracted | met | +0.050 ns slow, +0.053 ns typical, +0.044 ns fast | +0.050, +0.053, +0.044 ns |
+| Scan shift, setup and hold | 40 ns | setup +4.29 ns (slow), hold +0.044 ns (fast) | setup +4.21 ns, hold +0.044 ns |
+| Insertion delay / skew of `clk_core` | 3.0 ns / 0.6 ns | slow 2.462 / 0.484, typical 1.611 / 0.341, fast 1.125 / 0.252 | slow 2.463 / 0.484, typical 1.612 / 0.341, fast 1.126 / 0.252 |
+| Clock slew at the clock pins, typical | 150 ps | 114.8 ps, 0 of 7,189 pins over | 114.8 ps, 0 of 7,197 pins over |
 | Capacitance, slew and fanout | Liberty limits, fanout 8 | met | met |
 | Global routing | no overflow | 0 overflow units | |
-| Detailed routing, antennas | no violation | 0 router violations; antenna check passes | passes |
+| Detailed routing, antennas | no violation | 0 router violations; antenna check passes | passes; 2 spare diodes joined |
 | Kit DRC deck | no violation | clean | clean |
 | LVS | clean | passes | passes |
 | RTL against the final netlist | proved | passes | passes |
 | Gate-level bench on the final netlist | passes | passes | passes |
-| Frozen macros, placement and clock tree | ECO cells only | | passes |
-| Static IR drop | 3% a rail | passes, fed at the TopMetal2 strap crossings | passes |
-| Power on the workload | | 56.76 mW | 56.87 mW |
-| Utilization at start, outline | 46%, 1.6:1, die at most 5,400,000 um2 | 46.0%, core 2,906.40 x 1,818.18 um, die 5,387,387 um2 | same outline |
+| Frozen base layers, clock tree, pins and outline | metal only | | passes: base layers 0 changes, 8 spare flops on the clock tree (excepted), 0 cells added, 0 moved |
+| Static IR drop | 3% a rail | passes (0.14%), fed at the TopMetal2 strap crossings | passes (0.14%) |
+| Power on the workload | | 56.49 mW | 56.59 mW |
+| Utilization at start, outline | 46%, 1.6:1, die at most 5,400,000 um2 | 46.0% before the spares, core 2,906.40 x 1,818.18 um, die 5,387,387 um2 | same outline |
 | Segment processing, 32 channels | at most 38,400 cycles | 38,400 (bench `workload`) | 38,400 |
 | Search, 16 satellites x 1,024 candidates | at most 16,500 cycles | 16,394 (bench `workload`) | 16,394 |
 | Coverage | 90% of lines and branches | passes | passes |
 | Mutants | 85% of 30, 70% of 20 | passes | passes |
-| Cells | about 40,500 (planned at `TAPS` = 6, the lowest accepted value; first estimate 32,000) | 40,464 flat without buffers | |
-| Scan chains | 8 on `clk_core` within 10%, 1 each on `clk_smp`, `clk_ring` | flush passes on all ten, and fails on a cut chain | flush passes on all ten |
-| ECO 1 | at most 150 added, 1% moved | | 1 added, 1 removed, 0 moved |
-| ECO 2 | at most 150 added, 1% moved | | 70 added (67 without antenna diodes, sign-off's count), 10 removed, 0 moved of 50,759; plan proved before the database |
+| Cells | about 40,500 (planned at `TAPS` = 6, the lowest accepted value; first estimate 32,000) | 40,452 flat without buffers; 52,302 placed with 1,599 spares | |
+| Spare cells | plan in the specification | 1,599 in 78 groups, 18,924 um2, 0.22 uW at typical, 3.27% of placed cells | |
+| Clock leaves near the late-change units | at most 6 register sinks | 627 leaves, none over 6 | |
+| Scan chains | 8 on `clk_core` within 10%, 1 each on `clk_smp`, `clk_ring` | flush passes on all ten, and fails on a cut chain; no spare flop in a chain | flush passes on all ten, with the eight margin flops in a core chain |
+| ECO 1 | metal only: 0 added, 0 moved | | 0 added, 0 moved; 1 spare high tie reconnected |
+| ECO 2 | metal only: 0 added, 0 moved | | 0 added, 0 moved; 78 spares reconnected, plan proved before the database |
 
 ## Status
 
@@ -97,13 +102,25 @@ Closed since the first full pass (runs 007 and 008), each cause and fix with fig
   (`eco/eco2_check.py`, which fails as it should on a wrong plan), and the ECO revision passes the gate-level
   bench, `rtl`, `equiv` and `frozen`. A second round repairs ECO 2's cells on the routed first round's own
   extraction (`eco/eco2_repair.tcl`), which took its setup from -0.664 ns (run 012) to +0.023 ns (run 013).
+- Both late changes are made in metal and vias only on the base's spare cells (release 1.1, run 016): ECO 1
+  moves the bias net onto a spare high tie, ECO 2 takes 78 spares (8 flops on existing clock leaves and in an
+  existing chain), the metal-only round runs no cell-adding repair, and the `frozen` check passes with 0 cells
+  added and 0 moved. The base's skew fell from 0.587 ns to 0.484 ns at the slow corner, and every leaf near the
+  late-change units holds 6 register sinks or fewer.
 
-For release 1.0 nothing was open in `signoff/pending`; the rows there now belong to release 1.1. Weaknesses that the sign-off does not judge, each in record 014 or below:
+For release 1.0 nothing was open in `signoff/pending`. Its two weaknesses are fixed in the base of release 1.1
+(run 016): the SRAM clock delay buffer now stands beside the SRAM's clock pin, and the skew of `clk_core` at the
+slow corner is 0.484 ns, 116 ps inside its limit (0.587 ns in run 014). Weaknesses that the sign-off does not
+judge, each in record 016 or below:
 
-- The first round's SRAM clock delay buffer stands where its branch's last buffer stands, not beside the SRAM's
-  clock pin, so the net to the pin stays long; six such pins came within 10 ps of the slew limit before the
-  second round upsized their buffers.
-- Setup at the slow corner has 80 ps of margin and the skew 13 ps; both bind on the SRAM clocks.
+- Setup at the slow corner has 7 ps of margin in the base (80 ps in run 014), on an SRAM read path
+  (`u_ring_bank3` `A_DOUT[31]` into `u_ring.pair_capture[1][31]`). The likely cause, not traced: the SRAM floor now
+  stands 0.50 ns below the latest register (0.55 ns in run 014), so an SRAM clock arrives up to 50 ps later and
+  its read path has that much less time.
+- The metal-only ECO round closes timing only with the spares that stand near a path: its first round missed setup
+  by 0.13 ns in this run, on compare paths that a constant margin hid from timing in the base, and the second round
+  closed them by handing two base buffers' nets to spare buffers. A later change with longer paths may find no
+  spare buffer near enough.
 
 After release 1.0, commit 03e1544 corrected a comment and a log message in `flow/route_eco.tcl` that placed the
 SRAM delay buffer beside the pin. No command changed, but the stage's content stamp did. A `make signoff` from a
@@ -158,14 +175,17 @@ reset run with its bad input, the testbench on the ECO revision's RTL with its b
 wrong plan and on a wrong spare plan, the ECO 2 check on spare plans with a cell that is no spare and with a tied
 scan pin, and the spare, chain and leaf checks on their good and bad cases, each bad input failing as it must. It
 ends with a line
-`N passed, M failed`. CI runs it through `.ci/run` (14.9 minutes on this machine for commit 4c38120, release 1.0, with an empty `HOME`).
+`N passed, M failed`. CI runs it through `.ci/run`: on a clean clone of commit 1f9c839 with an empty `HOME` it gave 12 passed,
+0 failed in 18.5 minutes on this machine, while the release run used 8 of its cores (14.9 minutes for
+release 1.0's commit 4c38120 on an idle machine).
 
 `make signoff` builds the base from the RTL to the routed database, the timing ECO stage, GDS, picture and
 hand-off views, runs `signoff run signoff/acr.toml --record`, and then the project's own checks: the clock report
 on the extracted views, the floorplan check, the scan flush of the final netlist and the four-state reset run, each
 with its bad input. Beside the base's sign-off it builds the ECO revision from the base's routed database (`make signoff-eco`):
 ECO 1, the ECO 2 proof and ECO 2 with their cell counts, the views, `signoff run signoff/acr_eco.toml --record`, the clock report and the
-scan flush. One such run of commit 4e6c9d9 took 143 minutes on 8 threads, most of it in detailed
+scan flush, the ECO 2 proof on its bad plans and the ECO 2 check on bad spare plans. One such run of commit
+4e6c9d9 took 143 minutes on 8 threads and the release run of 1f9c839 293 minutes, most of it in detailed
 routing and DRC; the time depends on the machine. The project's
 checks run whatever the sign-off verdict, and `make signoff` fails if any part failed.
 
