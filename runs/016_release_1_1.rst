@@ -25,8 +25,8 @@ Cause and fix
 
 Base. Run 015 failed only on the slew of two SRAM data pins (0.607 ns against 0.595 ns). The second timing ECO
 round now upsizes the driver of an SRAM data pin that comes within 3% of the limit, and the spare sites keep clear
-of the keep-out after legalization (commit 466bba7). In this run the base passes ``electrical`` with no pending row, and the slew of
-``u_cand_ram0`` and ``u_cand_ram1`` ``A_DIN[1]`` no longer shows among the worst pins.
+of the keep-out after legalization (commit 466bba7). In this run the base passes
+``electrical`` (19 of 19 items) with no pending row.
 
 ECO revision, timing. On an earlier trial, on a spare base routed before commit 466bba7 in another working
 folder, the metal-only round left setup at -0.672 ns at the slow corner: the write
@@ -41,9 +41,10 @@ to a spare low tie; the base buffer stays in its place. After that round the tri
 by +0.034 ns at sign-off, with electrical and antenna clean.
 
 ECO revision, cell count. On that trial sign-off's ``frozen`` check counted 1 cell added, 10 removed, 0 moved,
-with the base layers unchanged. The netlist written from the base holds each spare high tie with no connection at
-all, and the comparison counts only cells with connections, so the high tie that ECO 1 connects read as added
-although the base layers held it. Each high tie now drives a net of its own, ``spare_<group>_high_0``, that nothing
+with the base layers unchanged. The netlists written from the two databases held the same instances with the same
+masters; the only cells whose connections appeared or vanished were the spare high tie that ECO 1 connects (none
+in the base) and ten ties left with none. The comparison evidently counts a cell without connections as absent,
+so that high tie read as added although the base layers held it. Each high tie now drives a net of its own, ``spare_<group>_high_0``, that nothing
 reads; the ECO's free-spare test accepts it, and the floorplan check requires it (bad case
 ``tests/cases/spares/tiehi_open.def``). On a copy of the routed base with those nets added, the second trial gave
 0 cells added and 0 moved, and ``frozen`` passed with the except entry ``spare_*_flop_*``. The 10 removed cells are
