@@ -175,9 +175,9 @@ reset run with its bad input, the testbench on the ECO revision's RTL with its b
 wrong plan and on a wrong spare plan, the ECO 2 check on spare plans with a cell that is no spare and with a tied
 scan pin, and the spare, chain and leaf checks on their good and bad cases, each bad input failing as it must. It
 ends with a line
-`N passed, M failed`. CI runs it through `.ci/run`: on a clean clone of commit 1f9c839 with an empty `HOME` it gave 12 passed,
-0 failed in 18.5 minutes on this machine, while the release run used 8 of its cores (14.9 minutes for
-release 1.0's commit 4c38120 on an idle machine).
+`N passed, M failed`. CI runs it through `.ci/run`: on a clean clone of commit 9b49458 (release 1.1 with its record) and an empty
+`HOME` it gave 12 passed, 0 failed in 15.3 minutes on this machine, and on 1f9c839 the same in 18.5 minutes while
+the release run used 8 of its cores.
 
 `make signoff` builds the base from the RTL to the routed database, the timing ECO stage, GDS, picture and
 hand-off views, runs `signoff run signoff/acr.toml --record`, and then the project's own checks: the clock report
