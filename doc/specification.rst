@@ -384,9 +384,8 @@ needs upper-layer wiring with a non-default rule. The rule is chosen on the firs
 
 Every leaf is kept two sinks below the fanout limit, at 6 registers or fewer, by the tree builder and after every
 repair stage. A flop that a later change adds joins an existing leaf without a change to the frozen tree, and the
-base aims its skew at 0.55 ns at the slow corner, 50 ps inside the limit, to leave room for such flops. The clock gates of the
-search, the cross product and CORDIC, the line-of-sight bank and the register bank sit at the head of their own
-branches.
+base aims its skew at 0.55 ns at the slow corner, 50 ps inside the limit, to leave room for such flops. Each clock
+gate (see `Clock gates`_) sits at the head of its own branch.
 
 The SRAM clock pins have their own branches, tuned to arrive early. The SRAM pins count as sinks in the skew, so
 with the SRAM pins 0.3 ns early the latest register may arrive at most about 0.3 ns after the register mean.
@@ -405,6 +404,94 @@ SRAM clock pins against the register mean   about 0.3 ns early
 The insertion cap lets the chip balance this tree with the tracking engine's (see :doc:`integration`). The
 project's own script measures insertion and skew over all sinks of ``clk_core`` at each corner. ``clk_smp`` and
 ``clk_ring`` drive few registers near their pins and need small trees only.
+
+Clock gates
+-----------
+
+A register bank that takes a new value in few cycles stands behind a clock gate, which stops its branch of the
+tree in the other cycles. Each gate is an ``acr_clock_gate`` (``sg13g2_slgcp_1``) at the head of its own branch,
+with its test enable on ``scan_en``. A gate on a bank with reset values also stays open while the core reset is
+asserted, so that the bank takes those values at the first clock edge. The base holds 150 gates.
+
+The search, the cross product and CORDIC, the line-of-sight bank and the register bank are gated as their units
+describe. The gates in the table below follow the workload's activity table, which gives the load duty of each
+register bank, the share of the core cycles of the workload run in which any flop of the bank takes a new value,
+measured while every bank below was still clocked in every cycle. The correlator's data path loads only while a
+channel is processed, 53.2% of the run, and the other banks far less often. A ring capture register takes a new
+value in every read, but only the reads of its own pair are used, so its gate is open for a third of them.
+
+A gate is the only thing that keeps its bank's value. The bank is written at every edge of its gated clock, with no
+load multiplexer, and the code mixers do not clear their outputs without a word. Held open, a gate marked as having
+an effect changes the results at the ports. A gate marked equivalent stops a bank whose value nothing reads while
+the gate is closed, so holding it open costs power only.
+
+==========================  ====================================  =====  ==================================  ======  ==========
+Instance                    Registers                             Flops  Enable                              Load %  At ports
+==========================  ====================================  =====  ==================================  ======  ==========
+``u_acc[*].u_tap``          ``sum``                               384    ``accumulate_valid``                49.9    equivalent
+``u_acc[*].u_tap``          ``snapshot``                          384    ``snapshot_load``                   0.04    effect
+``u_mixer``                 ``mixed``                             96     ``ring_word_valid``                 53.2    equivalent
+``u_carrier_nco``           ``phase``                             32     ``carrier_load`` or                 53.2    equivalent
+                                                                         ``carrier_advance``
+``u_carrier_nco``           ``rate``, ``rate_times3``,            128    ``carrier_load``                    0.04    effect
+                            ``rate_times5``, ``rate_times7``
+``u_carrier_nco``           ``next_phase``                        32     ``carrier_save`` or                 0.10    effect
+                                                                         ``carrier_phase_write``
+``u_carrier_nco``           ``next_rate``                         32     ``carrier_save`` or                 0.10    effect
+                                                                         ``carrier_rate_write``
+``u_carrier_nco``           ``next_rate_times7``                  32     a rate write, or the ladder         0.19    effect
+                                                                         running
+``u_carrier_nco``           ``next_rate_times5``,                 64     the ladder running without a rate   0.14    effect
+                            ``next_rate_times3``                         write
+``u_code_nco``              ``fraction``                          32     ``code_load`` or ``code_advance``   53.2    equivalent
+``u_code_nco``              ``rate``, ``rate_times3``,            127    ``code_load``                       0.04    effect
+                            ``rate_times5``, ``rate_times7``,
+                            ``active_delay``
+``u_code_nco``              ``next_fraction``, ``next_delay``     35     ``code_save`` or                    0.10    effect
+                                                                         ``code_fraction_write``
+``u_code_nco``              ``next_rate``                         29     ``code_save`` or                    0.10    effect
+                                                                         ``code_rate_write``
+``u_code_nco``              ``next_rate_times7``                  32     a rate write, or the ladder         0.19    effect
+                                                                         running
+``u_code_nco``              ``next_rate_times5``,                 63     the ladder running without a rate   0.14    effect
+                            ``next_rate_times3``                         write
+``u_code_gen``              ``parity``, ``g2``, ``g1``            21     ``code_load`` or ``code_advance``   45.4    equivalent
+``u_code_gen``              ``next_state``                        21     ``code_save`` or                    0.08    effect
+                                                                         ``code_state_write``
+``u_ring``                  ``write_bank``, ``write_row``,        22     ``word_valid``                      2.08    effect
+                            ``write_last``, ``write_first_row``
+``u_ring.g_pair_write[*]``  ``data`` (``write_data``)             192    ``word_valid`` for a bank of the    0.69    equivalent
+                                                                         pair
+``u_ring.g_pair_read[*]``   ``capture`` (``pair_capture``)        192    a read of the pair, two cycles      53.2    equivalent
+                                                                         earlier
+``u_context``               ``read_word``                         64     a context read, two cycles earlier  0.21    equivalent
+``u_context``               ``drain_snapshot``                    64     the first beat of a dump            0.08    equivalent
+``u_context``               ``dump_*``                            79     ``return_partial``                  0.13    equivalent
+``u_results``               ``buffer_data``                       64     ``record_read_valid``               0.03    effect
+``u_top8.g_entry[*]``       ``entry_valid``, ``entry_index``,     184    ``clear``, or ``offer_valid`` with  0.01    effect
+                            ``entry_score`` of one rank                  an offer that beats the rank
+==========================  ====================================  =====  ==================================  ======  ==========
+
+The equivalent gates are equivalent for these reasons:
+
+* The first word of every slot clears ``sum``, and the carrier phase, the code fraction and the generator state
+  are loaded from the context at the start of every slot. What they take between segments is never read.
+* ``mixed``, ``capture``, ``read_word`` and ``dump_*`` are used only in the cycle after they load.
+* ``drain_snapshot`` and a pair's ``data`` would load the same value again until it is used. The sums of a tap do
+  not change while its partial sums are read, and a word is written to its bank within three cycles, while the
+  packer moves ``word_data`` on only once a sample, six cycles later.
+
+The registers between the ring and the accumulators that reload in every cycle (the word register, the sample
+indices, the late mask, the code window and replicas, and the code mixers' outputs) are not gated. Their inputs
+come from stopped banks, so they hold still without a word and draw only the power of their clock pins.
+
+Each enable is a flop, or a few gates of logic behind flops, and is timed at the gate pin, because the gate sees
+its clock up to about 1 ns before the leaves of its branch. An enable is high in the cycle that ends with the load
+edge, as the load enable that it replaces was. The accumulators load one cycle after the code mixers, so their
+enable ``accumulate_valid`` is a flop of the sequencer one stage behind the mixed word. The top-eight list must not
+take a registered enable. A rank loads on ``offer_valid`` and a compare against the list as it stands, and a
+compare a cycle old would put an offer in front of an earlier one that beats it (after a clear, offers 5 and then 3
+would give 3, 5 in place of 5, 3).
 
 Power grid
 ----------
@@ -434,10 +521,9 @@ Chains      Clock           Rule
 9           ``clk_ring``    the scanned flops of that domain
 ==========  ==============  ==========================================
 
-No chain crosses a clock domain, and none needs a lockup latch. The clock gates are ``sg13g2_slgcp_1`` behind
-``acr_clock_gate``, with their test enable on ``scan_en``, which lets the gated registers shift. They gate the
-search, the cross product and CORDIC, the line-of-sight bank and the register bank. In ``shift`` the reset
-synchronizers pass their reset pins through, and the reset ports control the reset of each flop.
+No chain crosses a clock domain, and none needs a lockup latch. The clock gates of `Clock gates`_ have their test
+enable on ``scan_en``, which lets the gated registers shift. In ``shift`` the reset synchronizers pass their reset
+pins through, and the reset ports control the reset of each flop.
 
 Spare cells
 -----------

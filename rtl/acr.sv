@@ -133,6 +133,7 @@ module acr #(
   acr_ring u_ring (
     .clk               (clk_core),
     .rst_n             (rst_core_sync_n),
+    .scan_en           (scan_en),
     .restart           (restart),
     .cfg_seg_rows      (cfg_seg_rows),
     .word_valid        (word_valid),
@@ -170,7 +171,7 @@ module acr #(
   logic                    code_load;
   logic                    code_advance;
   logic                    code_save;
-  logic                    mixed_valid;
+  logic                    accumulate_valid;
   logic                    accumulate_first;
   logic                    snapshot_load;
   logic                    context_busy;
@@ -239,7 +240,7 @@ module acr #(
     .code_load            (code_load),
     .code_advance         (code_advance),
     .code_save            (code_save),
-    .mixed_valid          (mixed_valid),
+    .accumulate_valid     (accumulate_valid),
     .accumulate_first     (accumulate_first),
     .snapshot_load        (snapshot_load),
     .prefetch_valid       (prefetch_valid),
@@ -260,6 +261,7 @@ module acr #(
   acr_carrier_nco u_carrier_nco (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
+    .scan_en      (scan_en),
     .load         (carrier_load),
     .advance      (carrier_advance),
     .save         (carrier_save),
@@ -274,6 +276,8 @@ module acr #(
 
   acr_carrier_mixer u_mixer (
     .clk          (clk_core),
+    .scan_en      (scan_en),
+    .valid        (ring_word_valid),
     .word         (ring_word),
     .sample_index (sample_index),
     .mixed        (mixed_sample)
@@ -282,6 +286,7 @@ module acr #(
   acr_code_nco u_code_nco (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
+    .scan_en         (scan_en),
     .load            (code_load),
     .advance         (code_advance),
     .save            (code_save),
@@ -300,6 +305,7 @@ module acr #(
 
   acr_code_gen u_code_gen (
     .clk             (clk_core),
+    .scan_en         (scan_en),
     .load            (code_load),
     .advance         (code_advance),
     .save            (code_save),
@@ -324,7 +330,6 @@ module acr #(
   for (genvar arm = 0; arm < 4; arm++) begin : u_code_mixer
     acr_code_mixer u_arm (
       .clk        (clk_core),
-      .valid      (mixed_valid),
       .mixed      (mixed_sample[arm]),
       .late_mask  (late_mask),
       .total      (word_total[arm]),
@@ -339,6 +344,8 @@ module acr #(
 
     acr_tap_accumulator u_tap (
       .clk           (clk_core),
+      .scan_en       (scan_en),
+      .valid         (accumulate_valid),
       .first         (accumulate_first),
       .snapshot_load (snapshot_load),
       .total         (word_total[ARM]),
@@ -354,6 +361,7 @@ module acr #(
   ) u_context (
     .clk                  (clk_core),
     .rst_n                (rst_core_sync_n),
+    .scan_en              (scan_en),
     .restart              (restart),
     .init_busy            (init_busy),
     .context_busy         (context_busy),
@@ -596,6 +604,7 @@ module acr #(
   acr_top8 u_top8 (
     .clk         (clk_core),
     .rst_n       (rst_core_sync_n),
+    .scan_en     (scan_en),
     .clear       (top_clear),
     .offer_valid (offer_valid),
     .offer_index (offer_index),
@@ -608,6 +617,7 @@ module acr #(
   acr_results_tx u_results (
     .clk                 (clk_core),
     .rst_n               (rst_core_sync_n),
+    .scan_en             (scan_en),
     .restart             (restart),
     .result_valid        (result_valid),
     .result_channel      (result_channel),

@@ -2,7 +2,9 @@
 
 module acr_carrier_mixer (
   input  logic                 clk,
+  input  logic                 scan_en,
 
+  input  logic                 valid,
   input  logic [63:0]          word,
   input  logic [7:0][2:0]      sample_index,
 
@@ -11,6 +13,7 @@ module acr_carrier_mixer (
 
   logic              bias;
   logic signed [4:0] bias_offset;
+  logic              mixed_clk;
 
   // The adders below take their rounding bias from this kept tie cell. A metal change of the cell
   // to a high level turns truncation into rounding half away from zero.
@@ -21,6 +24,14 @@ module acr_carrier_mixer (
   );
 
   assign bias_offset = {3'b000, bias, 1'b0};
+
+  // Stop the outputs between words
+  acr_clock_gate u_mixed_gate (
+    .clk         (clk),
+    .enable      (valid),
+    .test_enable (scan_en),
+    .gated_clk   (mixed_clk)
+  );
 
   function automatic logic signed [4:0] level_of(input logic [1:0] code);
     case (code)
@@ -71,7 +82,7 @@ module acr_carrier_mixer (
       end
 
       // Add the bias and drop two bits
-      always_ff @(posedge clk) begin
+      always_ff @(posedge mixed_clk) begin
         mixed[2*antenna][k]     <= 3'((product_x + bias_offset) >>> 2);
         mixed[2*antenna + 1][k] <= 3'((product_y + bias_offset) >>> 2);
       end

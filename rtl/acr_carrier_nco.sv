@@ -3,6 +3,7 @@
 module acr_carrier_nco (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            load,
   input  logic            advance,
@@ -36,33 +37,63 @@ module acr_carrier_nco (
   logic [31:0] phase_step;
   logic [7:0][31:0] sample_offset;
 
+  logic        phase_clk;
+  logic        rate_clk;
+  logic        next_phase_clk;
+  logic        next_rate_clk;
+  logic        times7_clk;
+  logic        multiple_clk;
+
   assign phase_step = phase + {rate[28:0], 3'b000};
 
   // Step the phase once a word
-  always_ff @(posedge clk) begin
-    if (load) begin
-      phase       <= next_phase;
-      rate        <= next_rate;
-      rate_times3 <= next_rate_times3;
-      rate_times5 <= next_rate_times5;
-      rate_times7 <= next_rate_times7;
-    end else if (advance) begin
-      phase <= phase_step;
-    end
+  acr_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (load | advance),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    phase <= load ? next_phase : phase_step;
+  end
+
+  // Load the rate and its multiples for the slot
+  acr_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    rate        <= next_rate;
+    rate_times3 <= next_rate_times3;
+    rate_times5 <= next_rate_times5;
+    rate_times7 <= next_rate_times7;
   end
 
   // Keep the finished channel, then take the next one from the context
-  always_ff @(posedge clk) begin
-    if (save) begin
-      next_phase <= phase_step;
-      next_rate  <= rate;
-    end
-    if (phase_write) begin
-      next_phase <= phase_value;
-    end
-    if (rate_write) begin
-      next_rate <= rate_value;
-    end
+  acr_clock_gate u_next_phase_gate (
+    .clk         (clk),
+    .enable      (save | phase_write),
+    .test_enable (scan_en),
+    .gated_clk   (next_phase_clk)
+  );
+
+  always_ff @(posedge next_phase_clk) begin
+    next_phase <= phase_write ? phase_value : phase_step;
+  end
+
+  acr_clock_gate u_next_rate_gate (
+    .clk         (clk),
+    .enable      (save | rate_write),
+    .test_enable (scan_en),
+    .gated_clk   (next_rate_clk)
+  );
+
+  always_ff @(posedge next_rate_clk) begin
+    next_rate <= rate_write ? rate_value : rate;
   end
 
   // Form 3C, 5C and 7C in three steps after every rate write
@@ -76,14 +107,27 @@ module acr_carrier_nco (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rate_write) begin
-      next_rate_times7 <= rate_value;
-    end else if (ladder_count != 2'd0) begin
-      next_rate_times7 <= next_rate_times7 + {next_rate[30:0], 1'b0};
-      next_rate_times5 <= next_rate_times7;
-      next_rate_times3 <= next_rate_times5;
-    end
+  acr_clock_gate u_times7_gate (
+    .clk         (clk),
+    .enable      (rate_write | (ladder_count != 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (times7_clk)
+  );
+
+  always_ff @(posedge times7_clk) begin
+    next_rate_times7 <= rate_write ? rate_value : next_rate_times7 + {next_rate[30:0], 1'b0};
+  end
+
+  acr_clock_gate u_multiple_gate (
+    .clk         (clk),
+    .enable      (!rate_write & (ladder_count != 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (multiple_clk)
+  );
+
+  always_ff @(posedge multiple_clk) begin
+    next_rate_times5 <= next_rate_times7;
+    next_rate_times3 <= next_rate_times5;
   end
 
   assign saved_phase = next_phase;

@@ -2,6 +2,7 @@
 
 module acr_code_gen (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        load,
   input  logic        advance,
@@ -27,6 +28,8 @@ module acr_code_gen (
   logic [20:0] advanced_state;
   logic [10:0] chip;
   logic [19:0] half_chip;
+  logic        state_clk;
+  logic        next_state_clk;
 
   assign g1_step = {g1[8:0], g1[2] ^ g1[9]};
   assign g2_step = {g2[8:0], g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]};
@@ -37,22 +40,27 @@ module acr_code_gen (
                            chip_step ? g2_step : g2,
                            chip_step ? g1_step : g1};
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      {parity, g2, g1} <= next_state;
-    end else if (advance) begin
-      {parity, g2, g1} <= advanced_state;
-    end
+  acr_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (load | advance),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    {parity, g2, g1} <= load ? next_state : advanced_state;
   end
 
   // Keep the finished channel, then take the next one from the context
-  always_ff @(posedge clk) begin
-    if (save) begin
-      next_state <= advanced_state;
-    end
-    if (state_write) begin
-      next_state <= state_value;
-    end
+  acr_clock_gate u_next_state_gate (
+    .clk         (clk),
+    .enable      (save | state_write),
+    .test_enable (scan_en),
+    .gated_clk   (next_state_clk)
+  );
+
+  always_ff @(posedge next_state_clk) begin
+    next_state <= state_write ? state_value : advanced_state;
   end
 
   assign saved_state = next_state;

@@ -3,7 +3,6 @@
 module acr_code_mixer (
   input  logic                   clk,
 
-  input  logic                   valid,
   input  logic [7:0][2:0]        mixed,
   input  logic [7:0]             late_mask,
 
@@ -40,11 +39,10 @@ module acr_code_mixer (
   assign word_total = 6'(quad_total[0]) + 6'(quad_total[1]);
   assign word_early = quad_early[0] + quad_early[1];
 
-  // Form early minus late as twice the early sum less the total, modulo 64. Both are zero
-  // without a word, so that the accumulators need no enable.
+  // Form early minus late as twice the early sum less the total, modulo 64
   always_ff @(posedge clk) begin
-    total      <= valid ? word_total : 6'sd0;
-    difference <= valid ? 6'({word_early, 1'b0} - word_total) : 6'sd0;
+    total      <= word_total;
+    difference <= 6'({word_early, 1'b0} - word_total);
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module acr_code_nco (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        load,
   input  logic        advance,
@@ -42,36 +43,65 @@ module acr_code_nco (
   logic [31:0] fraction_step;
   logic [7:1][31:0] sample_offset;
 
+  logic        fraction_clk;
+  logic        rate_clk;
+  logic        next_fraction_clk;
+  logic        next_rate_clk;
+  logic        times7_clk;
+  logic        multiple_clk;
+
   // Step the fraction once a word, the carry moving the reference half-chip
   assign {half_chip_carry, fraction_step} = {1'b0, fraction} + {1'b0, rate, 3'b000};
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      fraction     <= next_fraction;
-      rate         <= next_rate;
-      rate_times3  <= next_rate_times3;
-      rate_times5  <= next_rate_times5;
-      rate_times7  <= next_rate_times7;
-      active_delay <= next_delay;
-    end else if (advance) begin
-      fraction <= fraction_step;
-    end
+  acr_clock_gate u_fraction_gate (
+    .clk         (clk),
+    .enable      (load | advance),
+    .test_enable (scan_en),
+    .gated_clk   (fraction_clk)
+  );
+
+  always_ff @(posedge fraction_clk) begin
+    fraction <= load ? next_fraction : fraction_step;
+  end
+
+  // Load the rate, its multiples and the delay for the slot
+  acr_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    rate         <= next_rate;
+    rate_times3  <= next_rate_times3;
+    rate_times5  <= next_rate_times5;
+    rate_times7  <= next_rate_times7;
+    active_delay <= next_delay;
   end
 
   // Keep the finished channel, then take the next one from the context
-  always_ff @(posedge clk) begin
-    if (save) begin
-      next_fraction <= fraction_step;
-      next_rate     <= rate;
-      next_delay    <= active_delay;
-    end
-    if (fraction_write) begin
-      next_fraction <= fraction_value;
-      next_delay    <= delay_value;
-    end
-    if (rate_write) begin
-      next_rate <= rate_value;
-    end
+  acr_clock_gate u_next_fraction_gate (
+    .clk         (clk),
+    .enable      (save | fraction_write),
+    .test_enable (scan_en),
+    .gated_clk   (next_fraction_clk)
+  );
+
+  always_ff @(posedge next_fraction_clk) begin
+    next_fraction <= fraction_write ? fraction_value : fraction_step;
+    next_delay    <= fraction_write ? delay_value : active_delay;
+  end
+
+  acr_clock_gate u_next_rate_gate (
+    .clk         (clk),
+    .enable      (save | rate_write),
+    .test_enable (scan_en),
+    .gated_clk   (next_rate_clk)
+  );
+
+  always_ff @(posedge next_rate_clk) begin
+    next_rate <= rate_write ? rate_value : rate;
   end
 
   // Form 3R, 5R and 7R in three steps after every rate write
@@ -85,14 +115,27 @@ module acr_code_nco (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rate_write) begin
-      next_rate_times7 <= {3'b000, rate_value};
-    end else if (ladder_count != 2'd0) begin
-      next_rate_times7 <= next_rate_times7 + {2'b00, next_rate, 1'b0};
-      next_rate_times5 <= next_rate_times7;
-      next_rate_times3 <= next_rate_times5[30:0];
-    end
+  acr_clock_gate u_times7_gate (
+    .clk         (clk),
+    .enable      (rate_write | (ladder_count != 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (times7_clk)
+  );
+
+  always_ff @(posedge times7_clk) begin
+    next_rate_times7 <= rate_write ? {3'b000, rate_value} : next_rate_times7 + {2'b00, next_rate, 1'b0};
+  end
+
+  acr_clock_gate u_multiple_gate (
+    .clk         (clk),
+    .enable      (!rate_write & (ladder_count != 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (multiple_clk)
+  );
+
+  always_ff @(posedge multiple_clk) begin
+    next_rate_times5 <= next_rate_times7;
+    next_rate_times3 <= next_rate_times5[30:0];
   end
 
   assign saved_fraction = next_fraction;

@@ -5,6 +5,7 @@ module acr_context #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    restart,
 
   output logic                    init_busy,
@@ -101,6 +102,7 @@ module acr_context #(
   logic [63:0]  ram_read_data;
   logic [63:0]  read_word;
   return_kind_t return_kind [3];
+  logic         read_clk;
 
   acr_sram_512x64 u_context_ram (
     .clk        (clk),
@@ -112,8 +114,15 @@ module acr_context #(
     .read_data  (ram_read_data)
   );
 
-  // Capture every read word next to the macro
-  always_ff @(posedge clk) begin
+  // Capture each read word next to the macro
+  acr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (return_kind[1] != RETURN_NONE),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_word <= ram_read_data;
   end
 
@@ -134,6 +143,8 @@ module acr_context #(
   logic [63:0]  drain_snapshot;
   logic         return_partial;
   logic         last_tap;
+  logic         drain_snapshot_clk;
+  logic         dump_clk;
 
   // Pick the four sums of the current tap
   always_comb begin
@@ -268,10 +279,15 @@ module acr_context #(
   end
 
   // Hold the tap's sums while its partials are read
-  always_ff @(posedge clk) begin
-    if (drain_phase == DRAIN_DUMP && beat_phase == 2'd0) begin
-      drain_snapshot <= tap_word;
-    end
+  acr_clock_gate u_drain_snapshot_gate (
+    .clk         (clk),
+    .enable      (drain_phase == DRAIN_DUMP && beat_phase == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (drain_snapshot_clk)
+  );
+
+  always_ff @(posedge drain_snapshot_clk) begin
+    drain_snapshot <= tap_word;
   end
 
   // Prefetch sequence
@@ -515,20 +531,25 @@ module acr_context #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (return_partial) begin
-      dump_channel      <= drain_channel;
-      dump_tap          <= drain_tap;
-      dump_first        <= drain_epoch_first;
-      dump_last         <= drain_epoch_last;
-      dump_last_channel <= drain_last_channel;
-      dump_aligned      <= drain_aligned;
-      dump_epoch        <= drain_epoch;
-      dump_a_i          <= rounded[0];
-      dump_a_q          <= rounded[1];
-      dump_b_i          <= rounded[2];
-      dump_b_q          <= rounded[3];
-    end
+  acr_clock_gate u_dump_gate (
+    .clk         (clk),
+    .enable      (return_partial),
+    .test_enable (scan_en),
+    .gated_clk   (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk) begin
+    dump_channel      <= drain_channel;
+    dump_tap          <= drain_tap;
+    dump_first        <= drain_epoch_first;
+    dump_last         <= drain_epoch_last;
+    dump_last_channel <= drain_last_channel;
+    dump_aligned      <= drain_aligned;
+    dump_epoch        <= drain_epoch;
+    dump_a_i          <= rounded[0];
+    dump_a_q          <= rounded[1];
+    dump_b_i          <= rounded[2];
+    dump_b_q          <= rounded[3];
   end
 
 endmodule

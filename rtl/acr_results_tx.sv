@@ -3,6 +3,7 @@
 module acr_results_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
 
   // Channel results, channel 0 opening a frame
@@ -47,6 +48,7 @@ module acr_results_tx (
   logic        read_in_flight;
   logic        buffer_valid;
   logic [63:0] buffer_data;
+  logic        buffer_clk;
   logic        load_output;
   logic        transfer;
 
@@ -149,10 +151,16 @@ module acr_results_tx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_read_valid) begin
-      buffer_data <= record_read_data;
-    end
+  // Hold each record until the link takes it
+  acr_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (record_read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_data <= record_read_data;
   end
 
   // Load the output register straight from res_ready.

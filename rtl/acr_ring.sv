@@ -3,6 +3,7 @@
 module acr_ring (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
   input  logic [7:0]  cfg_seg_rows,
 
@@ -82,6 +83,7 @@ module acr_ring (
   logic [8:0]       write_first_row;
   logic             write_conflict;
   logic             write_issue;
+  logic             write_clk;
 
   // Defer the write for one cycle when the read takes its bank
   assign write_conflict = read_valid && (read_bank == write_bank);
@@ -99,24 +101,42 @@ module acr_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      write_bank      <= next_bank;
-      write_row       <= next_row;
-      write_last      <= next_is_last;
-      write_first_row <= next_segment_first_row;
-    end
+  // Take the place of each new word
+  acr_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_bank      <= next_bank;
+    write_row       <= next_row;
+    write_last      <= next_is_last;
+    write_first_row <= next_segment_first_row;
   end
 
   // Each facing pair of banks has its own write data register, which sits in the pair's pin
   // channel, so that the write data of a bank never crosses another pair's macros. Only the pair
   // that takes the word loads it; a pending write always reads the pair of write_bank.
+  // Each pair's word is a register of its own branch rather than an array element, since the
+  // elements stand on different gated clocks.
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair_write
-    always_ff @(posedge clk) begin
-      if (word_valid && (next_bank[2:1] == 2'(p))) begin
-        write_data[p] <= word_data;
-      end
+    logic        write_data_clk;
+    logic [63:0] data;
+
+    acr_clock_gate u_write_data_gate (
+      .clk         (clk),
+      .enable      (word_valid && (next_bank[2:1] == 2'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (write_data_clk)
+    );
+
+    always_ff @(posedge write_data_clk) begin
+      data <= word_data;
     end
+
+    assign write_data[p] = data;
   end
 
   // Bank inputs
@@ -237,10 +257,26 @@ module acr_ring (
   logic [63:0] pair_capture [PAIRS];
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair_read
+    logic        capture_clk;
+    logic [63:0] capture;
+
     always_ff @(posedge clk) begin
-      pair_odd[p]     <= read_bank_stage[0][0];
-      pair_capture[p] <= pair_odd[p] ? bank_read_data[2 * p + 1] : bank_read_data[2 * p];
+      pair_odd[p] <= read_bank_stage[0][0];
     end
+
+    // Capture only the reads of this pair
+    acr_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (read_valid_stage[1] && (read_bank_stage[1][2:1] == 2'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture <= pair_odd[p] ? bank_read_data[2 * p + 1] : bank_read_data[2 * p];
+    end
+
+    assign pair_capture[p] = capture;
   end
 
   // Select the pair into the word register

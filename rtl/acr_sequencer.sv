@@ -26,7 +26,7 @@ module acr_sequencer (
   output logic        code_load,
   output logic        code_advance,
   output logic        code_save,
-  output logic        mixed_valid,
+  output logic        accumulate_valid,
   output logic        accumulate_first,
   output logic        snapshot_load,
 
@@ -241,6 +241,7 @@ module acr_sequencer (
 
   logic [3:1] stage_valid;
   logic       stage_word_valid;
+  logic       stage_mixed_valid;
   logic [6:1] stage_first;
   logic [8:1] stage_last;
   logic [4:1] stage_segment_first;
@@ -260,6 +261,7 @@ module acr_sequencer (
     if (!rst_n) begin
       stage_valid         <= '0;
       stage_word_valid    <= '0;
+      stage_mixed_valid   <= '0;
       stage_first         <= '0;
       stage_last          <= '0;
       stage_segment_first <= '0;
@@ -267,6 +269,7 @@ module acr_sequencer (
     end else if (restart) begin
       stage_valid         <= '0;
       stage_word_valid    <= '0;
+      stage_mixed_valid   <= '0;
       stage_first         <= '0;
       stage_last          <= '0;
       stage_segment_first <= '0;
@@ -274,6 +277,7 @@ module acr_sequencer (
     end else begin
       stage_valid         <= {stage_valid[2:1], read_valid};
       stage_word_valid    <= ring_word_valid;
+      stage_mixed_valid   <= stage_word_valid;
       stage_first         <= {stage_first[5], word_first, stage_first[3:1],
                               read_valid && slot_first_word};
       stage_last          <= {stage_last[7:5], word_last, stage_last[3:1],
@@ -290,7 +294,7 @@ module acr_sequencer (
   assign code_load = stage_first[3];
   assign code_advance = ring_word_valid;
   assign code_save = word_last;
-  assign mixed_valid = stage_word_valid;
+  assign accumulate_valid = stage_mixed_valid;
   assign accumulate_first = stage_first[6];
   assign snapshot_load = stage_last[7];
 

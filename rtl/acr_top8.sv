@@ -3,6 +3,7 @@
 module acr_top8 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        offer_valid,
   input  logic [9:0]  offer_index,
@@ -39,9 +40,20 @@ module acr_top8 (
     assign above_valid[rank] = entry_valid[rank - 1];
   end
 
-  // Insert the offer and move the tail down by one
+  // Insert the offer and move the tail down by one.
+  // Each rank's gate opens on the compare against the list as it stands, never on a registered
+  // copy, because a compare a cycle old would put an offer in front of one that beats it.
   for (genvar rank = 0; rank < 8; rank++) begin : g_entry
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic entry_clk;
+
+    acr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (clear | (offer_valid & lower[rank]) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_valid[rank] <= 1'b0;
         entry_index[rank] <= 10'd0;
@@ -50,16 +62,14 @@ module acr_top8 (
         entry_valid[rank] <= 1'b0;
         entry_index[rank] <= 10'd0;
         entry_score[rank] <= 12'd0;
-      end else if (offer_valid && lower[rank]) begin
-        if (lower_above[rank]) begin
-          entry_valid[rank] <= above_valid[rank];
-          entry_index[rank] <= above_index[rank];
-          entry_score[rank] <= above_score[rank];
-        end else begin
-          entry_valid[rank] <= 1'b1;
-          entry_index[rank] <= offer_index;
-          entry_score[rank] <= offer_score;
-        end
+      end else if (lower_above[rank]) begin
+        entry_valid[rank] <= above_valid[rank];
+        entry_index[rank] <= above_index[rank];
+        entry_score[rank] <= above_score[rank];
+      end else begin
+        entry_valid[rank] <= 1'b1;
+        entry_index[rank] <= offer_index;
+        entry_score[rank] <= offer_score;
       end
     end
 

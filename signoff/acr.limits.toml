@@ -95,3 +95,8 @@ max = 16500
 [[goal]]
 figure = "die_area_um2"
 max = 5400000
+
+# Power of the workload run at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 46.0
