@@ -23,11 +23,11 @@ COMMON = flow/common.tcl flow/settings.mk flow/layer_rc.tcl
 export TOP KIT PLATFORM_DIR TECH_LEF STD_LEF STD_LIB_SLOW SRAM_MACROS SRAM_LEFS SRAM_LIBS_SLOW THREADS
 export STD_LIB_TYP STD_LIB_FAST SRAM_LIBS_TYP SRAM_LIBS_FAST STD_GDS SRAM_GDS CORNER_SLOW CORNER_TYP CORNER_FAST
 export RCX_RULES RC_SCALE_SLOW RC_SCALE_TYP RC_SCALE_FAST
-export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS SRAM_CLOCK_LEAD CLOCK_LAYERS
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_TREE_BUFFER CTS_SINK_BUFFER SRAM_CLOCK_LEAD CLOCK_LAYERS
 export CLOCK_INSERTION_MAX CLOCK_SKEW_MAX CLOCK_SKEW_TARGET LEAF_SINKS_MAX HOLD_MARGIN ROUTE_SETUP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export LAYER_ADJUST_METAL2 LAYER_ADJUST_METAL3 LAYER_ADJUST_ABOVE ANTENNA_CELL FILL_CELLS
 export ABC_PERIOD_PS ABC_DRIVER ABC_LOAD_FF DONT_USE_CELLS SDC_FUNC SDC_SHIFT
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO MACRO_ROW_MARGIN PIN_CHANNEL PIN_STEP_MAX PIN_SPAN_MIN
+export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO MACRO_ROW_MARGIN PIN_CHANNEL PIN_STEP_MAX PIN_SPAN_MIN
 export PIN_LAYER_EDGE_WEST_EAST PIN_LAYER_EDGE_NORTH_SOUTH PINS_WEST PINS_EAST PINS_NORTH PINS_SOUTH
 export RAIL_WIDTH STRIPE_TOPMETAL1_WIDTH STRIPE_TOPMETAL1_PITCH STRIPE_METAL5_WIDTH STRIPE_METAL5_PITCH
 export MACRO_STRIPE_WIDTH MACRO_STRIPE_PITCH PLACE_DENSITY CHANNEL_STRIP CHANNEL_EXIT_LENGTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -184,8 +184,26 @@ signoff-base: timing $(RESULTS)/6_final.gds $(REPORTS)/6_final.png views
 	status=0; \
 	signoff run signoff/acr.toml --record || status=1; \
 	$(MAKE) -k clock-report test-clock-report check-floorplan check-clock-leaves test-check-spares spare-budget \
-	  scan-flush test-scan-flush-bad xcheck test-xcheck-bad || status=1; \
+	  scan-flush test-scan-flush-bad xcheck test-xcheck-bad power-table clock-table || status=1; \
 	exit $$status
+
+# Power by group and unit from the last sign-off run, and the clock network on its typical extraction
+POWER_SIGNOFF ?= build/signoff/acr
+POWER_ODB ?= $(RESULTS)/6_final.odb
+
+.PHONY: power-table clock-table activity-table
+
+power-table: | $(REPORTS)
+	$(PYTHON) scripts/power_table.py $(POWER_SIGNOFF) --report $(REPORTS)/power_table.txt
+
+clock-table: | $(REPORTS)
+	test -s $(POWER_ODB)
+	TABLE_ODB=$(POWER_ODB) TABLE_SPEF=$(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  TABLE_REPORT=$(REPORTS)/clock_table.txt $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree_table.tcl
+
+# Load duty of each register bank and SRAM on the workload, from the RTL
+activity-table: | $(REPORTS)
+	$(PYTHON) scripts/activity_table.py $(REPORTS)/activity_table.txt --work build/activity
 
 # Count, area and leakage of the spare cells
 spare-budget: $(REPORTS)/spare_budget.txt

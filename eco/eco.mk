@@ -332,4 +332,6 @@ signoff-eco: eco eco-rtl eco-views
 	signoff run signoff/acr_eco.toml --record || status=1; \
 	$(MAKE) -k eco-clock-report eco-scan-flush test-eco2-plan-bad test-eco2-spare-plan-bad \
 	  test-eco2-spare-cells-bad || status=1; \
+	$(MAKE) -k power-table clock-table POWER_SIGNOFF=build/signoff/acr_eco POWER_ODB=$(ECO_RESULTS)/6_final.odb \
+	  REPORTS=$(ECO_REPORTS) || status=1; \
 	exit $$status
