@@ -5,7 +5,8 @@ The plan of ``acr`` was reviewed before any design work by readers who had only 
 They worked concrete cases through it and reported only the faults that they could show. The plan was then fixed,
 and the design carries each fix. Rows R1 to R9 come from that review. Rows S1 to S5 are cases found later, which
 were fixed and covered in the same way. Rows R10 to R15 are the cases that the spare-cell plan of release 1.1 had
-to answer, so that both late changes can be made in metal only.
+to answer, so that both late changes can be made in metal only. Rows R16 to R20 are the cases that the power
+recovery of release 1.2 had to answer.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +168,43 @@ to answer, so that both late changes can be made in metal only.
        test accepts that net, and the floorplan check requires it.
      - ``frozen`` check of the ECO revision (0 cells added), floorplan check failing on a high tie with no net
        (``tests/cases/spares/tiehi_open.def``)
+   * - R16
+     - A gate on a bank that reloads every cycle is invisible at the ports. In 1.1 the code mixers put out zero
+       without a word, so that the accumulators need no enable, and a gate on ``sum`` held open would behave
+       exactly as 1.1 and pass every case of the bench. With the mutant draw at its bar, one such survivor fails
+       the ``mutants`` check.
+     - serious
+     - Each gate is the only thing that keeps its bank's value. The load multiplexers and the code mixers' zero
+       output are gone. A gate that still has no effect at the ports (the next slot clears or reloads the bank
+       before it is read) is kept only where it stops a large bank for most of the run, and the specification
+       lists it as equivalent.
+     - ``mutants`` with the gated RTL and the bench of 1.1 (27 of 30, 19 of 20), the gate table of the specification
+   * - R17
+     - Down-sized leaves leave no room for the flops of a late change. A 6-sink leaf on ``sg13g2_buf_2`` with two
+       more flops at 100 um would reach about 175 ps of slew and move the skew to about 0.61 ns, and a metal-only
+       change cannot resize it.
+     - serious
+     - Every leaf is an ``sg13g2_buf_8`` or larger, and the trunk keeps ``sg13g2_buf_16``. The tree builder takes
+       these sizes itself, so that it balances the tree with them.
+     - clock report and clock slew of the ECO revision, leaf check
+   * - R18
+     - An SRAM branch tapped 0.3 ns before the register mean gives about 0.57 ns of skew at the slow corner, and
+       0.61 to 0.70 ns once extracted.
+     - serious
+     - Each SRAM branch aims at no earlier than the latest register less the skew target's margin, and a delay
+       buffer stands beside the SRAM's clock pin only where the extracted arrival is earlier than that.
+     - clock report of both revisions at every corner
+   * - R19
+     - A top-eight enable taken straight from a flop is a cycle stale. After a clear, offers 5 then 3 would give
+       [3, 5] in place of [5, 3].
+     - minor
+     - Each rank's gate opens on ``offer_valid`` and the compare against the list as it stands, timed at the gate
+       pin.
+     - ``full_scale`` and ``search``
+   * - R20
+     - The outline cannot be both kept and sized from the netlist at 46%. Removing the load multiplexers alone
+       frees several thousand square microns and would move the core, the spare grid and the pins.
+     - minor
+     - The core is pinned at the outline of 1.1 (``CORE_WIDTH``, ``CORE_HEIGHT``), and the floorplan check holds
+       it there and holds the utilization at start within its tolerance of 46%.
+     - floorplan check, ``die_area_um2`` goal

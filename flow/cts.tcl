@@ -31,6 +31,9 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf [lindex $::env(CTS_BUFFERS) end] \
+  -tree_buf $::env(CTS_TREE_BUFFER) \
+  -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
+  -dont_use_dummy_load \
   -apply_ndr root_only
 
 # Split the clock nets that the tree builder left over the fanout limit of 8

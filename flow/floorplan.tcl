@@ -4,7 +4,7 @@ load_stage $::env(RESULTS)/2_scan.odb
 read_constraints func
 check_constrained func
 
-# Size the core from every cell and macro
+# Measure the cells and macros against the pinned core
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set area 0.0
@@ -15,9 +15,8 @@ foreach inst [$block getInsts] {
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [expr {double([$site getWidth]) / $micron}]
 set row_height [expr {double([$site getHeight]) / $micron}]
-set aspect $::env(CORE_ASPECT)
-set core_width [expr {$site_width * round(sqrt($area / $::env(CORE_UTILIZATION) * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -19,7 +19,12 @@ repair_design
 repair_timing -setup
 split_channel_nets place
 evict_channel_cells
-detailed_placement
+
+# Legalize, reaching further where a repair buffer landed beyond the default displacement of any free site
+if {[catch {detailed_placement} message]} {
+  puts "Detailed placement failed ($message), trying again with a wider reach"
+  detailed_placement -max_displacement {2000 400}
+}
 check_placement -verbose
 
 # Connect and check the supplies of the added cells

@@ -43,8 +43,12 @@ SDC_FUNC = constraints/func.sdc constraints/acr.sdc
 SDC_SHIFT = constraints/shift.sdc constraints/acr.sdc
 
 # Floorplan
+# The core keeps the outline of release 1.1, so that the pins and the spare grid stay where they were, and the
+# utilization at start follows the netlist.
 CORE_UTILIZATION = 0.46
 CORE_ASPECT = 1.6
+CORE_WIDTH = 2906.40
+CORE_HEIGHT = 1818.18
 # Margins on the track and row grid
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 11.34
@@ -93,6 +97,10 @@ CTS_BUF_DISTANCE = 200
 # Clock wires on Metal3 and up have under half the resistance of the lower layers
 CLOCK_LAYERS = Metal3 Metal4 Metal5
 CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The trunk keeps the largest buffer, and each leaf is an sg13g2_buf_8, which can take two more flops. The tree
+# builder left to itself put sg13g2_buf_16 everywhere, with dummy loads, and half of the core's power was clock.
+CTS_TREE_BUFFER = sg13g2_buf_16
+CTS_SINK_BUFFER = sg13g2_buf_8
 # SRAM clock pins arrive this much before the register mean
 # A lead of 0.3 ns at the tree came out as 0.34 to 0.43 ns after extraction, which with the latest
 # registers broke the skew limit at the slow corner

@@ -274,6 +274,13 @@ def check_outline(design, settings, library):
     else:
         passed(message)
 
+    # Hold the core to the pinned outline
+    pinned = setting(settings, "CORE_WIDTH"), setting(settings, "CORE_HEIGHT")
+    if abs(width - pinned[0]) > 0.005 or abs(height - pinned[1]) > 0.005:
+        fail(f"core {width:.2f} x {height:.2f} um, the pinned outline is {pinned[0]:.2f} x {pinned[1]:.2f} um")
+    else:
+        passed(f"core on the pinned outline of {pinned[0]:.2f} x {pinned[1]:.2f} um")
+
 
 def check_macros(design, settings, library):
     print(f"Macros of {design['path']}")
