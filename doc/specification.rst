@@ -320,9 +320,13 @@ with an outline of 1.6:1, width to height. For a cell area A\ :sub:`cells`,
    width  = sqrt(1.6 x A_core)
    height = sqrt(A_core / 1.6)
 
-where A\ :sub:`macros` is the macro area of `Memories`_. The floorplan script takes A\ :sub:`cells` from the cell
-area of the synthesized netlist and computes the outline from it. The first placement (run 003) gave a core of
+where A\ :sub:`macros` is the macro area of `Memories`_. The first placement (run 003) gave a core of
 2,907.84 x 1,818.18 um, an aspect of 1.599 and a utilization of 45.98%.
+
+Since release 1.2 the core is pinned at the outline of release 1.1, 2,906.40 x 1,818.18 um (``CORE_WIDTH`` and
+``CORE_HEIGHT`` in the flow settings), so that the pins, the spare grid and the chip's floorplan stay where they
+were. The utilization at start then follows the netlist, and the floorplan check holds it within 0.5 points of
+46%. The clock gates of release 1.2 took 24,700 um² of load multiplexers out of the netlist.
 
 .. code-block:: text
 
@@ -387,6 +391,11 @@ repair stage. A flop that a later change adds joins an existing leaf without a c
 base aims its skew at 0.55 ns at the slow corner, 50 ps inside the limit, to leave room for such flops. Each clock
 gate (see `Clock gates`_) sits at the head of its own branch.
 
+The trunk is built of ``sg13g2_buf_16`` and every leaf is an ``sg13g2_buf_8``, which keeps its slew under 150 ps
+with two more flops at 100 um. The tree builder has no dummy loads. Left to choose, it made every buffer an
+``sg13g2_buf_16`` (17 fF of input each) and added dummy loads of the same cell, and the clock tree then drew half
+of the block's power (see run record 017).
+
 The SRAM clock pins have their own branches, tuned to arrive early. The SRAM pins count as sinks in the skew, so
 with the SRAM pins 0.3 ns early the latest register may arrive at most about 0.3 ns after the register mean.
 
@@ -411,7 +420,7 @@ Clock gates
 A register bank that takes a new value in few cycles stands behind a clock gate, which stops its branch of the
 tree in the other cycles. Each gate is an ``acr_clock_gate`` (``sg13g2_slgcp_1``) at the head of its own branch,
 with its test enable on ``scan_en``. A gate on a bank with reset values also stays open while the core reset is
-asserted, so that the bank takes those values at the first clock edge. The base holds 150 gates.
+asserted, so that the bank takes those values at the first clock edge. The base holds 148 gates.
 
 The search, the cross product and CORDIC, the line-of-sight bank and the register bank are gated as their units
 describe. The gates in the table below follow the workload's activity table, which gives the load duty of each
@@ -465,8 +474,6 @@ Instance                    Registers                             Flops  Enable 
 ``u_ring.g_pair_read[*]``   ``capture`` (``pair_capture``)        192    a read of the pair, two cycles      53.2    equivalent
                                                                          earlier
 ``u_context``               ``read_word``                         64     a context read, two cycles earlier  0.21    equivalent
-``u_context``               ``drain_snapshot``                    64     the first beat of a dump            0.08    equivalent
-``u_context``               ``dump_*``                            79     ``return_partial``                  0.13    equivalent
 ``u_results``               ``buffer_data``                       64     ``record_read_valid``               0.03    effect
 ``u_top8.g_entry[*]``       ``entry_valid``, ``entry_index``,     184    ``clear``, or ``offer_valid`` with  0.01    effect
                             ``entry_score`` of one rank                  an offer that beats the rank
@@ -476,10 +483,13 @@ The equivalent gates are equivalent for these reasons:
 
 * The first word of every slot clears ``sum``, and the carrier phase, the code fraction and the generator state
   are loaded from the context at the start of every slot. What they take between segments is never read.
-* ``mixed``, ``capture``, ``read_word`` and ``dump_*`` are used only in the cycle after they load.
-* ``drain_snapshot`` and a pair's ``data`` would load the same value again until it is used. The sums of a tap do
-  not change while its partial sums are read, and a word is written to its bank within three cycles, while the
-  packer moves ``word_data`` on only once a sample, six cycles later.
+* ``mixed``, ``capture`` and ``read_word`` are used only in the cycle after they load.
+* A pair's ``data`` would load the same value again until it is used. A word is written to its bank within three
+  cycles, while the packer moves ``word_data`` on only once a sample, six cycles later.
+
+The context's drain snapshot (64 flops, 0.08%) and dump registers (79 flops, 0.13%) keep their load enables and
+have no gate. A gate on either would be equivalent and save about 0.6 mW together, and their load multiplexers
+keep the netlist within the utilization band of the pinned outline (see `Floorplan`_).
 
 The registers between the ring and the accumulators that reload in every cycle (the word register, the sample
 indices, the late mask, the code window and replicas, and the code mixers' outputs) are not gated. Their inputs

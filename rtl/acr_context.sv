@@ -143,8 +143,6 @@ module acr_context #(
   logic [63:0]  drain_snapshot;
   logic         return_partial;
   logic         last_tap;
-  logic         drain_snapshot_clk;
-  logic         dump_clk;
 
   // Pick the four sums of the current tap
   always_comb begin
@@ -279,15 +277,10 @@ module acr_context #(
   end
 
   // Hold the tap's sums while its partials are read
-  acr_clock_gate u_drain_snapshot_gate (
-    .clk         (clk),
-    .enable      (drain_phase == DRAIN_DUMP && beat_phase == 2'd0),
-    .test_enable (scan_en),
-    .gated_clk   (drain_snapshot_clk)
-  );
-
-  always_ff @(posedge drain_snapshot_clk) begin
-    drain_snapshot <= tap_word;
+  always_ff @(posedge clk) begin
+    if (drain_phase == DRAIN_DUMP && beat_phase == 2'd0) begin
+      drain_snapshot <= tap_word;
+    end
   end
 
   // Prefetch sequence
@@ -531,25 +524,20 @@ module acr_context #(
     end
   end
 
-  acr_clock_gate u_dump_gate (
-    .clk         (clk),
-    .enable      (return_partial),
-    .test_enable (scan_en),
-    .gated_clk   (dump_clk)
-  );
-
-  always_ff @(posedge dump_clk) begin
-    dump_channel      <= drain_channel;
-    dump_tap          <= drain_tap;
-    dump_first        <= drain_epoch_first;
-    dump_last         <= drain_epoch_last;
-    dump_last_channel <= drain_last_channel;
-    dump_aligned      <= drain_aligned;
-    dump_epoch        <= drain_epoch;
-    dump_a_i          <= rounded[0];
-    dump_a_q          <= rounded[1];
-    dump_b_i          <= rounded[2];
-    dump_b_q          <= rounded[3];
+  always_ff @(posedge clk) begin
+    if (return_partial) begin
+      dump_channel      <= drain_channel;
+      dump_tap          <= drain_tap;
+      dump_first        <= drain_epoch_first;
+      dump_last         <= drain_epoch_last;
+      dump_last_channel <= drain_last_channel;
+      dump_aligned      <= drain_aligned;
+      dump_epoch        <= drain_epoch;
+      dump_a_i          <= rounded[0];
+      dump_a_q          <= rounded[1];
+      dump_b_i          <= rounded[2];
+      dump_b_q          <= rounded[3];
+    end
   end
 
 endmodule
