@@ -217,6 +217,33 @@ repair_design -cap_margin 15 -slew_margin 15
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $delay_cells
 
+# Buffer each driver that repair left over its capacitance limit, beside its pin
+# On the first gated base repair_design left u_ingest.pack_word[58] at 317 fF against 300 fF, a flop that drives
+# the write data of all three ring pairs across the core.
+set violators $::env(REPORTS)/route_eco_hold_capacitance.txt
+report_check_types -max_capacitance -violators > $violators
+set channel [open $violators]
+set lines [split [read $channel] "\n"]
+close $channel
+set mended 0
+foreach line $lines {
+  if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  lassign [$inst getLocation] x y
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -buffer_name cap_mend_$mended \
+    -net_name cap_mend_${mended}_net -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+  puts "Capacitance at $name: [llength $loads] loads moved behind cap_mend_$mended"
+  incr mended
+}
+puts "Capacitance: $mended drivers mended by a buffer after repair"
+sta::worst_slack_cmd max
+
 # Upsize the driver of each SRAM data pin that repair left over its slew limit
 # In run 015 repair_design left u_cand_ram0 and u_cand_ram1 A_DIN[1] at 0.607 ns against 0.595 ns, both on one
 # sg13g2_buf_2 across the candidate pair's channel.
