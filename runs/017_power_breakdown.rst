@@ -36,8 +36,9 @@ leakage         0.02
 total          56.49
 =============  ========  =============================================================
 
-By instance, the clock tree cells draw 28.10 mW. Every one of its 1,964 buffers is an ``sg13g2_buf_16``, whose
-input alone is 17 fF, and the tree builder added 358 dummy loads of the same cell to balance it. ``clk_core``
+By instance, the clock tree cells draw 29.07 mW. Of its 1,992 buffers, 1,964 are ``sg13g2_buf_16``, whose input
+alone is 17 fF (the timing ECO stage left 28 smaller), and the tree builder added 358 dummy loads of the same cell to
+balance it. ``clk_core``
 switches 39.2 pF of wire and 60.2 pF of pins in each cycle, 14.7 fF for each of its 6,766 register sinks, of which
 the register clock pins are only 2.9 fF. The rest of the clock power is the internal power of the buffers
 themselves. A flop that is clocked in every cycle costs about 4 uW in its clock pin (the 24 accumulators draw

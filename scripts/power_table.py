@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 GROUPS = ["clock", "sequential", "combinational", "macro", "leakage"]
-CLOCK_CELL = re.compile(r"^(clkbuf|clkload|clock_split|.*_clock_buffer_\d+$)")
+CLOCK_CELL = re.compile(r"^(clkbuf|clkload|delaybuf|clock_split|.*_clock_buffer_\d+$|.*_clock_delay$)")
 FLOP_CELL = re.compile(r"^sg13g2_s?df")
 GATE_CELL = re.compile(r"lgcp")
 
