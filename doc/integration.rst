@@ -48,23 +48,25 @@ logic.
 
 The insertion delay of ``clk_core``, from the pin to the registers of the block, is capped by the clock tree plan
 of :doc:`specification` to let you balance it with the tree of the tracking engine. The Liberty view gives the
-actual insertion at each corner. On the extracted base of run 014 (the signed-off release) it is:
+actual insertion at each corner. On the extracted base of run 019 (release 1.2) it is:
 
 =======  ==================  ========  ============================
 Corner   Latest register     Skew      Mean at the port registers
 =======  ==================  ========  ============================
-slow     2.483 ns            0.587 ns  2.057 ns
-typical  1.624 ns            0.415 ns  1.313 ns
-fast     1.134 ns            0.309 ns  0.900 ns
+slow     2.778 ns            0.510 ns  2.427 ns
+typical  1.788 ns            0.357 ns  1.545 ns
+fast     1.244 ns            0.270 ns  1.054 ns
 =======  ==================  ========  ============================
 
-The ECO revision's figures differ by at most 4 ps (slow: 2.484 ns, 0.586 ns, 2.060 ns). The means at the port
-registers are sign-off's, over the 141 registers behind the ``clk_core`` ports, whose arrivals spread by at most
-0.091 ns at the slow corner. The skew counts every sink, the SRAM clocks included: the timing ECO stage delays the
-early SRAM clocks so that they arrive no more than 0.55 ns ahead of the latest register at the slow corner on its
-own extraction (1.927 ns in run 014).
-Your ``clk_core`` must reach the pin of the block earlier than the leaf registers
-of the tracking engine by that insertion, and the registers on both sides of the aiding link then see the same
+The means at the port registers are sign-off's, over the registers behind the ``clk_core`` ports. The skew counts
+every sink, the SRAM clocks included. The insertion is 0.32 ns longer at the slow corner than in release 1.1
+(2.462 ns). The 148 clock gates sit at the heads of their branches, and their branches carry a gate and a subtree
+of their own, so the tree builder balances the ungated registers against them with delay buffers near the root.
+A register behind a gate sees the same edge as an ungated one, within the skew above, so the gates change nothing
+in how you balance the block against the tracking engine.
+
+Your ``clk_core`` must reach the pin of the block earlier than the leaf registers of the tracking engine by that
+insertion, and the registers on both sides of the aiding link then see the same
 edge. The port budgets above count from the mean arrival at the port registers, and they already include the tree
 inside the block.
 
@@ -95,6 +97,13 @@ break the ring for the other nodes. You can place it anywhere in the ring order.
 
 Power
 -----
+
+On the workload of the testbench (the ``workload`` case: four segments of 38,400 cycles with 32 channels and a
+search of 1,024 candidates, 2.50 ms at 115.2 MHz with ``clk_smp`` at 19.2 MHz and ``clk_ring`` at 20 MHz), the
+block draws 37.96 mW at the typical corner, and the ECO revision 38.04 mW (run 019). Of the base's figure 18.4 mW is
+the clock network, 11.0 mW the registers, 5.1 mW the SRAMs and 3.4 mW the logic. No channel is processed in 47% of
+that run, and the clock gates stop the correlator's data path in those cycles, so a workload that keeps the
+correlator busy in more of its cycles draws more. That share was not measured on other workloads.
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the TopMetal1 stripes of its grid, which run
 north to south over the whole block. You connect them from your TopMetal2 straps with vias wherever a strap crosses

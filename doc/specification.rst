@@ -582,7 +582,9 @@ neither the starting utilization, which is taken before they are placed, nor the
 
 On the global placement of release 1.1 this gives 15 grid, 58 dense and 5 channel groups, 15 x 34 + 58 x 18 +
 5 x 9 = 1,599 cells: 3.27% of the 48,829 placed cells without fill, 18,924 um² of cell area and 0.22 uW of
-leakage at the typical corner (``make spare-budget``). The first estimate of about 40 groups of 30 cells gave too
+leakage at the typical corner (``make spare-budget``). On the placement of release 1.2 the same rule gives 15
+grid, 50 dense and 5 channel groups, 1,455 cells: 3.18% of the 45,721 placed cells without fill, 17,255 um² and
+0.20 uW. The first estimate of about 40 groups of 30 cells gave too
 few dense groups: a register of the late-change units must have a group within 100 um after legalization, which
 took a dense cover of 80 um.
 

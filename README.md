@@ -4,14 +4,42 @@
 115.2 MHz. It buffers 2-bit I/Q samples of antennas A and B in a ring of six SRAMs, correlates up to 32 L1 C/A
 channels one at a time with six half-chip taps per antenna, forms A times the conjugate of B per tap, turns the
 10 ms sums into differential carrier phase with a CORDIC, and scores 1,024 candidate baselines to report the
-heading. It is one flat level of about 40,500 cells (52,300 placed, with buffers and 1,599 spare cells) and 12
-SRAM macros.
+heading. It is one flat level of about 37,800 cells (50,000 placed, with buffers and 1,455 spare cells) and 12
+SRAM macros, with 148 clock gates.
 
 <img src="doc/images/acr_routed.png" alt="Routed block" width="480">
 
-The picture is the routed base of run 016 (release 1.1), drawn from its GDS: ring banks in the west column, candidate and
+The picture is the routed base of run 019 (release 1.2), drawn from its GDS: ring banks in the west column, candidate and
 score RAMs in the east column, context and cross-product RAMs along the south. Each facing pair of SRAMs shares a
 pin channel that holds its own registers.
+
+## Release 1.2
+
+Release 1.2 recovers power on the workload with the function at the ports, the outline, the pins and the targets of
+release 1.1 kept. Run 017 split the power of 1.1 (56.49 mW): the clock network drew 29.2 mW, because the tree
+builder had made all of its buffers `sg13g2_buf_16` and added dummy loads, and the clock pins of flops that load
+in few cycles drew most of the 18.8 mW of the sequential group. Release 1.2 therefore stops the clocks of 80
+register banks of low load duty behind their own gates (`doc/specification.rst`, Clock gates), builds the tree of
+a `sg13g2_buf_16` trunk and `sg13g2_buf_8` leaves without dummy loads, and pins the core at the outline of 1.1.
+The RTL freeze moves to the release's commit.
+
+Release 1.2 is commit a85e525, with the ECO 2 bad plans that commit ab789d6 writes again. **Both revisions are
+signed off** at a85e525: `signoff run` gives `SIGNOFF PASS acr: 29 passed` and `SIGNOFF PASS acr_eco: 30 passed`,
+DRC and LVS included, with `power_mw` at 37.96 mW for the base and 38.04 mW for the ECO revision against the limit
+of 46.0 mW. ECO 1 and ECO 2 are made in metal only on the base's spares by the scripts of 1.1: 0 cells added, 0
+moved, 92 spares reconnected, and the ECO revision's `frozen` check passes. The project's clock report, floorplan
+and leaf checks, spare checks, scan flush and four-state reset run pass on both revisions. `signoff/pending` is
+empty.
+
+Its figures come from run 019 (record `runs/019_release_1_2.rst`): one `make signoff` from a clean clone of
+a85e525, with `build/` linked to an empty folder, an empty `HOME` and the locked files beside the checkout, on 8
+threads. It ended after 161 minutes with exit 2, and the only failures were two of the ECO 2 proofs on bad plans:
+their plans still named nets of the 1.1 netlist, so the proof failed on a missing net rather than on the planted
+fault. Commit ab789d6 writes the four bad plans again on the gated synthesis, and in the same clone, checked out
+at ab789d6, all four then failed on their planted faults as they must. **Open:** one `make signoff` of the final
+commit from a clean clone, which would show the whole release passing in one run. A second release run of
+ab789d6 was started and stopped for time. The commits after ab789d6 change only documents, records, pictures and
+`runs/signoff.csv`.
 
 ## Release 1.1
 
@@ -27,6 +55,11 @@ and four-state reset run pass, and every bad input fails as it must. `signoff/pe
 Its figures come from run 016 (record `runs/016_release_1_1.rst`): one `make signoff` from a clean clone of
 1f9c839, with `build/` linked to an empty folder, an empty `HOME` and the locked limits beside the checkout, on
 8 threads. It ended with exit 0 after 293 minutes, while the second ECO trial, its checks and a CI run shared the machine. The commits after 1f9c839 change only documents, records, pictures and `signoff/pending`.
+
+Release 1.1 was signed off under the limits of its time, which had no power goal. The limits of release 1.2 add
+`power_mw` at most 46.0, which 1.1 (56.49 mW) misses. To rebuild release 1.1, check out commit 1f9c839 in a clone
+of its own (`git worktree add ../acr-1.1 1f9c839`), link its `build/` to an empty folder, and run `make signoff`
+there. Run 017 rebuilt its base from the same flow files and repeated run 016's figures exactly.
 
 ## Release 1.0
 
@@ -47,34 +80,34 @@ link its `build/` to an empty folder, and run `make signoff` there.
 
 ## Targets and results
 
-| Target | Specification | Base, run 016 | ECO revision, run 016 |
+| Target | Specification | Base, run 019 | ECO revision, run 019 |
 |---|---|---|---|
-| Core clock, setup at the slow corner, extracted | 8.68 ns | +0.007 ns | +0.007 ns (the same SRAM read path) |
-| Hold, every corner, extracted | met | +0.050 ns slow, +0.053 ns typical, +0.044 ns fast | +0.050, +0.053, +0.044 ns |
-| Scan shift, setup and hold | 40 ns | setup +4.29 ns (slow), hold +0.044 ns (fast) | setup +4.21 ns, hold +0.044 ns |
-| Insertion delay / skew of `clk_core` | 3.0 ns / 0.6 ns | slow 2.462 / 0.484, typical 1.611 / 0.341, fast 1.125 / 0.252 | slow 2.463 / 0.484, typical 1.612 / 0.341, fast 1.126 / 0.252 |
-| Clock slew at the clock pins, typical | 150 ps | 114.8 ps, 0 of 7,189 pins over | 114.8 ps, 0 of 7,197 pins over |
+| Core clock, setup at the slow corner, extracted | 8.68 ns | +0.110 ns | +0.110 ns (the same path class as the base) |
+| Hold, every corner, extracted | met | +0.065 ns slow, +0.027 ns typical, +0.005 ns fast | +0.065 ns slow, +0.027 ns typical, +0.005 ns fast |
+| Scan shift, setup and hold | 40 ns | setup +3.15 ns (slow), hold +0.005 ns (fast) | setup +3.10 ns, hold +0.005 ns |
+| Insertion delay / skew of `clk_core` | 3.0 ns / 0.6 ns | slow 2.778 / 0.510, typical 1.788 / 0.357, fast 1.244 / 0.270 | slow 2.788 / 0.520, typical 1.795 / 0.363, fast 1.244 / 0.270 |
+| Clock slew at the clock pins, typical | 150 ps | 138.0 ps | 138.0 ps |
 | Capacitance, slew and fanout | Liberty limits, fanout 8 | met | met |
 | Global routing | no overflow | 0 overflow units | |
-| Detailed routing, antennas | no violation | 0 router violations; antenna check passes | passes; 2 spare diodes joined |
+| Detailed routing, antennas | no violation | 0 router violations; antenna check passes | passes |
 | Kit DRC deck | no violation | clean | clean |
 | LVS | clean | passes | passes |
 | RTL against the final netlist | proved | passes | passes |
 | Gate-level bench on the final netlist | passes | passes | passes |
 | Frozen base layers, clock tree, pins and outline | metal only | | passes: base layers 0 changes, 8 spare flops on the clock tree (excepted), 0 cells added, 0 moved |
-| Static IR drop | 3% a rail | passes (0.14%), fed at the TopMetal2 strap crossings | passes (0.14%) |
-| Power on the workload | | 56.49 mW | 56.59 mW |
-| Utilization at start, outline | 46%, 1.6:1, die at most 5,400,000 um2 | 46.0% before the spares, core 2,906.40 x 1,818.18 um, die 5,387,387 um2 | same outline |
+| Static IR drop | 3% a rail | passes (0.10%), fed at the TopMetal2 strap crossings | passes (0.10%) |
+| Power on the workload, typical | at most 46.0 mW | 37.96 mW | 38.04 mW |
+| Utilization at start, outline | 46% within 0.5 points, outline of 1.1 pinned, die at most 5,400,000 um2 | 45.53%, core 2,906.40 x 1,818.18 um, die 5,387,387 um2 | same outline |
 | Segment processing, 32 channels | at most 38,400 cycles | 38,400 (bench `workload`) | 38,400 |
 | Search, 16 satellites x 1,024 candidates | at most 16,500 cycles | 16,394 (bench `workload`) | 16,394 |
-| Coverage | 90% of lines and branches | passes | passes |
-| Mutants | 85% of 30, 70% of 20 | passes | passes |
-| Cells | about 40,500 (planned at `TAPS` = 6, the lowest accepted value; first estimate 32,000) | 40,452 flat without buffers; 52,302 placed with 1,599 spares | |
-| Spare cells | plan in the specification | 1,599 in 78 groups, 18,924 um2, 0.22 uW at typical, 3.27% of placed cells | |
-| Clock leaves near the late-change units | at most 6 register sinks | 627 leaves, none over 6 | |
+| Coverage | 90% of lines and branches | passes (99.2%, 98.2%) | passes |
+| Mutants | 85% of 30, 70% of 20 | passes (27 of 30, 19 of 20) | passes |
+| Cells | about 40,500 (planned at `TAPS` = 6, the lowest accepted value; first estimate 32,000) | 37,759 flat without buffers; 49,983 placed with 1,455 spares | |
+| Spare cells | plan in the specification | 1,455 in 70 groups, 17,255 um2, 0.20 uW at typical, 3.18% of placed cells | |
+| Clock leaves near the late-change units | at most 6 register sinks, `sg13g2_buf_8` or larger | 611 leaves, none over 6 | not checked on this revision; its clock report and clock slew pass |
 | Scan chains | 8 on `clk_core` within 10%, 1 each on `clk_smp`, `clk_ring` | flush passes on all ten, and fails on a cut chain; no spare flop in a chain | flush passes on all ten, with the eight margin flops in a core chain |
 | ECO 1 | metal only: 0 added, 0 moved | | 0 added, 0 moved; 1 spare high tie reconnected |
-| ECO 2 | metal only: 0 added, 0 moved | | 0 added, 0 moved; 78 spares reconnected, plan proved before the database |
+| ECO 2 | metal only: 0 added, 0 moved | | 0 added, 0 moved; 91 spares reconnected, plan proved before the database |
 
 ## Status
 
@@ -108,39 +141,41 @@ Closed since the first full pass (runs 007 and 008), each cause and fix with fig
   added and 0 moved. The base's skew fell from 0.587 ns to 0.484 ns at the slow corner, and every leaf near the
   late-change units holds 6 register sinks or fewer.
 
-For release 1.0 nothing was open in `signoff/pending`. Its two weaknesses are fixed in the base of release 1.1
-(run 016): the SRAM clock delay buffer now stands beside the SRAM's clock pin, and the skew of `clk_core` at the
-slow corner is 0.484 ns, 116 ps inside its limit (0.587 ns in run 014). Weaknesses that the sign-off does not
-judge, each in record 016 or below:
+- The power on the workload fell from 56.49 mW to 37.96 mW (release 1.2, runs 017 to 019): 80 more register
+  banks of low load duty stop their clocks behind their own gates, each gate the only thing that keeps its bank,
+  and the clock tree is built of an `sg13g2_buf_16` trunk and `sg13g2_buf_8` leaves without dummy loads. Setup at
+  the slow corner rose from +0.007 ns to +0.110 ns. Record 017 traces the loss of 1.1's margin to the clock skew
+  between an SRAM and its capture registers, not to the SRAM floor.
 
-- Setup at the slow corner has 7 ps of margin in the base (80 ps in run 014), on an SRAM read path
-  (`u_ring_bank3` `A_DOUT[31]` into `u_ring.pair_capture[1][31]`). The likely cause, not traced: the SRAM floor now
-  stands 0.50 ns below the latest register (0.55 ns in run 014), so an SRAM clock arrives up to 50 ps later and
-  its read path has that much less time.
-- The metal-only ECO round closes timing only with the spares that stand near a path: its first round missed setup
-  by 0.13 ns in this run, on compare paths that a constant margin hid from timing in the base, and the second round
-  closed them by handing two base buffers' nets to spare buffers. A later change with longer paths may find no
-  spare buffer near enough.
+Weaknesses that the sign-off does not judge, each in record 019 or below:
 
-After release 1.0, commit 03e1544 corrected a comment and a log message in `flow/route_eco.tcl` that placed the
-SRAM delay buffer beside the pin. No command changed, but the stage's content stamp did. A `make signoff` from a
-clean clone of 4e6c9d9, with `build/` linked to an empty folder and an empty `HOME`, reran every stage and ended
-with exit 0 in 143 minutes on 8 threads: `SIGNOFF PASS` for `acr` (29 passed, the lock check included) and for
-`acr_eco` (30 passed), the same clock report figures at every corner, and a `runs/signoff.csv` identical to the
-committed one.
+- Hold at the fast corner has 4.7 ps of margin in the base (44 ps in 1.1).
+- Clock slew reaches 138.0 ps at the typical corner against 150 ps (114.8 ps in 1.1), with `sg13g2_buf_8` leaves.
+- The insertion of `clk_core` is 0.32 ns longer at the slow corner than in 1.1 (2.778 ns against the limit of
+  3.0 ns), since the gated branches are balanced with delay buffers near the root.
+- The metal-only ECO round closes timing only with the spares that stand near a path. In this run the first
+  round of ECO 2 read -0.038 ns of setup on the register read paths of `MARGIN` on its own extraction and the
+  second round found no spare buffer within reach, though sign-off's own extraction gave +0.110 ns. A later
+  change with longer paths may find no spare buffer near enough.
+- Four clock gates of the search's line-of-sight bank take their enables from the decode of the ring address,
+  deep logic timed at a gate pin that sees its clock about 0.95 ns before the launching register. It read
+  -0.17 ns at global routing in run 018 and met after extraction.
+- The utilization at start is 45.53%, 0.03 points inside the floorplan check's band. The context's drain
+  snapshot and dump registers keep their load enables for that reason (run 018).
 
-The RTL is frozen at commit feafa1f, whose one-hot read select has run 008 as its reason. Coverage and mutants run
-in CI through `make test`.
+The RTL is frozen at the commit of release 1.2, whose clock gates have the activity table of run 017 as their
+reason. Coverage and mutants run in CI through `make test`.
 
-The mutant check leaves six survivors in the base, and no test catches them. Each was run beside the design on
-every bench run, and none changed an output in any cycle. Four are equivalent at the ports for a reason that the
-design guarantees: a mixer sum that is always odd (5), a code fraction that is always a multiple of 8 (9), a phase
-register that only the search reads (17), and a false acknowledge that the real one overwrites (19). Survivor 105
-is a flag that cannot change while it is used. Survivor 98 holds the search's clock gate open, which costs power
-only: every port matched the design cycle for cycle in all ten cases, and the bench may not look inside the block,
-so no bench check can see it. Survivor 92, one arbitration cycle lost after a restart, is now caught by a check of
-the record spacing in the `backpressure` case, whose restart was aligned with a result by simulation. A change of
-one cycle in the ingest or results latency can make that case stop catching it.
+The mutant check leaves four survivors in the base, and no test catches them. They are the survivors 5, 17, 19
+and 105 of release 1.1 under new numbers. In 1.1 each was run beside the design on every bench run and none
+changed an output in any cycle; that was not repeated on the gated RTL. Three are equivalent at the ports for a
+reason that the design guarantees: a mixer sum that is always odd (4), the clock of a phase register that only
+the search reads (16), and a false acknowledge that the real one overwrites (18). Survivor 105 is a flag that
+cannot change while it is used. The gates that the specification lists as equivalent stop banks whose value
+nothing reads while they are stopped, so a held-open mutant of one of them would survive as well. None is in the
+draw. Survivor 92 of 1.1, one arbitration cycle lost after a restart, is caught by a check of the record spacing
+in the `backpressure` case, whose restart was aligned with a result by simulation. A change of one cycle in the
+ingest or results latency can make that case stop catching it.
 
 ## Layout of the repository
 
@@ -175,20 +210,19 @@ reset run with its bad input, the testbench on the ECO revision's RTL with its b
 wrong plan and on a wrong spare plan, the ECO 2 check on spare plans with a cell that is no spare and with a tied
 scan pin, and the spare, chain and leaf checks on their good and bad cases, each bad input failing as it must. It
 ends with a line
-`N passed, M failed`. CI runs it through `.ci/run`: on a clean clone of commit 9b49458 (release 1.1 with its record) and an empty
-`HOME` it gave 12 passed, 0 failed in 15.3 minutes on this machine, and on 1f9c839 the same in 18.5 minutes while
-the release run used 8 of its cores.
+`N passed, M failed`. CI runs it through `.ci/run`: on a clean clone of commit ab789d6 (release 1.2 with its
+bad plans written again) and an empty `HOME` it gave 12 passed, 0 failed in 13.8 minutes on this machine, while
+the release run's sign-off shared it.
 
 `make signoff` builds the base from the RTL to the routed database, the timing ECO stage, GDS, picture and
 hand-off views, runs `signoff run signoff/acr.toml --record`, and then the project's own checks: the clock report
 on the extracted views, the floorplan check, the scan flush of the final netlist and the four-state reset run, each
 with its bad input. Beside the base's sign-off it builds the ECO revision from the base's routed database (`make signoff-eco`):
 ECO 1, the ECO 2 proof and ECO 2 with their cell counts, the views, `signoff run signoff/acr_eco.toml --record`, the clock report and the
-scan flush, the ECO 2 proof on its bad plans and the ECO 2 check on bad spare plans. One such run of commit
-4e6c9d9 took 143 minutes on 8 threads and the release run of 1f9c839 293 minutes, most of it in detailed
-routing and DRC; the time depends on the machine. The project's
+scan flush, the ECO 2 proof on its bad plans and the ECO 2 check on bad spare plans. The release run of
+a85e525 took 161 minutes on 8 threads, most of it in detailed routing and DRC; the time depends on the machine. The project's
 checks run whatever the sign-off verdict, and `make signoff` fails if any part failed.
 
 Other targets: `make place`, `make route-global`, `make route`, `make route-eco`, `make gds`, `make views`,
-`make clock-report`, `make check-floorplan`, `make scan-flush`, `make xcheck`, `make eco`, `make eco-views`,
+`make clock-report`, `make power-table`, `make clock-table`, `make activity-table`, `make check-floorplan`, `make scan-flush`, `make xcheck`, `make eco`, `make eco-views`,
 `make eco-bench`, `make eco-scan-flush`. `FLOW=build/other` builds the base in another folder.
