@@ -18,8 +18,8 @@ pin channel that holds its own registers.
 Release 1.2 recovers power on the workload with the function at the ports, the outline, the pins and the targets of
 release 1.1 kept. Run 017 split the power of 1.1 (56.49 mW): the clock network drew 29.2 mW, because the tree
 builder had made all of its buffers `sg13g2_buf_16` and added dummy loads, and the clock pins of flops that load
-in few cycles drew most of the 18.8 mW of the sequential group. Release 1.2 therefore stops the clocks of 80
-register banks of low load duty behind their own gates (`doc/specification.rst`, Clock gates), builds the tree of
+in few cycles drew most of the 18.8 mW of the sequential group. Release 1.2 therefore stops the clocks of the
+register banks of low load duty behind 80 more clock gates (`doc/specification.rst`, Clock gates), builds the tree of
 a `sg13g2_buf_16` trunk and `sg13g2_buf_8` leaves without dummy loads, and pins the core at the outline of 1.1.
 The RTL freeze moves to the release's commit.
 
@@ -28,7 +28,8 @@ signed off** at a85e525: `signoff run` gives `SIGNOFF PASS acr: 29 passed` and `
 DRC and LVS included, with `power_mw` at 37.96 mW for the base and 38.04 mW for the ECO revision against the limit
 of 46.0 mW. ECO 1 and ECO 2 are made in metal only on the base's spares by the scripts of 1.1: 0 cells added, 0
 moved, 92 spares reconnected, and the ECO revision's `frozen` check passes. The project's clock report, floorplan
-and leaf checks, spare checks, scan flush and four-state reset run pass on both revisions. `signoff/pending` is
+and leaf checks, spare checks, scan flush and four-state reset run pass on the base, and the clock report and scan
+flush on the ECO revision. `signoff/pending` is
 empty.
 
 Its figures come from run 019 (record `runs/019_release_1_2.rst`): one `make signoff` from a clean clone of
@@ -141,8 +142,8 @@ Closed since the first full pass (runs 007 and 008), each cause and fix with fig
   added and 0 moved. The base's skew fell from 0.587 ns to 0.484 ns at the slow corner, and every leaf near the
   late-change units holds 6 register sinks or fewer.
 
-- The power on the workload fell from 56.49 mW to 37.96 mW (release 1.2, runs 017 to 019): 80 more register
-  banks of low load duty stop their clocks behind their own gates, each gate the only thing that keeps its bank,
+- The power on the workload fell from 56.49 mW to 37.96 mW (release 1.2, runs 017 to 019): the register banks
+  of low load duty stop their clocks behind 80 more gates, each gate the only thing that keeps its bank,
   and the clock tree is built of an `sg13g2_buf_16` trunk and `sg13g2_buf_8` leaves without dummy loads. Setup at
   the slow corner rose from +0.007 ns to +0.110 ns. Record 017 traces the loss of 1.1's margin to the clock skew
   between an SRAM and its capture registers, not to the SRAM floor.
