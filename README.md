@@ -9,7 +9,7 @@ SRAM macros, with 148 clock gates.
 
 <img src="doc/images/acr_routed.png" alt="Routed block" width="480">
 
-The picture is the routed base of run 019 (release 1.2), drawn from its GDS: ring banks in the west column, candidate and
+The picture is the routed base of release 1.2 (runs 019 and 020 give the same layout), drawn from its GDS: ring banks in the west column, candidate and
 score RAMs in the east column, context and cross-product RAMs along the south. Each facing pair of SRAMs shares a
 pin channel that holds its own registers.
 
@@ -23,24 +23,22 @@ register banks of low load duty behind 80 more clock gates (`doc/specification.r
 a `sg13g2_buf_16` trunk and `sg13g2_buf_8` leaves without dummy loads, and pins the core at the outline of 1.1.
 The RTL freeze moves to the release's commit.
 
-Release 1.2 is commit a85e525, with the ECO 2 bad plans that commit ab789d6 writes again. **Both revisions are
-signed off** at a85e525: `signoff run` gives `SIGNOFF PASS acr: 29 passed` and `SIGNOFF PASS acr_eco: 30 passed`,
-DRC and LVS included, with `power_mw` at 37.96 mW for the base and 38.04 mW for the ECO revision against the limit
-of 46.0 mW. ECO 1 and ECO 2 are made in metal only on the base's spares by the scripts of 1.1: 0 cells added, 0
-moved, 92 spares reconnected, and the ECO revision's `frozen` check passes. The project's clock report, floorplan
-and leaf checks, spare checks, scan flush and four-state reset run pass on the base, and the clock report and scan
-flush on the ECO revision. `signoff/pending` is
-empty.
+Release 1.2 is commit a85e525 for its design and flow, with the ECO 2 bad plans that commit ab789d6 writes again;
+commit cb61b4b is the last one before its release run. **Both revisions are signed off in one run of that
+commit**: `signoff run` gives `SIGNOFF PASS acr: 29 passed` and `SIGNOFF PASS acr_eco: 30 passed`, DRC and LVS
+included, with `power_mw` at 37.96 mW for the base and 38.04 mW for the ECO revision against the limit of
+46.0 mW. ECO 1 and ECO 2 are made in metal only on the base's spares by the scripts of 1.1: 0 cells added, 0
+moved, 92 spares reconnected, and the ECO revision's `frozen` check passes. The project's clock report,
+floorplan and leaf checks, spare checks, scan flush and four-state reset run pass on the base, the ECO 2 proof,
+clock report and scan flush on the ECO revision, and each of their bad inputs fails as it must.
+`signoff/pending` is empty.
 
-Its figures come from run 019 (record `runs/019_release_1_2.rst`): one `make signoff` from a clean clone of
-a85e525, with `build/` linked to an empty folder, an empty `HOME` and the locked files beside the checkout, on 8
-threads. It ended after 161 minutes with exit 2, and the only failures were two of the ECO 2 proofs on bad plans:
-their plans still named nets of the 1.1 netlist, so the proof failed on a missing net rather than on the planted
-fault. Commit ab789d6 writes the four bad plans again on the gated synthesis, and in the same clone, checked out
-at ab789d6, all four then failed on their planted faults as they must. **Open:** one `make signoff` of the final
-commit from a clean clone, which would show the whole release passing in one run. A second release run of
-ab789d6 was started and stopped for time. The commits after ab789d6 change only documents, records, pictures and
-`runs/signoff.csv`.
+Its figures come from run 020 (record `runs/020_release_1_2.rst`): one `make signoff` from a clean clone of
+cb61b4b, with `build/` linked to an empty folder, an empty `HOME` and the locked files beside the checkout, on 8
+threads, which ended with exit 0 after 129 minutes. Its layout equals that of run 019 (record
+`runs/019_release_1_2.rst`, a clean run of a85e525 whose only failures were the two ECO 2 bad plans that still
+named 1.1 nets), routed DEF and GDS alike, so the figures, tables and pictures of both records agree. The commits
+after cb61b4b change only records and documents.
 
 ## Release 1.1
 
@@ -81,7 +79,7 @@ link its `build/` to an empty folder, and run `make signoff` there.
 
 ## Targets and results
 
-| Target | Specification | Base, run 019 | ECO revision, run 019 |
+| Target | Specification | Base, runs 019 and 020 | ECO revision, runs 019 and 020 |
 |---|---|---|---|
 | Core clock, setup at the slow corner, extracted | 8.68 ns | +0.110 ns | +0.110 ns (the same path class as the base) |
 | Hold, every corner, extracted | met | +0.065 ns slow, +0.027 ns typical, +0.005 ns fast | +0.065 ns slow, +0.027 ns typical, +0.005 ns fast |
@@ -142,13 +140,13 @@ Closed since the first full pass (runs 007 and 008), each cause and fix with fig
   added and 0 moved. The base's skew fell from 0.587 ns to 0.484 ns at the slow corner, and every leaf near the
   late-change units holds 6 register sinks or fewer.
 
-- The power on the workload fell from 56.49 mW to 37.96 mW (release 1.2, runs 017 to 019): the register banks
+- The power on the workload fell from 56.49 mW to 37.96 mW (release 1.2, runs 017 to 020): the register banks
   of low load duty stop their clocks behind 80 more gates, each gate the only thing that keeps its bank,
   and the clock tree is built of an `sg13g2_buf_16` trunk and `sg13g2_buf_8` leaves without dummy loads. Setup at
   the slow corner rose from +0.007 ns to +0.110 ns. Record 017 traces the loss of 1.1's margin to the clock skew
   between an SRAM and its capture registers, not to the SRAM floor.
 
-Weaknesses that the sign-off does not judge, each in record 019 or below:
+Weaknesses that the sign-off does not judge, each in records 019 and 020 or below:
 
 - Hold at the fast corner has 4.7 ps of margin in the base (44 ps in 1.1).
 - Clock slew reaches 138.0 ps at the typical corner against 150 ps (114.8 ps in 1.1), with `sg13g2_buf_8` leaves.
@@ -161,6 +159,10 @@ Weaknesses that the sign-off does not judge, each in record 019 or below:
 - Four clock gates of the search's line-of-sight bank take their enables from the decode of the ring address,
   deep logic timed at a gate pin that sees its clock about 0.95 ns before the launching register. It read
   -0.17 ns at global routing in run 018 and met after extraction.
+- A stricter copy of the kit's antenna deck, without credit for a diode that only a higher metal joins, flags
+  three gates in both revisions at ratios of 203.1, 200.8 and 218.6 against 200: the input of a hold buffer on
+  port `smp_b_q[1]`, and two gates inside `u_xprod_ram` beside its pins `A_DIN[2]` and `A_ADDR[6]` (record 020).
+  The kit's deck in sign-off passes them, and all lie under 220. No diode was added for them.
 - The utilization at start is 45.53%, 0.03 points inside the floorplan check's band. The context's drain
   snapshot and dump registers keep their load enables for that reason (run 018).
 
