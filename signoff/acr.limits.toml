@@ -99,4 +99,4 @@ max = 5400000
 # Power of the workload run at the typical corner
 [[goal]]
 figure = "power_mw"
-max = 46.0
+max = 35.0
