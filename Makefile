@@ -24,6 +24,7 @@ export TOP KIT PLATFORM_DIR TECH_LEF STD_LEF STD_LIB_SLOW SRAM_MACROS SRAM_LEFS 
 export STD_LIB_TYP STD_LIB_FAST SRAM_LIBS_TYP SRAM_LIBS_FAST STD_GDS SRAM_GDS CORNER_SLOW CORNER_TYP CORNER_FAST
 export RCX_RULES RC_SCALE_SLOW RC_SCALE_TYP RC_SCALE_FAST
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_TREE_BUFFER CTS_SINK_BUFFER SRAM_CLOCK_LEAD CLOCK_LAYERS
+export CLOCK_TAP_FANOUT CLOCK_TRUNK_FANOUT CLOCK_REPEATER_REACH CLOCK_LEAF_SPAN CLOCK_GATE_SPAN CLOCK_LEAF_SLEW_SLOW
 export CLOCK_INSERTION_MAX CLOCK_SKEW_MAX CLOCK_SKEW_TARGET LEAF_SINKS_MAX HOLD_MARGIN ROUTE_SETUP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export LAYER_ADJUST_METAL2 LAYER_ADJUST_METAL3 LAYER_ADJUST_ABOVE ANTENNA_CELL FILL_CELLS
 export ABC_PERIOD_PS ABC_DRIVER ABC_LOAD_FF DONT_USE_CELLS SDC_FUNC SDC_SHIFT
@@ -71,7 +72,7 @@ $(eval $(call openroad_stage,pdn,pdn.tcl,$(RESULTS)/3_floorplan.odb,4_pdn.odb))
 $(eval $(call openroad_stage,place_global,place_global.tcl,$(RESULTS)/4_pdn.odb flow/channel_nets.tcl $(SDC_FUNC),5_1_place_global.odb))
 $(eval $(call openroad_stage,spares,spares.tcl,$(RESULTS)/5_1_place_global.odb flow/channel_nets.tcl,5_2_spares.odb))
 $(eval $(call openroad_stage,place,place.tcl,$(RESULTS)/5_2_spares.odb flow/scan_stitch.tcl flow/channel_nets.tcl $(SDC_FUNC),5_place.odb))
-$(eval $(call openroad_stage,cts,cts.tcl,$(RESULTS)/5_place.odb flow/channel_nets.tcl $(SDC_FUNC),6_cts.odb))
+$(eval $(call openroad_stage,cts,cts.tcl,$(RESULTS)/5_place.odb flow/clock_plan.tcl flow/channel_nets.tcl $(SDC_FUNC),6_cts.odb))
 $(eval $(call openroad_stage,route_global,route_global.tcl,$(RESULTS)/6_cts.odb flow/channel_nets.tcl $(SDC_FUNC),7_route_global.odb))
 $(eval $(call openroad_stage,route_detail,route_detail.tcl,$(RESULTS)/7_route_global.odb,6_route.odb))
 

@@ -24,58 +24,18 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected [llength $sram_clocks] SRAM clock pins"
 
-# Build the trees of all three clocks
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+# Build the tree of clk_core by plan, then the small trees of the sample and ring clocks by the tree builder
+source flow/clock_plan.tcl
+plan::build
+clock_tree_synthesis -clk_nets {clk_smp clk_ring} -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUFFERS) \
-  -root_buf [lindex $::env(CTS_BUFFERS) end] \
-  -tree_buf $::env(CTS_TREE_BUFFER) \
+  -root_buf sg13g2_buf_8 \
+  -tree_buf sg13g2_buf_8 \
   -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
-  -dont_use_dummy_load \
-  -apply_ndr root_only
-
-# Split the clock nets that the tree builder left over the fanout limit of 8
-# The first buffer of a small gated branch can drive all of its leaves, 16 on the register bank.
-set master [[ord::get_db] findMaster sg13g2_buf_16]
-set splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
-    }
-  }
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  puts "Splitting [$net getName], which has [llength $loads] loads"
-  set loads [lsort -integer -index 1 $loads]
-  for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set group [lrange $loads $first [expr {$first + 7}]]
-    set buffer [odb::dbInst_create $block $master clock_split_$splits]
-    set output [odb::dbNet_create $block clock_split_$splits]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      lassign $load iterm x y
-      $iterm disconnect
-      $iterm connect $output
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    incr splits
-  }
-}
+  -dont_use_dummy_load
 
 # Give each channel's clock loads a buffer in that channel, then bring the buffers that serve one
 # channel into it before the tree is measured
@@ -83,8 +43,13 @@ split_channel_clock_nets
 join_channel_clock_cells
 set channels [pin_channels]
 
+# Legalize the tree, then size each level of it to balance the arrivals on the estimated wires
+evict_channel_cells
+detailed_placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
+plan::balance_tree
+report_latency clk_core
 
 # Clock arrival at the slow corner of each pin named, after one timing update
 proc slow_arrivals {pins} {
@@ -117,12 +82,13 @@ proc tree_head {iterm} {
   }
 }
 
-# List the tree buffers of clk_core with room for one more load, with their head and arrival
+# List the regional taps and free drivers of clk_core with room for one more load, with their head and arrival
+# An SRAM branch on the spine or trunk, up to 1,000 um of wire, slowed every register below by 0.25 ns.
 proc tree_drivers {} {
   set drivers {}
   set outputs {}
   foreach inst [$::block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+    if {![regexp {^clkbuf_(tap|free|stage_free)_} [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm X] getNet]
@@ -194,7 +160,7 @@ proc hang {stem pin inst net} {
   set across [expr {$pin_x - $x}]
   set length [expr {abs($upright) + abs($across)}]
   set count [expr {max(1, int(ceil(double($length) / $::micron / 300)))}]
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
   set input $net
   for {set index 0} {$index < $count} {incr index} {
     set along [expr {double($index) / $count * $length}]
@@ -285,93 +251,13 @@ proc settle {branches} {
 set buffer_delay 0.07e-9
 set wire_delay 0.4e-12
 
-# Mean arrival of the registers behind each clock gate, against the mean of all registers
-proc gate_deviations {} {
-  lassign [::clock_arrival::measure clk_core] name pins means
-  set mean [dict get $means slow]
-  set times {}
-  dict for {pin corners} $pins {
-    set head [tree_head [sta::sta_to_db_pin $pin]]
-    if {$head ne "" && ![catch {$head getMaster}] && [string match *lgcp* [[$head getMaster] getName]]} {
-      dict lappend times $head [dict get $corners slow]
-    }
-  }
-  set deviations {}
-  dict for {gate values} $times {
-    lappend deviations [list $gate [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]]
-  }
-  return $deviations
-}
-
-# Hang each clock gate whose registers arrive over 0.1 ns from the mean on a node of the tree above it
-# The tree builder balances a gated branch against the free tree only coarsely. At the tree of run 009 the
-# registers behind the gates of the search arrived up to 0.25 ns after the mean, and those behind the cross
-# product's gate 0.3 ns before it.
-set off {}
-foreach entry [gate_deviations] {
-  if {abs([lindex $entry 1]) > 0.1e-9} {
-    lappend off $entry
-  }
-}
-set drivers [tree_drivers]
-set inputs [slow_arrivals [lmap entry $off {string cat [[lindex $entry 0] getName] /CLK}]]
-set branches {}
-foreach entry $off input $inputs {
-  lassign $entry gate deviation
-  set pin [$gate findITerm CLK]
-  regsub -all {[][\\]} [$gate getName] _ stem
-  lappend branches [list [$gate getName]/CLK $stem $pin [expr {$input - $deviation}] [tree_head $pin] ""]
-}
-puts "Hanging [llength $branches] clock gates on other nodes of the tree"
-settle $branches
-
-lassign [::clock_arrival::measure clk_core] name pins means
-set mean [dict get $means slow]
-
-# Feed the late and early leaves of the tree from other nodes
-# A leaf whose parent net runs the length of a pin channel reaches its registers up to 0.4 ns after the
-# mean. Each leaf that is more than 0.15 ns late or early is fed from another node of its own tree.
-set arrivals {}
-dict for {pin corners} $pins {
-  dict set arrivals [sta::sta_to_db_pin $pin] [dict get $corners slow]
-}
-set late {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} {
-    continue
-  }
-  set times {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[dict exists $arrivals $iterm]} {
-      lappend times [dict get $arrivals $iterm]
-    }
-  }
-  if {![llength $times]} {
-    continue
-  }
-  set lateness [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
-  if {abs($lateness) > 0.15e-9} {
-    lappend late [list $inst $lateness]
-  }
-}
-set drivers [tree_drivers]
-set inputs [slow_arrivals [lmap leaf $late {string cat [[lindex $leaf 0] getName] /A}]]
-set branches {}
-foreach leaf $late input $inputs {
-  lassign $leaf inst lateness
-  set pin [$inst findITerm A]
-  lappend branches [list [$inst getName]/A [$inst getName] $pin [expr {$input - $lateness + 0.05e-9}] \
-    [tree_head $pin] $inst]
-}
-puts "Feeding [llength $branches] late or early leaves from other nodes"
-settle $branches
-
 # Hang each SRAM clock pin on a branch of its own from the ungated tree, so that it arrives early
-# The lead gives way where the latest register would break the skew limit, less 150 ps for routing.
+# The lead gives way where the SRAM would arrive earlier than the latest register less the skew target,
+# with 100 ps of room, since the extraction read some branches up to 0.12 ns earlier than planned.
 lassign [::clock_arrival::measure clk_core] name pins means
 set mean [dict get $means slow]
 set latest [tcl::mathfunc::max {*}[lmap corners [dict values $pins] {dict get $corners slow}]]
-set target [expr {max($mean - $::env(SRAM_CLOCK_LEAD) * 1e-9, $latest - ($::env(CLOCK_SKEW_MAX) - 0.15) * 1e-9)}]
+set target [expr {max($mean - $::env(SRAM_CLOCK_LEAD) * 1e-9, $latest - ($::env(CLOCK_SKEW_TARGET) - 0.10) * 1e-9)}]
 puts [format "Registers of clk_core at %.3f ns mean, %.3f ns latest, SRAM target %.3f ns" \
   [expr {$mean * 1e9}] [expr {$latest * 1e9}] [expr {$target * 1e9}]]
 set drivers [tree_drivers]
@@ -389,10 +275,12 @@ foreach branch [settle $branches] {
     $name [$inst getName] [expr {$time * 1e9}] [expr {($mean - $time) * 1e9}]]
 }
 
-# Legalize the branch buffers
+# Legalize the branch buffers, and balance the levels again with the SRAM branches on their taps
 join_channel_clock_cells
 evict_channel_cells
 detailed_placement
+estimate_parasitics -placement
+plan::balance_tree
 
 # Time the tree, then take port budgets from the new mean arrival
 puts "Clock nets between channels: [cross_channel_clock_nets]"

@@ -90,6 +90,18 @@ SCAN_CHAINS_CORE = 8
 SCAN_BALANCE = 0.10
 
 # Clock tree
+# clk_core is built by plan (flow/clock_plan.tcl): each regional tap drives up to this many clock gates and
+# free drivers, each trunk node up to this many branches, and a repeater stands on every this many um of trunk
+CLOCK_TAP_FANOUT = 8
+CLOCK_TRUNK_FANOUT = 4
+CLOCK_REPEATER_REACH = 600
+# Half perimeter of the box of a leaf's registers, and of a clock gate's leaves, in um
+CLOCK_LEAF_SPAN = 120
+CLOCK_GATE_SPAN = 400
+# Slew of a leaf at its registers at the slow corner, which keeps sign-off's 150 ps at the typical corner
+# with room (the typical slew is about two thirds of the slow one)
+CLOCK_LEAF_SLEW_SLOW = 0.19
+# The tree builder still builds the small trees of clk_smp and clk_ring with these
 # Leaves of at most 6 sinks leave room for two ECO flops under the fanout limit of 8
 CTS_CLUSTER_SIZE = 6
 CTS_CLUSTER_DIAMETER = 60
@@ -97,18 +109,19 @@ CTS_BUF_DISTANCE = 200
 # Clock wires on Metal3 and up have under half the resistance of the lower layers
 CLOCK_LAYERS = Metal3 Metal4 Metal5
 CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-# The trunk keeps the largest buffer, and each leaf is an sg13g2_buf_8, which can take two more flops. The tree
-# builder left to itself put sg13g2_buf_16 everywhere, with dummy loads, and half of the core's power was clock.
+# Release 1.2 built clk_core by the tree builder with a sg13g2_buf_16 trunk; the sample and ring trees now take
+# sg13g2_buf_8 at the root and trunk (flow/cts.tcl) and these leaves
 CTS_TREE_BUFFER = sg13g2_buf_16
 CTS_SINK_BUFFER = sg13g2_buf_8
 # SRAM clock pins arrive this much before the register mean
 # A lead of 0.3 ns at the tree came out as 0.34 to 0.43 ns after extraction, which with the latest
 # registers broke the skew limit at the slow corner
 SRAM_CLOCK_LEAD = 0.25
-CLOCK_INSERTION_MAX = 3.0
+CLOCK_INSERTION_MAX = 2.60
 CLOCK_SKEW_MAX = 0.6
-# The base aims 50 ps inside the limit, the room that two flops of a late change take on a leaf
-CLOCK_SKEW_TARGET = 0.55
+# The base aims 50 ps inside the skew limit of the late-change revision (0.55 ns at the slow corner), the room
+# that two flops of a late change take on a leaf
+CLOCK_SKEW_TARGET = 0.50
 # Leaves keep room for two more flops under the fanout limit of 8 after every repair stage
 LEAF_SINKS_MAX = 6
 # A margin of 0.03 ns left two paths 2 ps short after extraction (sign-off of run 007)
@@ -118,7 +131,8 @@ HOLD_MARGIN = 0.06
 ROUTE_SETUP_MARGIN = 0.3
 # Timing ECO on the extracted routed database
 ECO_SETUP_MARGIN = 0.05
-ECO_HOLD_MARGIN = 0.03
+# Hold repaired with 50 ps on the flow's own extraction: 30 ps left 4.7 ps at sign-off's fast corner (run 020)
+ECO_HOLD_MARGIN = 0.05
 # More room on Metal2 and Metal3 than usual, since the nets of the pin channels turn in the strips beside the SRAMs
 LAYER_ADJUST_METAL2 = 0.3
 LAYER_ADJUST_METAL3 = 0.3

@@ -34,13 +34,14 @@ Run  Commit      Stage        WNS (ns)         TNS (ns)    Hold (ns)  Overflow  
 020  cb61b4b     sign-off     +0.110           0.00        +0.005     0           0         45.5%  37,759
 020  cb61b4b     ECO sign-off +0.110           0.00        +0.005     0           0         45.5%  +0 (spares)
 021  3d26b2a     tree study   not timed        not timed   not timed  not routed  not run   --     --
+022  work tree   clock tree   +0.03 (est.)     0.00        +0.06      0           not run   --     --
 ===  ==========  ===========  ===============  ==========  =========  ==========  ========  =====  ==============
 
 Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`, :doc:`004_clock_tree`,
 :doc:`005_global_route_overflow`, :doc:`006_channel_routing`, :doc:`007_first_signoff`,
 :doc:`008_routed_signoff`, :doc:`009_closure`, :doc:`010_closure_clock`, :doc:`011_eco_revision`,
 :doc:`012_closure_channels`, :doc:`013_closure_sram_clock`, :doc:`014_signed_off`, :doc:`015_spares_provisional`, :doc:`016_release_1_1`, :doc:`017_power_breakdown`, :doc:`018_gated_base`,
-:doc:`019_release_1_2`, :doc:`020_release_1_2`, :doc:`021_clock_tree_1_2`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3, runs 006 to 008 the RTL of
+:doc:`019_release_1_2`, :doc:`020_release_1_2`, :doc:`021_clock_tree_1_2`, :doc:`022_clock_plan_trials`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3, runs 006 to 008 the RTL of
 commit c8e760c. Runs 006 and 007 used the flow of commit 0940e29 without the fixes that record 007 names, so their
 commit is that of the nearest committed flow. Runs 007 and 008 time the routed layout on extracted parasitics
 (sign-off's own extraction), run 006 on the global routes' estimate. The DRC column counts the kit deck's
@@ -69,4 +70,6 @@ sign-off's checks with ``--only``. Run 019 is one ``make signoff`` from a clean 
 release 1.2; its ``--record`` wrote ``runs/signoff.csv``. Run 020 is one ``make signoff`` from a clean clone of
 cb61b4b, the last commit before its record, with the flow files of a85e525: it ended with exit 0, every part
 passing, and gave the same layout and figures as run 019, so ``runs/signoff.csv`` is unchanged. Run 021 measures the clock tree of run 020's base (padding, gate and buffer stage delays, register
-clusters) with three new scripts, and builds nothing.
+clusters) with three new scripts, and builds nothing. Run 022 tries the clock tree by plan of release 1.3 at the clock tree stage on
+run 020's placement, in ten trials from the working tree whose last script is committed with its record; its row
+gives trial 9's estimate at the tree stage and the overflow of its global routing.

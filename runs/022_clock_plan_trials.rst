@@ -1,0 +1,119 @@
+Run 022: first trials of the clock tree by plan
+===============================================
+
+Release 1.3 builds the tree of ``clk_core`` from a plan (``flow/clock_plan.tcl``, called by ``flow/cts.tcl``) in
+place of the tree builder. This run tries that script at the clock tree stage, and its last version once at global
+routing, on the placed base of run 020. Nothing was detail-routed or signed off, and no figure here is a sign-off
+figure: timing is the flow's own estimate on placed wires (``estimate_parasitics -placement``, slow and fast
+corners), and power is OpenSTA's ``report_power`` at the typical corner with its default activity, in which every
+clock net toggles at its clock, gated or not.
+
+What was run
+------------
+
+Each trial ran ``flow/cts.tcl`` once from the working tree on a copy of run 020's ``5_place.odb`` (a clean clone of
+cb61b4b, RTL and placement of release 1.2), with the Makefile's exported settings, on 8 threads (trials 9 and 10 on
+7 beside each other). Trials 1 to 4 stopped on errors in the new script and are left out. The script at the end of
+trial 10 is the one committed with this record; trials 5 to 9 differ from it as the table says. Trial 9's database
+went on through ``flow/route_global.tcl``. The clock power at the tree stage comes from the new
+``scripts/clock_stage_power.tcl`` on each ``6_cts.odb``, and on run 020's own ``6_cts.odb`` for comparison.
+
+The tree of the plan
+--------------------
+
+Every register of ``clk_core`` reaches the clock through the same stages::
+
+   pin -> spine (buf_16 every 600 um) -> trunk (up to 4 branches a node, every tap at the same depth)
+       -> regional taps (up to 8 loads) -> clock gate, or a free driver for ungated registers
+       -> one stage buffer -> up to 8 leaves -> up to 8 registers a leaf (6 near the late-change units)
+
+Registers are grouped by recursive bisection of their placed positions, within one pin channel or outside all of
+them, so no clock net joins two channels. A leaf holds registers within 120 um of half perimeter, and a gate's leaves
+lie within 400 um; a bank that needs more leaves, or more room, takes clones of its gate with the same enable and
+test enable nets, placed by the part they serve. The gate drives one stage buffer beside it and never a leaf: run 021
+shows the gate's output stage to be a ``buf_1``, which puts 0.5 ns of slew on eight leaves at the slow corner.
+Free registers get a ``buf_1`` at the gate's level over a stage buffer of their own, so that both kinds of branch have
+the same stages. After legalization each level is sized to balance the arrivals at its loads at the slow corner,
+from the taps down (``plan::balance``): every cell allowed to a level is tried on the whole level at once, and each
+driver takes the cell that brings its loads nearest to the level's target (the latest arrival that 98% of the level
+reach with their fastest cells), within a slew limit. SRAM clock pins hang on a branch from a regional tap or free
+driver whose arrival suits them, no earlier than the latest register less 0.40 ns, and the levels are balanced again
+with those branches on.
+
+Trials at the clock tree stage
+------------------------------
+
+Arrivals of ``clk_core`` at its 6,767 registers at the slow corner, after the stage's repair, and the setup and hold
+slack that the stage reports at the end (flow estimate, both corners loaded):
+
+=====  ==========================================================  =================  ========  ======  ======
+Trial  Script                                                      Arrivals (ns)      Spread    Setup   Hold
+=====  ==========================================================  =================  ========  ======  ======
+5      gate drives 8 leaves; spans 200 / 500 um                    1.697 to 2.868     1.171     --      --
+6      spans 120 / 400 um; leaves sized for slew                   1.676 to 2.726     1.050     -0.02   +0.06
+7      a stage buffer under each gate and free driver              1.700 to 2.278     0.578     -0.36   +0.06
+8      SRAM branches off the spine and trunk; balance again        1.677 to 2.164     0.487     +0.01   +0.06
+9      wires estimated again after each trial swap                 1.677 to 2.247     0.570     +0.03   +0.06
+10     taps and free drivers may take ``buf_1``; stages ``buf_2``  1.789 to 2.234     0.445     -0.00   +0.06
+=====  ==========================================================  =================  ========  ======  ======
+
+Run 020's tree at the same stage read 2.290 to 2.697 ns (spread 0.407 ns) and +0.05 ns of setup, so the plan's tree
+is 0.46 ns shorter in trial 10 and, so far, 0.04 ns wider (0.233 against 0.193 ns at the fast corner).
+
+Causes found on the way, each with its fix in the next trial:
+
+- Trial 5: a clock gate drove eight leaves spread over up to 760 um, 1.03 ns of slew at the leaves' inputs
+  (``u_ring.g_pair_write[1]``), and the first span limits (80 um a leaf) gave 1,860 leaves and 273 clones. The
+  spans went to 120 and 400 um (1,381 leaves, 85 clones).
+- Trial 6: the leaf sizing put ``buf_16`` leaves under gates for their register slew, and the gate of ``u_mixer``
+  then took 1.07 ns into eight of them (1.29 ns of slew). Each gate now drives one stage buffer, and leaves near the
+  late-change units stay ``buf_8``.
+- Trial 7: every register arrived 0.25 ns later after the SRAM branches were hung, since branches of up to 1,000 um
+  hung on the spine and the top of the trunk. SRAM branches now hang only from taps and free drivers.
+- Trials 8 and 9: the balance read arrivals 0.24 ns early, since ``replace_cell`` drops the estimated wires of the
+  nets that it touches. The wires are now estimated again after each swap, which gave trial 9 its true spread.
+- Trial 10: allowing slower cells on the taps, free drivers and stages took the spread from 0.570 to 0.445 ns.
+
+The spread left comes from above the taps: the taps' loads arrive between 1.168 and 1.487 ns even with the taps
+sized, because the trunk's branches differ in length and repeaters. The levels below the taps follow from there,
+and the early tail (1.79 ns) lies under the earliest taps. The next step is to balance the trunk itself, by sizing
+its nodes and by joining each tap to the trunk node whose arrival suits it, before the taps are balanced.
+
+Power at the clock tree stage
+-----------------------------
+
+``scripts/clock_stage_power.tcl``, typical corner, OpenSTA's default activity (every clock net toggling at its clock,
+gated branches included, so this overstates the clock on the workload in both trees alike):
+
+===================  =============  ==========================================================  =========
+Tree                 Clock group    Clock cells                                                 Gates
+===================  =============  ==========================================================  =========
+run 020              36.8 mW        1,655 ``buf_16``, 724 ``buf_8``                             148
+trial 8              19.4 mW        168 ``buf_16``, 1,080 ``buf_8``, 246 ``buf_4``, 370          233
+                                    ``buf_2``, 10 ``buf_1``
+trial 9              19.3 mW        163 ``buf_16``, 1,065 ``buf_8``, 278 ``buf_4``, 372          233
+                                    ``buf_2``, 1 ``buf_1``
+trial 10             19.3 mW        116 ``buf_16``, 1,147 ``buf_8``, 282 ``buf_4``, 326          233
+                                    ``buf_2``, 5 ``buf_1``
+===================  =============  ==========================================================  =========
+
+The other groups move by under 1.5 mW. The clock cells include the trees of ``clk_smp`` and ``clk_ring``, which the
+tree builder still makes (about 57 buffers). The clock group falls by 47%. Sign-off's figure on the locked workload
+for run 020 is 37.96 mW in all, 18.07 mW of it clock; what the plan's tree gives there is not known until a routed
+run, and the limit is 35.0 mW.
+
+Global routing of trial 9
+-------------------------
+
+``flow/route_global.tcl`` on trial 9's database: 0 overflow (14.5% of the routing resource used). The stage read
+-0.62 ns of setup and -0.14 ns of hold before its repair; its figures after repair are in the trial's log, which was
+not read in full before this record.
+
+Open
+----
+
+- The register spread at the slow corner is 0.445 ns at the clock tree stage, against the aim of 0.50 ns for the
+  skew at sign-off with the SRAMs at up to 0.45 ns before the latest register; it needs the trunk balanced first.
+- The gates' clone count (85 clones on 148 gates in trials 6 to 10) is not yet in the specification, and no
+  ``equiv``, gate-level bench or scan flush has run on a netlist with clones.
+- Nothing was detail-routed, extracted or signed off with this tree.

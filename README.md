@@ -13,6 +13,31 @@ The picture is the routed base of release 1.2 (runs 019 and 020 give the same la
 score RAMs in the east column, context and cross-product RAMs along the south. Each facing pair of SRAMs shares a
 pin channel that holds its own registers.
 
+## Release 1.3 (open)
+
+Release 1.3 rebuilds the tree of `clk_core` from a plan, to bring the power on the workload to at most 35.0 mW in
+both revisions (the limit in `signoff/acr.limits.toml` now), the insertion at the slow corner to at most 2.60 ns, the
+skew to 0.50 ns (0.55 ns in the ECO revision) and the hold at the fast corner to 20 ps, with the RTL, the outline,
+the pins, the spares and the other targets of 1.2 kept. It is not signed off: no routed run of it exists yet, and
+`make signoff` on this commit fails on power until one does (release 1.2 drew 37.96 mW).
+
+- Run 021 (record `runs/021_clock_tree_1_2.rst`) measures the 1.2 tree: 10.8 pF and 1.79 mW of padding, 30.3 pF
+  in the `buf_16` stages inside the gated subtrees, a clock gate whose output stage is a `buf_1` (0.34 ns later
+  than a `buf_8` into four leaves at the slow corner), and the register clusters by pin channel and region.
+- `flow/clock_plan.tcl` builds the tree: a spine and trunk from the pin to regional taps at the register clusters,
+  each gate (with clones where its bank needs more than 8 leaves or more room) over one stage buffer and up to 8
+  leaves, a `buf_1` at the gates' level for the free registers, no delay chains, SRAM branches from the taps, and
+  each level sized to balance its loads. Run 022 (record `runs/022_clock_plan_trials.rst`) tried it at the clock
+  tree stage on run 020's placement: in its last trial, insertion 2.23 ns at the slow corner against 2.70 ns for
+  the 1.2 tree at the same stage, the clock group of the stage's power estimate 19.3 mW against 36.8 mW, and a
+  register spread of 0.445 ns against 0.407 ns, which comes from the trunk and is the next fix. Global routing of
+  an earlier trial had no overflow.
+- Open: the trunk's balance, the clone count in the specification, a routed and extracted run of both revisions,
+  and its sign-off.
+
+Release 1.2 is rebuilt from commit 3d26b2a (its flow files are those of a85e525), under the limits of its time
+(power at most 46.0 mW).
+
 ## Release 1.2
 
 Release 1.2 recovers power on the workload with the function at the ports, the outline, the pins and the targets of
@@ -78,6 +103,9 @@ To rebuild release 1.0, check out commit 4c38120 in a clone of its own (`git wor
 link its `build/` to an empty folder, and run `make signoff` there.
 
 ## Targets and results
+
+The figures are release 1.2's, runs 019 and 020, against the targets under which it was signed off; release 1.3
+holds power to 35.0 mW, insertion to 2.60 ns and skew to 0.50 ns (0.55 ns ECO), and has no figures yet.
 
 | Target | Specification | Base, runs 019 and 020 | ECO revision, runs 019 and 020 |
 |---|---|---|---|
