@@ -14,7 +14,8 @@ What was run
 Each trial ran ``flow/cts.tcl`` once from the working tree on a copy of run 020's ``5_place.odb`` (a clean clone of
 cb61b4b, RTL and placement of release 1.2), with the Makefile's exported settings, on 8 threads (trials 9 and 10 on
 7 beside each other). Trials 1 to 4 stopped on errors in the new script and are left out. The script at the end of
-trial 10 is the one committed with this record; trials 5 to 9 differ from it as the table says. Trial 9's database
+trial 10 is the one committed with this record; trials 5 to 9 differ from it as the table says, and trial 11 tried
+one more change that was not kept. Trial 9's database
 went on through ``flow/route_global.tcl``. The clock power at the tree stage comes from the new
 ``scripts/clock_stage_power.tcl`` on each ``6_cts.odb``, and on run 020's own ``6_cts.odb`` for comparison.
 
@@ -55,6 +56,7 @@ Trial  Script                                                      Arrivals (ns)
 8      SRAM branches off the spine and trunk; balance again        1.677 to 2.164     0.487     +0.01   +0.06
 9      wires estimated again after each trial swap                 1.677 to 2.247     0.570     +0.03   +0.06
 10     taps and free drivers may take ``buf_1``; stages ``buf_2``  1.789 to 2.234     0.445     -0.00   +0.06
+11     trunk nodes over the taps sized too (not kept)               1.902 to 2.481     0.579     -0.06   +0.05
 =====  ==========================================================  =================  ========  ======  ======
 
 Run 020's tree at the same stage read 2.290 to 2.697 ns (spread 0.407 ns) and +0.05 ns of setup, so the plan's tree
@@ -73,11 +75,16 @@ Causes found on the way, each with its fix in the next trial:
 - Trials 8 and 9: the balance read arrivals 0.24 ns early, since ``replace_cell`` drops the estimated wires of the
   nets that it touches. The wires are now estimated again after each swap, which gave trial 9 its true spread.
 - Trial 10: allowing slower cells on the taps, free drivers and stages took the spread from 0.570 to 0.445 ns.
+- Trial 11 (not kept): sizing the trunk nodes over the taps as a level of their own left their loads 0.53 to
+  0.62 ns apart, since the spread lies higher in the trunk, and the second balance after the SRAM branches then
+  aimed later. It ended at 1.902 to 2.481 ns (0.579 ns) with a mean 0.20 ns later than trial 10 and -0.06 ns of
+  setup, so the script went back to trial 10's.
 
 The spread left comes from above the taps: the taps' loads arrive between 1.168 and 1.487 ns even with the taps
 sized, because the trunk's branches differ in length and repeaters. The levels below the taps follow from there,
-and the early tail (1.79 ns) lies under the earliest taps. The next step is to balance the trunk itself, by sizing
-its nodes and by joining each tap to the trunk node whose arrival suits it, before the taps are balanced.
+and the early tail (1.79 ns) lies under the earliest taps. Sizing alone does not mend it (trial 11). The next step is
+a trunk built balanced: branches of equal length from each node (an H-tree over the tap regions, with the taps
+joined to its ends), or each tap joined to the trunk node whose arrival suits it, before the taps are balanced.
 
 Power at the clock tree stage
 -----------------------------
