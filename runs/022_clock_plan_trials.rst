@@ -56,7 +56,7 @@ Trial  Script                                                      Arrivals (ns)
 8      SRAM branches off the spine and trunk; balance again        1.677 to 2.164     0.487     +0.01   +0.06
 9      wires estimated again after each trial swap                 1.677 to 2.247     0.570     +0.03   +0.06
 10     taps and free drivers may take ``buf_1``; stages ``buf_2``  1.789 to 2.234     0.445     -0.00   +0.06
-11     trunk nodes over the taps sized too (not kept)               1.902 to 2.481     0.579     -0.06   +0.05
+11     trunk nodes over the taps sized too (not kept)              1.902 to 2.481     0.579     -0.06   +0.05
 =====  ==========================================================  =================  ========  ======  ======
 
 Run 020's tree at the same stage read 2.290 to 2.697 ns (spread 0.407 ns) and +0.05 ns of setup, so the plan's tree
