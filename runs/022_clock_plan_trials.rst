@@ -109,12 +109,13 @@ tree builder still makes (about 57 buffers). The clock group falls by 47%. Sign-
 for run 020 is 37.96 mW in all, 18.07 mW of it clock; what the plan's tree gives there is not known until a routed
 run, and the limit is 35.0 mW.
 
-Global routing of trial 9
--------------------------
+Global routing
+--------------
 
-``flow/route_global.tcl`` on trial 9's database: 0 overflow (14.5% of the routing resource used). The stage read
--0.62 ns of setup and -0.14 ns of hold before its repair; its figures after repair are in the trial's log, which was
-not read in full before this record.
+``flow/route_global.tcl`` on the databases of trials 9 and 10: 0 overflow in both (14.5% of the routing resource
+used). Trial 9 read -0.62 ns of setup and -0.14 ns of hold at global routing before the stage's repair and +0.11 ns
+and +0.06 ns after it, against +0.30 ns and +0.06 ns for run 020's own global routing. Trial 10 read -0.65 and
+-0.09 ns before repair; its figures after repair were not read before this record.
 
 Open
 ----

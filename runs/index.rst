@@ -5,37 +5,37 @@ Each row is a run that decided something. Timing is at the slow corner (1.08 V, 
 0.26 ns setup uncertainty, in mode ``func`` unless stated. Before the clock tree the clocks are ideal, so hold
 figures there only show what the tree and repair must fix. Cells are counted without buffers and ties.
 
-===  ==========  ===========  ===============  ==========  =========  ==========  ========  =====  ==============
-Run  Commit      Stage        WNS (ns)         TNS (ns)    Hold (ns)  Overflow    DRC       Util.  Cells
-===  ==========  ===========  ===============  ==========  =========  ==========  ========  =====  ==============
-001  32661f1     synthesis    not timed        not timed   not timed  not routed  not run   --     42,157 (TAPS 10)
-002  bd72785     synthesis    not timed        not timed   not timed  not routed  not run   --     38,771 (TAPS 6)
-003  bd72785     placement    +0.01            0.00        -0.58      not routed  not run   46.0%  38,771
-004  fac9797     clock tree   -0.03            -0.03       +0.03      not routed  not run   --     --
-005  fac9797     global rte   not timed        not timed   not timed  21,636      not run   --     --
-006  0940e29     global rte   +0.06            0.00        -0.01      0           not run   46.0%  40,406
-007  0940e29     sign-off     -1.007           -5.231      -0.002     0           3,558     46.0%  40,406
-008  0940e29     sign-off     -1.209           -2.691      -0.002     0           not run   46.0%  40,458
-009  452ed08     sign-off     -0.192           -0.596      +0.048     0           3         46.0%  40,464
-010  f715f4f     sign-off     +0.097           0.00        +0.049     0           3         46.0%  40,464
-011  e5994f0     ECO sign-off -0.780           -1.556      +0.048     0           3         46.0%  +45
-012  22e8c1d     sign-off     +0.249           0.00        +0.045     0           0         46.0%  40,464
-012  7f56c12     ECO sign-off -0.664           not read    +0.045     0           not read  46.0%  +68
-013  8225f80     sign-off     +0.023           0.00        -0.044     0           0         46.0%  40,464
-013  8225f80     ECO sign-off +0.023           0.00        -0.044     0           0         46.0%  +61
-014  938f0da     sign-off     +0.080           0.00        +0.036     0           0         46.0%  40,464
-014  938f0da     ECO sign-off +0.080           0.00        +0.035     0           0         46.0%  +60
-016  1f9c839     sign-off     +0.007           0.00        +0.044     0           0         46.0%  40,452
-016  1f9c839     ECO sign-off +0.007           0.00        +0.044     0           0         46.0%  +0 (spares)
-017  1f9c839     power split  +0.007           0.00        +0.044     0           not run   46.0%  40,452
-018  b60815a     layout       +0.067           0.00        +0.054     0           not run   45.5%  37,483
-019  a85e525     sign-off     +0.110           0.00        +0.005     0           0         45.5%  37,759
-019  a85e525     ECO sign-off +0.110           0.00        +0.005     0           0         45.5%  +0 (spares)
-020  cb61b4b     sign-off     +0.110           0.00        +0.005     0           0         45.5%  37,759
-020  cb61b4b     ECO sign-off +0.110           0.00        +0.005     0           0         45.5%  +0 (spares)
-021  3d26b2a     tree study   not timed        not timed   not timed  not routed  not run   --     --
-022  work tree   clock tree   +0.03 (est.)     0.00        +0.06      0           not run   --     --
-===  ==========  ===========  ===============  ==========  =========  ==========  ========  =====  ==============
+===  ==========  ============  ===============  ==========  =========  ==========  ========  =====  ==============
+Run  Commit      Stage         WNS (ns)         TNS (ns)    Hold (ns)  Overflow    DRC       Util.  Cells
+===  ==========  ============  ===============  ==========  =========  ==========  ========  =====  ==============
+001  32661f1     synthesis     not timed        not timed   not timed  not routed  not run   --     42,157 (TAPS 10)
+002  bd72785     synthesis     not timed        not timed   not timed  not routed  not run   --     38,771 (TAPS 6)
+003  bd72785     placement     +0.01            0.00        -0.58      not routed  not run   46.0%  38,771
+004  fac9797     clock tree    -0.03            -0.03       +0.03      not routed  not run   --     --
+005  fac9797     global rte    not timed        not timed   not timed  21,636      not run   --     --
+006  0940e29     global rte    +0.06            0.00        -0.01      0           not run   46.0%  40,406
+007  0940e29     sign-off      -1.007           -5.231      -0.002     0           3,558     46.0%  40,406
+008  0940e29     sign-off      -1.209           -2.691      -0.002     0           not run   46.0%  40,458
+009  452ed08     sign-off      -0.192           -0.596      +0.048     0           3         46.0%  40,464
+010  f715f4f     sign-off      +0.097           0.00        +0.049     0           3         46.0%  40,464
+011  e5994f0     ECO sign-off  -0.780           -1.556      +0.048     0           3         46.0%  +45
+012  22e8c1d     sign-off      +0.249           0.00        +0.045     0           0         46.0%  40,464
+012  7f56c12     ECO sign-off  -0.664           not read    +0.045     0           not read  46.0%  +68
+013  8225f80     sign-off      +0.023           0.00        -0.044     0           0         46.0%  40,464
+013  8225f80     ECO sign-off  +0.023           0.00        -0.044     0           0         46.0%  +61
+014  938f0da     sign-off      +0.080           0.00        +0.036     0           0         46.0%  40,464
+014  938f0da     ECO sign-off  +0.080           0.00        +0.035     0           0         46.0%  +60
+016  1f9c839     sign-off      +0.007           0.00        +0.044     0           0         46.0%  40,452
+016  1f9c839     ECO sign-off  +0.007           0.00        +0.044     0           0         46.0%  +0 (spares)
+017  1f9c839     power split   +0.007           0.00        +0.044     0           not run   46.0%  40,452
+018  b60815a     layout        +0.067           0.00        +0.054     0           not run   45.5%  37,483
+019  a85e525     sign-off      +0.110           0.00        +0.005     0           0         45.5%  37,759
+019  a85e525     ECO sign-off  +0.110           0.00        +0.005     0           0         45.5%  +0 (spares)
+020  cb61b4b     sign-off      +0.110           0.00        +0.005     0           0         45.5%  37,759
+020  cb61b4b     ECO sign-off  +0.110           0.00        +0.005     0           0         45.5%  +0 (spares)
+021  3d26b2a     tree study    not timed        not timed   not timed  not routed  not run   --     --
+022  e62e57a     clock tree    -0.00 (est.)     -0.01       +0.06      0           not run   --     --
+===  ==========  ============  ===============  ==========  =========  ==========  ========  =====  ==============
 
 Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`, :doc:`004_clock_tree`,
 :doc:`005_global_route_overflow`, :doc:`006_channel_routing`, :doc:`007_first_signoff`,
@@ -72,4 +72,4 @@ cb61b4b, the last commit before its record, with the flow files of a85e525: it e
 passing, and gave the same layout and figures as run 019, so ``runs/signoff.csv`` is unchanged. Run 021 measures the clock tree of run 020's base (padding, gate and buffer stage delays, register
 clusters) with three new scripts, and builds nothing. Run 022 tries the clock tree by plan of release 1.3 at the clock tree stage on
 run 020's placement, in ten trials from the working tree whose last script is committed with its record; its row
-gives trial 9's estimate at the tree stage and the overflow of its global routing.
+gives trial 10's estimate at the tree stage (the script of e62e57a) and the overflow of its global routing.

@@ -31,7 +31,7 @@ the pins, the spares and the other targets of 1.2 kept. It is not signed off: no
   tree stage on run 020's placement: in its last trial, insertion 2.23 ns at the slow corner against 2.70 ns for
   the 1.2 tree at the same stage, the clock group of the stage's power estimate 19.3 mW against 36.8 mW, and a
   register spread of 0.445 ns against 0.407 ns, which comes from the trunk and is the next fix. Global routing of
-  an earlier trial had no overflow.
+  trials 9 and 10 had no overflow.
 - Open: the trunk's balance, the clone count in the specification, a routed and extracted run of both revisions,
   and its sign-off.
 
