@@ -28,7 +28,7 @@ the pins, the spares and the other targets of 1.2 kept. It is not signed off: no
   each gate (with clones where its bank needs more than 8 leaves or more room) over one stage buffer and up to 8
   leaves, a `buf_1` at the gates' level for the free registers, no delay chains, SRAM branches from the taps, and
   each level sized to balance its loads. Run 022 (record `runs/022_clock_plan_trials.rst`) tried it at the clock
-  tree stage on run 020's placement: in its last trial, insertion 2.23 ns at the slow corner against 2.70 ns for
+  tree stage on run 020's placement: in trial 10, whose script is committed, insertion 2.23 ns at the slow corner against 2.70 ns for
   the 1.2 tree at the same stage, the clock group of the stage's power estimate 19.3 mW against 36.8 mW, and a
   register spread of 0.445 ns against 0.407 ns, which comes from the trunk and is the next fix. Global routing of
   trials 9 and 10 had no overflow.
