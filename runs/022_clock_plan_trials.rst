@@ -115,7 +115,7 @@ Global routing
 ``flow/route_global.tcl`` on the databases of trials 9 and 10: 0 overflow in both (14.5% of the routing resource
 used). Trial 9 read -0.62 ns of setup and -0.14 ns of hold at global routing before the stage's repair and +0.11 ns
 and +0.06 ns after it, against +0.30 ns and +0.06 ns for run 020's own global routing. Trial 10 read -0.65 and
--0.09 ns before repair; its figures after repair were not read before this record.
+-0.09 ns before repair and +0.25 ns and +0.06 ns after it.
 
 Open
 ----
