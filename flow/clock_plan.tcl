@@ -267,11 +267,14 @@ proc plan::drive {nodes channels fanout tag {master ""}} {
   return $drivers
 }
 
-# Join a driver to its loads by repeaters where the wire would be longer than reach um
+# Points of a path from a driver to a load for count repeaters, evenly spaced along it; with no count given,
+# as many as keep each wire within reach um
 # The path runs upright from the driver, then across, the way the 1.2 branches ran.
-proc plan::repeat {driver_x driver_y load_x load_y reach tag} {
+proc plan::repeat {driver_x driver_y load_x load_y reach tag {count ""}} {
   set length [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
-  set count [expr {int(ceil(double($length) / $::plan::micron / $reach)) - 1}]
+  if {$count eq ""} {
+    set count [expr {int(ceil(double($length) / $::plan::micron / $reach)) - 1}]
+  }
   set points {}
   for {set index 1} {$index <= $count} {incr index} {
     set along [expr {double($index) / ($count + 1) * $length}]
@@ -285,31 +288,63 @@ proc plan::repeat {driver_x driver_y load_x load_y reach tag} {
   return $points
 }
 
-# Build the trunk over the taps: every tap at the same depth, at most fanout branches a node, each node at
-# the mean of its branches' heads, and repeaters on any branch longer than reach um. Returns the top node.
-proc plan::trunk {taps fanout reach {depth 0}} {
-  if {!$depth} {
-    set depth 1
-    while {pow($fanout, $depth) < [llength $taps]} {
-      incr depth
-    }
-  }
+# Shape of the trunk over the taps: every tap at the same depth, at most fanout branches a node, each node at
+# the mean of its branches' heads. Returns {x y depth children}, where a child is a tap {inst x y} at depth 1
+# or a shape of its own.
+proc plan::trunk_shape {taps fanout depth} {
   if {$depth == 1} {
     set children $taps
   } else {
     set children {}
     foreach part [plan::split_into $taps [expr {min($fanout, [llength $taps])}]] {
-      lappend children [plan::trunk $part $fanout $reach [expr {$depth - 1}]]
+      lappend children [plan::trunk_shape $part $fanout [expr {$depth - 1}]]
     }
   }
-  lassign [plan::mean $children] x y
+  set heads [lmap child $children {
+    expr {$depth == 1 ? [lrange $child 1 2] : [lrange $child 0 1]}
+  }]
+  set sum_x 0
+  set sum_y 0
+  foreach head $heads {
+    incr sum_x [lindex $head 0]
+    incr sum_y [lindex $head 1]
+  }
+  return [list [expr {$sum_x / [llength $heads]}] [expr {$sum_y / [llength $heads]}] $depth $children]
+}
 
-  # Each long branch gets its own chain of repeaters from the node
+# Longest branch at each depth of a trunk shape, in database units, into the dict named
+proc plan::trunk_reach {shape longest_name} {
+  upvar $longest_name longest
+  lassign $shape x y depth children
+  foreach child $children {
+    if {$depth == 1} {
+      lassign $child inst child_x child_y
+    } else {
+      lassign $child child_x child_y
+      plan::trunk_reach $child longest
+    }
+    set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
+    if {![dict exists $longest $depth] || $length > [dict get $longest $depth]} {
+      dict set longest $depth $length
+    }
+  }
+}
+
+# Build a trunk shape: every branch of one depth carries the same number of repeaters, as many as the longest
+# branch of that depth needs to keep each wire within reach um, so that every tap sees the same stages from
+# the top. Returns the node {inst x y}.
+proc plan::trunk_make {shape repeaters} {
+  lassign $shape x y depth children
   set heads {}
   foreach child $children {
-    lassign $child inst child_x child_y
-    set next $inst
-    foreach point [lreverse [plan::repeat $x $y $child_x $child_y $reach trunk]] {
+    if {$depth == 1} {
+      lassign $child inst child_x child_y
+      set next $inst
+    } else {
+      set node [plan::trunk_make $child $repeaters]
+      lassign $node next child_x child_y
+    }
+    foreach point [lreverse [plan::repeat $x $y $child_x $child_y 0 trunk [dict get $repeaters $depth]]] {
       lassign $point px py
       set repeater [plan::new_buffer sg13g2_buf_16 clkbuf_trunk_[incr ::plan::count] $px $py]
       plan::attach [list [plan::input_of $next]] [plan::output_of $repeater]
@@ -325,6 +360,26 @@ proc plan::trunk {taps fanout reach {depth 0}} {
   set node [plan::new_buffer $cell clkbuf_trunk_[incr ::plan::count] $x $y]
   plan::attach [lmap item $heads {plan::input_of [lindex $item 0]}] [plan::output_of $node]
   return [list $node $x $y]
+}
+
+# Build the trunk over the taps and return its top node {inst x y}
+# In run 022 (trial 10) each branch took repeaters by its own length, so the taps' inputs lay one to three
+# buf_16 stages from the top and arrived 0.3 ns apart, which no sizing below the taps made good.
+proc plan::trunk {taps fanout reach} {
+  set depth 1
+  while {pow($fanout, $depth) < [llength $taps]} {
+    incr depth
+  }
+  set shape [plan::trunk_shape $taps $fanout $depth]
+  set longest [dict create]
+  plan::trunk_reach $shape longest
+  set repeaters [dict create]
+  dict for {level length} $longest {
+    dict set repeaters $level [expr {max(0, int(ceil(double($length) / $::plan::micron / $reach)) - 1)}]
+    puts [format "Trunk depth %d: longest branch %.0f um, %d repeaters on every branch" $level \
+      [expr {double($length) / $::plan::micron}] [dict get $repeaters $level]]
+  }
+  return [plan::trunk_make $shape $repeaters]
 }
 
 # The whole tree of clk_core from its pin; the SRAM clock pins must be off the net already
@@ -486,33 +541,105 @@ proc plan::balance {choices slew_max label} {
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $sizes]
 }
 
-# Balance the levels of the tree from the taps down, after the tree is placed and its wires estimated
-proc plan::balance_tree {} {
+# The drivers of each level of the tree with the cells allowed to each: a dict from taps, free, stages and
+# leaves to a dict from each driver to its cells
+proc plan::levels {} {
   set block [ord::get_db_block]
-  set taps [dict create]
-  set free [dict create]
-  set stages [dict create]
-  set leaves [dict create]
+  set levels [dict create taps {} free {} stages {} leaves {}]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match clkbuf_tap_* $name]} {
-      dict set taps $inst {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+      dict set levels taps $inst {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     } elseif {[string match clkbuf_free_* $name]} {
-      dict set free $inst {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+      dict set levels free $inst {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
     } elseif {[string match clkbuf_stage_* $name]} {
-      dict set stages $inst {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+      dict set levels stages $inst {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     } elseif {[string match clkbuf_leaf_gated_* $name] || [string match clkbuf_leaf_free_* $name]} {
       if {[[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16} && [plan::near_units $inst]} {
-        dict set leaves $inst {sg13g2_buf_8}
+        dict set levels leaves $inst {sg13g2_buf_8}
       } else {
-        dict set leaves $inst {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        dict set levels leaves $inst {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
       }
     }
   }
-  plan::balance $taps 0.45 "regional taps"
-  plan::balance $free 0.45 "free drivers at the gates' level"
-  plan::balance $stages 0.30 "stages below the gates' level"
-  plan::balance $leaves $::env(CLOCK_LEAF_SLEW_SLOW) "leaves"
+  return $levels
+}
+
+# Balance the levels of the tree from the taps down, after the tree is placed and its wires estimated
+proc plan::balance_tree {} {
+  set levels [plan::levels]
+  plan::balance [dict get $levels taps] 0.45 "regional taps"
+  plan::balance [dict get $levels free] 0.45 "free drivers at the gates' level"
+  plan::balance [dict get $levels stages] 0.30 "stages below the gates' level"
+  plan::balance [dict get $levels leaves] $::env(CLOCK_LEAF_SLEW_SLOW) "leaves"
+}
+
+# Latest arrival at the slow corner over the pins given, in ns
+proc plan::latest {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set time [plan::arrival $pin]
+    if {$time ne "" && $time > $latest} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+
+# Bring each SRAM clock pin to the target ns at the slow corner by the size of the last buffer of its branch
+# A branch hangs from the driver whose arrival suits it best, but where every driver near the macro is early
+# the branch is early too (in trial 15 of run 022 the ring banks came 0.63 ns before the latest register).
+# The last buffer, beside the pin, takes the cell whose arrival comes nearest the target, and no cell that
+# brings the pin more than 50 ps before it where another does not.
+proc plan::align_srams {target} {
+  set block [ord::get_db_block]
+  set cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [[$inst findITerm A_CLK] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      error "[$inst getName]/A_CLK is not driven by a buffer of its branch"
+    }
+    lappend branches [list $driver [get_pins [$inst getName]/A_CLK]]
+  }
+  set table [dict create]
+  foreach cell $cells {
+    foreach branch $branches {
+      replace_cell [get_cells [[lindex $branch 0] getName]] $cell
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    foreach branch $branches {
+      dict set table [[lindex $branch 0] getName] $cell [plan::arrival [lindex $branch 1]]
+    }
+  }
+  foreach branch $branches {
+    lassign $branch driver pin
+    set best ""
+    dict for {cell time} [dict get $table [$driver getName]] {
+      set cost [expr {abs($time - $target) + ($time < $target - 0.05 ? 1.0 : 0.0)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $cell]
+      }
+    }
+    replace_cell [get_cells [$driver getName]] [lindex $best 1]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach branch $branches {
+    lassign $branch driver pin
+    puts [format "SRAM clock %s at %.3f ns on %s (%s), target %.3f ns" [get_full_name $pin] \
+      [plan::arrival $pin] [$driver getName] [[$driver getMaster] getName] $target]
+  }
 }
 
 # A leaf that clocks a register of the units that take late changes

@@ -282,6 +282,11 @@ detailed_placement
 estimate_parasitics -placement
 plan::balance_tree
 
+# Bring each SRAM clock pin to the latest register less the skew target and 100 ps of room, by the size of
+# the last buffer of its branch
+sta::worst_slack_cmd max
+plan::align_srams [expr {[plan::latest [all_registers -clock_pins]] - $::env(CLOCK_SKEW_TARGET) + 0.10}]
+
 # Time the tree, then take port budgets from the new mean arrival
 puts "Clock nets between channels: [cross_channel_clock_nets]"
 foreach clock {clk_core clk_smp clk_ring} {
