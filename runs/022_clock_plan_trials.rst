@@ -2,7 +2,7 @@ Run 022: first trials of the clock tree by plan
 ===============================================
 
 Release 1.3 builds the tree of ``clk_core`` from a plan (``flow/clock_plan.tcl``, called by ``flow/cts.tcl``) in
-place of the tree builder. This run tries that script at the clock tree stage, and its last version once at global
+place of the tree builder. This run tries that script at the clock tree stage, and trials 9, 10 and 16 also at global
 routing, on the placed base of run 020. Nothing was detail-routed or signed off, and no figure here is a sign-off
 figure: timing is the flow's own estimate on placed wires (``estimate_parasitics -placement``, slow and fast
 corners), and power is OpenSTA's ``report_power`` at the typical corner with its default activity, in which every
@@ -14,8 +14,9 @@ What was run
 Each trial ran ``flow/cts.tcl`` once from the working tree on a copy of run 020's ``5_place.odb`` (a clean clone of
 cb61b4b, RTL and placement of release 1.2), with the Makefile's exported settings, on 8 threads (trials 9 and 10 on
 7 beside each other). Trials 1 to 4 stopped on errors in the new script and are left out. The script at the end of
-trial 10 is the one committed with this record; trials 5 to 9 differ from it as the table says, and trial 11 tried
-one more change that was not kept. Trial 9's database
+trial 10 was committed as e62e57a; trials 5 to 9 differ from it as the table says, and trial 11 tried one more
+change that was not kept. Trials 12 to 18 (below) changed the trunk and the SRAM branches, and trial 16's script is
+committed as 3327e4b. Trial 9's database
 went on through ``flow/route_global.tcl``. The clock power at the tree stage comes from the new
 ``scripts/clock_stage_power.tcl`` on each ``6_cts.odb``, and on run 020's own ``6_cts.odb`` for comparison.
 
@@ -86,6 +87,66 @@ and the early tail (1.79 ns) lies under the earliest taps. Sizing alone does not
 a trunk built balanced: branches of equal length from each node (an H-tree over the tap regions, with the taps
 joined to its ends), or each tap joined to the trunk node whose arrival suits it, before the taps are balanced.
 
+Trials 12 to 18: the trunk and the SRAM branches
+-------------------------------------------------
+
+Trials 12 to 18 ran the same way, on 3 or 4 threads beside other runs. The spread now counts every sink of
+``clk_core``, the 12 SRAM clock pins included, as the clock report does; the SRAM arrivals are the script's own
+report at the end of the tree (``Clocked`` lines, or ``SRAM clock`` lines where the branches are sized).
+
+=====  ===================================================  ===============  ===============  ======  ======  ======
+Trial  Script                                               Registers (ns)   SRAMs (ns)       Spread  Setup   Hold
+=====  ===================================================  ===============  ===============  ======  ======  ======
+12     every trunk branch of a depth carries the same       1.914 to 2.284   1.826 to 1.930   0.459   -0.19   +0.05
+       number of repeaters
+13     12, and ``buf_1`` allowed on stages and leaves       1.968 to 2.306   1.755 to 1.937   0.551   -0.19   +0.05
+14     13 without ``buf_1`` leaves, and each level's        1.998 to 2.348   1.755 to 1.937   0.593   -0.09   +0.06
+       subtrees aligned on the latest register
+15     14, aligned again from its tables, and SRAM          1.998 to 2.404   1.771 to 2.124   0.633   --      --
+       branches sized
+16     12 and SRAM branches sized (committed)               1.868 to 2.279   1.874 to 1.962   0.411   -0.19   +0.05
+17     15 with the first alignment 0.10 ns below the        1.898 to 2.285   1.868 to 2.140   0.417   -0.62   +0.06
+       latest register
+18     16, with an arrival past a level's target counted    1.865 to 2.268   1.782 to 2.193   0.486   --      --
+       three times, ``buf_1`` stages and a third balance
+=====  ===================================================  ===============  ===============  ======  ======  ======
+
+Trial 15 stopped at its end on an error, because the script was edited while it ran, and trial 18 was stopped
+during the stage's repair; their figures are those of the tree before repair, and they have no slack.
+
+What each trial showed:
+
+- Trial 12: the taps' inputs arrive within 4 ps of each other (0.797 to 0.801 ns; 0.3 ns apart in trial 10), and
+  the taps' loads within 0.17 ns (0.32 ns in trial 10). The trunk has one repeater on every branch into a tap and
+  on every branch under the top node, none between. The earliest registers now sit under gates or free drivers
+  whose leaves hold one to three registers, and the earliest sink is the context RAM's clock.
+- Trial 13: ``buf_1`` stages and leaves made the latest register later, not the earliest one.
+- Trials 14, 15 and 17: aligning each level's subtrees on the latest register (each driver taking the cell whose
+  latest register below comes nearest the target) did not lift the earliest subtrees: those under the cross
+  product's gate clones, with one stage over one leaf, stood at 2.0 ns with every cell above them at its slowest.
+  Trying each cell on a whole level at once also loads the parents as no final mix does, so the latest register
+  moved by up to 60 ps from what the pass had aimed at. The alignment was taken out of the script.
+- Trials 14 and 15: where every driver near a macro is early, its SRAM branch is early too; the ring banks came
+  0.59 to 0.63 ns before the latest register. Trial 16 sizes the last buffer of each SRAM branch
+  (``plan::align_srams``) to bring the pin to the latest register less 0.40 ns, and no cell that brings it more than
+  50 ps earlier where another does not.
+- Trial 16: every SRAM pin lies inside the registers' range, so the skew over all sinks at the stage is the
+  registers' spread, 0.411 ns at the slow corner (0.182 ns at fast). The earliest register,
+  ``clkbuf_leaf_free_1393`` with two registers of ``u_ring_port`` on a ``buf_8`` (the only cell allowed near the
+  late-change units), comes 70 ps before the next; its stage also drives two SRAM branches, whose buffers the sizing
+  made smaller.
+- Trial 18: the cost past the target shortened the leaves' range at the second balance to 1.928 to 2.256 ns, but
+  the SRAM sizing then missed its target by up to 0.34 ns (ring bank 4 at 2.193 ns on a branch of five buffers),
+  and a third balance after it widened the registers' range again.
+
+Trial 16's database went on through ``flow/route_global.tcl``: 0 overflow, -0.65 ns setup and +0.03 ns hold
+before the stage's repair, +0.14 ns and +0.06 ns after it (trial 10: +0.25 and +0.06). Its clock group at the
+tree stage is 19.8 mW in ``scripts/clock_stage_power.tcl`` (161 ``buf_16``, 1,099 ``buf_8``, 298 ``buf_4``,
+346 ``buf_2``, 4 ``buf_1``, 233 gates and clones), against 19.3 mW for trial 10: the trunk's equal repeaters add
+45 ``buf_16``.
+
+The script of trial 16 is committed as 3327e4b and is the one of the release run of 1.3.
+
 Power at the clock tree stage
 -----------------------------
 
@@ -120,8 +181,7 @@ and +0.06 ns after it, against +0.30 ns and +0.06 ns for run 020's own global ro
 Open
 ----
 
-- The register spread at the slow corner is 0.445 ns at the clock tree stage, against the aim of 0.50 ns for the
-  skew at sign-off with the SRAMs at up to 0.45 ns before the latest register; it needs the trunk balanced first.
-- The gates' clone count (85 clones on 148 gates in trials 6 to 10) is not yet in the specification, and no
-  ``equiv``, gate-level bench or scan flush has run on a netlist with clones.
-- Nothing was detail-routed, extracted or signed off with this tree.
+- Whether trial 16's skew at the tree stage (0.411 ns) holds within 0.50 ns once the tree is routed, extracted and
+  repaired is for the release run to show.
+- The earliest register's leaf (two ``u_ring_port`` registers on a ``buf_8``) and the cross product's smallest gate
+  parts are the early tail; a leaf of one to three registers near the SRAMs' channels has no slower cell left.

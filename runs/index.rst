@@ -35,6 +35,7 @@ Run  Commit      Stage         WNS (ns)         TNS (ns)    Hold (ns)  Overflow 
 020  cb61b4b     ECO sign-off  +0.110           0.00        +0.005     0           0         45.5%  +0 (spares)
 021  3d26b2a     tree study    not timed        not timed   not timed  not routed  not run   --     --
 022  e62e57a     clock tree    -0.00 (est.)     -0.01       +0.06      0           not run   --     --
+022  3327e4b     clock tree    -0.19 (est.)     -1.10       +0.05      0           not run   --     --
 ===  ==========  ============  ===============  ==========  =========  ==========  ========  =====  ==============
 
 Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`, :doc:`004_clock_tree`,
@@ -71,5 +72,5 @@ release 1.2; its ``--record`` wrote ``runs/signoff.csv``. Run 020 is one ``make 
 cb61b4b, the last commit before its record, with the flow files of a85e525: it ended with exit 0, every part
 passing, and gave the same layout and figures as run 019, so ``runs/signoff.csv`` is unchanged. Run 021 measures the clock tree of run 020's base (padding, gate and buffer stage delays, register
 clusters) with three new scripts, and builds nothing. Run 022 tries the clock tree by plan of release 1.3 at the clock tree stage on
-run 020's placement, in ten trials from the working tree whose last script is committed with its record; its row
-gives trial 10's estimate at the tree stage (the script of e62e57a) and the overflow of its global routing.
+run 020's placement, in trials from the working tree; its rows give the estimate at the tree stage of trial 10 (the
+script of e62e57a) and trial 16 (the script of 3327e4b) and the overflow of their global routing.
