@@ -217,19 +217,35 @@ repair_design -cap_margin 15 -slew_margin 15
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $delay_cells
 
-# Buffer each driver that repair left over its capacitance limit, beside its pin
+# Buffer each driver that repair left over its capacitance limit, beside its pin, and each register or gate
+# output within 10% of the flops' limit of 300 fF
 # On the first gated base repair_design left u_ingest.pack_word[58] at 317 fF against 300 fF, a flop that drives
-# the write data of all three ring pairs across the core.
+# the write data of all three ring pairs across the core. In run 022 the flow's extraction read
+# u_ingest.pack_word[57] under its limit here, and sign-off read 300.1 fF after the last reroute: a design limit of
+# 270 fF for the second report lists the outputs of registers and gates that stand that near it (a buffer's own
+# limit is larger, and the first report judges buffers).
 set violators $::env(REPORTS)/route_eco_hold_capacitance.txt
 report_check_types -max_capacitance -violators > $violators
-set channel [open $violators]
-set lines [split [read $channel] "\n"]
-close $channel
+set_max_capacitance 0.270 [current_design]
+report_check_types -max_capacitance -violators > $violators.near
+set_max_capacitance 1000 [current_design]
+set lines {}
+foreach {file pattern} [list $violators {.} $violators.near {/(Q|Y)$}] {
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s} $line -> name] && [regexp $pattern $name]} {
+      lappend lines $line
+    }
+  }
+  close $channel
+}
 set mended 0
+set seen {}
 foreach line $lines {
-  if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]} {
+  if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name] || $name in $seen} {
     continue
   }
+  lappend seen $name
   set pin [get_pins $name]
   set net [get_nets -of_objects $pin]
   set loads [get_pins -of_objects $net -filter "direction == input"]
