@@ -73,11 +73,65 @@ proc failing_setup_paths {limit} {
   return [lsort -real -index 0 $paths]
 }
 
+# Small buffers of the base whose output stands within 10% of the 300 fF limit or over it
+# In run 025 ECO 2 hung a spare inverter and a diode some way off on the net of place10482, an sg13g2_buf_1 of
+# the base, and sign-off read 337.4 fF on its output. A design limit of 270 fF lists such outputs, as in the
+# base's second routed round.
+proc loaded_buffers {} {
+  set report $::env(REPORTS)/capacitance_first.txt
+  set_max_capacitance 0.270 [current_design]
+  report_check_types -max_capacitance -violators > $report
+  set_max_capacitance 1000 [current_design]
+  set found {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^(\S+)/X\s+[-0-9.e]+\s+([-0-9.e]+)\s+[-0-9.e]+ \(VIOLATED\)} $line -> name cap]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && ![string match spare_* $name]
+        && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      lappend found [list $inst $cap]
+    }
+  }
+  close $channel
+  return $found
+}
+
+# Hand the net of a small buffer of the base to the free spare buffer nearest to it, within 150 um
+# The spare takes the buffer's input and output nets, and the buffer stays in its place with its input on a
+# spare tie. Returns the fix, or nothing where no spare is near enough.
+proc hand_to_spare {inst net label} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[centre [$iterm getInst]]]
+    }
+  }
+  set spare [cheapest_buffer [centre $inst] 2 [middle $loads]]
+  set gap [distance [centre $inst] [centre $spare]]
+  if {$gap > 150 * [$block getDbUnitsPerMicron]} {
+    puts [format "%s: no free spare buffer within 150 um of %s, the nearest %s um away" $label [$inst getName] \
+      [microns $gap]]
+    return {}
+  }
+  puts [format "%s: %s takes over %s (%s), %s um away, on %s" $label [$spare getName] [$inst getName] \
+    [[$inst getMaster] getName] [microns $gap] [$net getName]]
+  set input [[$inst findITerm A] getNet]
+  reconnect [$inst findITerm X] NULL
+  reconnect [$spare findITerm X] $net
+  reconnect [$spare findITerm A] $input
+  tie_off [$inst findITerm A]
+  return [list [list [$spare getName] "takes over [$inst getName] on [$net getName]"]]
+}
+
+set loaded [loaded_buffers]
 set failing [report_corners first]
 set fixes {}
 set diodes {}
-if {!$failing} {
-  puts "Timing met at both corners: no spare changes"
+if {!$failing && ![llength $loaded]} {
+  puts "Timing met at both corners and no small buffer near its capacitance limit: no spare changes"
 } else {
   start_metal_round
   # Buffer each net of a failing path that a spare gate drives to more than one load or over 150 um
@@ -122,34 +176,24 @@ if {!$failing} {
           || [span $net] < 100 * [$block getDbUnitsPerMicron]} {
         continue
       }
-      set inst [$driver getInst]
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [list $iterm {*}[centre [$iterm getInst]]]
-        }
-      }
-      set spare [cheapest_buffer [centre $inst] 2 [middle $loads]]
-      set gap [distance [centre $inst] [centre $spare]]
-      if {$gap > 150 * [$block getDbUnitsPerMicron]} {
-        puts [format "Setup %.3f ns at %s: no free spare buffer within 150 um of %s, the nearest %s um away" \
-          [expr {$slack * 1e9}] $endpoint [$inst getName] [microns $gap]]
-        lappend buffered $net
-        continue
-      }
-      puts [format "Setup %.3f ns at %s (%s corner): %s takes over %s (%s), %s um away, on %s" [expr {$slack * 1e9}] \
-        $endpoint $corner [$spare getName] [$inst getName] [[$inst getMaster] getName] [microns $gap] [$net getName]]
-      set input [[$inst findITerm A] getNet]
-      reconnect [$inst findITerm X] NULL
-      reconnect [$spare findITerm X] $net
-      reconnect [$spare findITerm A] $input
-      tie_off [$inst findITerm A]
-      lappend fixes [list [$spare getName] "takes over [$inst getName] on [$net getName]"]
+      lappend fixes {*}[hand_to_spare [$driver getInst] $net \
+        [format "Setup %.3f ns at %s (%s corner)" [expr {$slack * 1e9}] $endpoint $corner]]
       lappend buffered $net
     }
   }
+
+  # Hand each small buffer of the base near its capacitance limit to a free spare buffer
+  foreach entry $loaded {
+    lassign $entry inst cap
+    set net [[$inst findITerm X] getNet]
+    if {$net in $buffered} {
+      continue
+    }
+    lappend fixes {*}[hand_to_spare $inst $net [format "Capacitance %.1f fF" [expr {$cap * 1000}]]]
+    lappend buffered $net
+  }
   if {![llength $fixes]} {
-    puts "No failing path has a net that a spare buffer would help, see $::env(REPORTS)/timing_first.rpt"
+    puts "No failing path or loaded buffer has a net that a spare buffer would help, see $::env(REPORTS)/timing_first.rpt"
   }
 }
 if {[llength $fixes]} {
