@@ -73,10 +73,11 @@ proc failing_setup_paths {limit} {
   return [lsort -real -index 0 $paths]
 }
 
-# Small buffers of the base whose output stands within 10% of the 300 fF limit or over it
+# Buffers of the base whose output stands within 10% of the 300 fF limit of sg13g2_buf_1 or over it
 # In run 025 ECO 2 hung a spare inverter and a diode some way off on the net of place10482, an sg13g2_buf_1 of
 # the base, and sign-off read 337.4 fF on its output. A design limit of 270 fF lists such outputs, as in the
-# base's second routed round.
+# base's second routed round; the list also holds larger cells, whose own limits are higher (600 fF for buf_2),
+# and only the buf_1 among them are taken.
 proc loaded_buffers {} {
   set report $::env(REPORTS)/capacitance_first.txt
   set_max_capacitance 0.270 [current_design]
@@ -90,7 +91,7 @@ proc loaded_buffers {} {
     }
     set inst [[ord::get_db_block] findInst $name]
     if {$inst ne "NULL" && ![string match spare_* $name]
-        && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        && [[$inst getMaster] getName] eq "sg13g2_buf_1"} {
       lappend found [list $inst $cap]
     }
   }
