@@ -7,8 +7,8 @@ and the design carries each fix. Rows R1 to R9 come from that review. Rows S1 to
 were fixed and covered in the same way. Rows R10 to R15 are the cases that the spare-cell plan of release 1.1 had
 to answer, so that both late changes can be made in metal only. Rows R16 to R20 are the cases that the power
 recovery of release 1.2 had to answer. Rows R21 to R25 are the cases that the clock tree by plan of release 1.3 has
-to answer. Their fixes stand in ``flow/clock_plan.tcl`` and ``flow/cts.tcl``, but no routed run has judged them yet:
-record 022 gives the trials at the clock tree stage, and each row names the check that is to cover it.
+to answer. Their fixes stand in ``flow/clock_plan.tcl`` and ``flow/cts.tcl``. Record 022 gives the trials at the
+clock tree stage, and records 023 and 024 the routed runs that judged them.
 
 .. list-table::
    :header-rows: 1
@@ -216,31 +216,34 @@ record 022 gives the trials at the clock tree stage, and each row names the chec
        leaf buffers 0.5 ns at slow.
      - serious
      - A gate drives one stage buffer beside it, which drives the leaves; a gate never drives registers.
-     - sign-off's clock slew on both revisions, and the leaf check (open: release 1.3 not yet routed)
+     - sign-off's clock slew (121.5 ps in run 025, 115.9 ps in run 023, both revisions) and the leaf check
    * - R22
      - Equal stage counts do not balance a gate against a buffer: into four ``buf_8`` leaves the gate and its leaf
        take 343 ps more than a ``buf_8`` and its leaf at slow, 220 typical, 142 fast (record 021).
      - serious
      - Free registers get a ``buf_1`` at the gate's level, which matches the gate to within 41 ps at every corner,
        and each level is sized to balance its loads at the slow corner; the insertion target counts the gate.
-     - the clock report at every corner (open)
+     - the clock report at every corner: passes within 0.6 ns, but 0.533 ns at the slow corner misses the aim of
+       0.50 ns (run 025, listed in ``signoff/pending``)
    * - R23
      - A leaf-level gate breaks fanout 8 or the gate count: the mixer's 96 flops need 16 leaves of 6.
      - serious
      - A gate's part holds at most 8 leaves within 400 um; a larger bank takes clones of its gate made by the flow,
        each with the gate's enable and test enable nets (85 clones on 148 gates in record 022).
-     - ``equiv``, the gate-level bench and the scan flush on the netlist with the clones; sign-off's fanout check
-       (open)
+     - ``equiv``, the gate-level bench, the scan flush and sign-off's fanout check on the netlist with the clones
+       (runs 023 to 025, both revisions)
    * - R24
      - The SRAM floor of the latest register less 0.50 ns makes the skew 0.50 ns by itself.
      - serious
      - SRAM branches hang from regional taps and free drivers, no earlier than the latest register less 0.40 ns at
        the tree, and the routed rounds hold them after the latest register less 0.45 ns (``CLOCK_SKEW_TARGET`` of
        0.50 ns); the ECO revision is held to 0.55 ns.
-     - the clock report of both revisions, and sign-off's setup at slow (open)
+     - the clock report of both revisions (SRAM pins 0.06 to 0.23 ns before the register mean, the
+       earliest 0.443 ns before the latest register, run 025) and sign-off's setup at slow (+0.094 ns)
    * - R25
      - Repair to 20 ps of hold does not give 20 ps at sign-off: 1.2 repaired with 30 ps and sign-off read 4.7 ps.
      - serious
      - The routed rounds repair hold with 50 ps on the flow's own extraction (``ECO_HOLD_MARGIN``), and the 20 ps aim
        is judged on sign-off's figure for the base.
-     - sign-off's hold at the fast corner on both revisions (open)
+     - sign-off's hold at the fast corner: +47.4 ps in the base (run 025) and +47.0 ps in
+       the ECO revision (run 024)

@@ -48,22 +48,22 @@ logic.
 
 The insertion delay of ``clk_core``, from the pin to the registers of the block, is capped by the clock tree plan
 of :doc:`specification` to let you balance it with the tree of the tracking engine. The Liberty view gives the
-actual insertion at each corner. On the extracted base of run 019 (release 1.2) it is:
+actual insertion at each corner. On the extracted base of run 025 (release 1.3) it is:
 
 =======  ==================  ========  ============================
 Corner   Latest register     Skew      Mean at the port registers
 =======  ==================  ========  ============================
-slow     2.778 ns            0.510 ns  2.427 ns
-typical  1.788 ns            0.357 ns  1.545 ns
-fast     1.244 ns            0.270 ns  1.054 ns
+slow     2.431 ns            0.533 ns  2.081 ns
+typical  1.522 ns            0.326 ns  1.310 ns
+fast     1.004 ns            0.201 ns  0.870 ns
 =======  ==================  ========  ============================
 
 The means at the port registers are sign-off's, over the registers behind the ``clk_core`` ports. The skew counts
-every sink, the SRAM clocks included. The insertion is 0.32 ns longer at the slow corner than in release 1.1
-(2.462 ns). The 148 clock gates sit at the heads of their branches, and their branches carry a gate and a subtree
-of their own, so the tree builder balances the ungated registers against them with delay buffers near the root.
-A register behind a gate sees the same edge as an ungated one, within the skew above, so the gates change nothing
-in how you balance the block against the tracking engine.
+every sink, the SRAM clocks included. The tree is built by plan (see :doc:`specification`, Clock tree): every
+register, gated or not, reaches the clock through the same stages, and the 148 clock gates and their 85 clones stand
+at one level of the tree with a free stage beside them for the ungated registers. A register behind a gate sees the
+same edge as an ungated one, within the skew above, so the gates change nothing in how you balance the block against
+the tracking engine.
 
 Your ``clk_core`` must reach the pin of the block earlier than the leaf registers of the tracking engine by that
 insertion, and the registers on both sides of the aiding link then see the same
@@ -100,8 +100,8 @@ Power
 
 On the workload of the testbench (the ``workload`` case: four segments of 38,400 cycles with 32 channels and a
 search of 1,024 candidates, 2.50 ms at 115.2 MHz with ``clk_smp`` at 19.2 MHz and ``clk_ring`` at 20 MHz), the
-block draws 37.96 mW at the typical corner, and the ECO revision 38.04 mW (run 019). Of the base's figure 18.4 mW is
-the clock network, 11.0 mW the registers, 5.1 mW the SRAMs and 3.4 mW the logic. No channel is processed in 47% of
+block draws 27.86 mW at the typical corner (run 025, release 1.3), and the ECO revision 27.93 mW (run 024). Of the
+base's figure 8.45 mW is the clock network, 10.91 mW the registers, 5.13 mW the SRAMs and 3.38 mW the logic. No channel is processed in 47% of
 that run, and the clock gates stop the correlator's data path in those cycles, so a workload that keeps the
 correlator busy in more of its cycles draws more. That share was not measured on other workloads.
 

@@ -380,47 +380,112 @@ pattern, and derive each position from the core outline and the macro sizes.
 Clock tree
 ----------
 
-``clk_core`` enters on the south edge between the context RAM and the cross-product RAM. No macro lies between that
-pin and the middle of the core, and a buffered trunk runs straight north to the centre. From there a balanced tree
-serves the registers. The fanout of a driver in the tree is held to the limit of the kit's Liberty. The farthest
-sinks lie in the north-west corner, a core height and more than half a core width from the pin. The trunk therefore
-needs upper-layer wiring with a non-default rule. The rule is chosen on the first floorplan.
+``clk_core`` enters on the south edge between the context RAM and the cross-product RAM. Its tree is built by plan
+(``flow/clock_plan.tcl``), not by the tree builder, level by level from the placement, with no delay chains:
 
-Every leaf is kept two sinks below the fanout limit, at 6 registers or fewer, by the tree builder and after every
-repair stage. A flop that a later change adds joins an existing leaf without a change to the frozen tree, and the
-base aims its skew at 0.55 ns at the slow corner, 50 ps inside the limit, to leave room for such flops. Each clock
-gate (see `Clock gates`_) sits at the head of its own branch.
+=============  ==========================================  ===================================================
+Level          Drivers                                     Rule
+=============  ==========================================  ===================================================
+spine          ``sg13g2_buf_16`` from the pin              one every 600 um of wire, to the trunk's top node
+trunk          nodes of up to 4 branches                   every tap at the same depth; every branch of one
+                                                           depth carries the same number of ``sg13g2_buf_16``
+                                                           repeaters, as the longest needs at 600 um each
+regional taps  one over up to 8 drivers of the gates'      at the mean of its loads
+               level
+gates' level   a clock gate or clone, or an                the free stage's ``buf_1`` matches the gate's
+               ``sg13g2_buf_1`` over free registers        output stage, a ``buf_1`` behind a latch
+stage          one buffer under each gate or free stage    up to 8 leaves
+leaves         up to 8 registers, 6 near the units that    within 120 um of half perimeter and one pin
+               take late changes                           channel; a gate's leaves within 400 um
+=============  ==========================================  ===================================================
 
-The trunk is built of ``sg13g2_buf_16`` and every leaf is an ``sg13g2_buf_8``, which keeps its slew under 150 ps
-with two more flops at 100 um. The tree builder has no dummy loads. Left to choose, it made every buffer an
-``sg13g2_buf_16`` (17 fF of input each) and added dummy loads of the same cell, and the clock tree then drew half
-of the block's power (see run record 017).
+Clock nets route on Metal3 to Metal5 with the default rule. Every register reaches its clock through the same
+stages, and a clock gate never drives registers. Sinks are
+grouped by recursive bisection of their placed positions, and a register in a pin channel between facing SRAMs is
+grouped only with registers of the same channel, so that no clock net runs from one channel into another. After
+legalization each level is sized at the slow corner, on the estimated wires, so that its loads' clock arrives
+together: the taps from ``buf_1`` to ``buf_16``, the free stages from ``buf_1`` to ``buf_8``, the stages from
+``buf_2`` to ``buf_16`` and the leaves from ``buf_2`` to ``buf_8``. Every clock driver is within the kit's fanout
+limit of 8 as built, and no fanout split follows the tree.
 
-The SRAM clock pins have their own branches, tuned to arrive early. The SRAM pins count as sinks in the skew, so
-with the SRAM pins 0.3 ns early the latest register may arrive at most about 0.3 ns after the register mean.
+The leaves near ``u_mixer``, ``u_search``, ``u_top8``, ``u_regs`` and ``u_ring_port``, the units that take late
+changes, hold at most 6 registers, two below the fanout limit, on ``sg13g2_buf_8``. A flop that a later change adds
+joins one of them without a change to the frozen tree. The base aims its skew at 0.50 ns at the slow corner, 50 ps
+inside the ECO revision's 0.55 ns, to leave room for such flops.
 
-==========================================  ==========================
-Target, at every corner                     Value
-==========================================  ==========================
-insertion delay, pin to any sink            at most 3.0 ns
-skew over every sink of ``clk_core``        at most 0.6 ns
+The SRAM clock pins hang on branches of their own from the regional taps and free drivers, whose arrival suits
+them, and the last buffer of each branch is sized to bring the pin to the latest register less 0.40 ns at the slow
+corner. The SRAM pins count as sinks in the skew, and arrive no earlier than the latest register less 0.45 ns.
+
+==========================================  =============================================================
+Target                                      Value
+==========================================  =============================================================
+insertion delay, pin to any sink            at most 2.60 ns at the slow corner (aim 2.45), 3.0 ns at every
+                                            corner
+skew over every sink of ``clk_core``        at most 0.50 ns at the slow corner in the base, 0.55 ns in the
+                                            ECO revision, 0.6 ns at every corner
 loads on one driver                         at most 8 (kit limit)
-register sinks on a leaf                    at most 6
-skew of the base at the slow corner         0.55 ns or less (aim)
-SRAM clock pins against the register mean   about 0.3 ns early
-==========================================  ==========================
+register sinks on a leaf near the units     at most 6
+SRAM clock pins before the latest register  at most 0.45 ns at the slow corner
+==========================================  =============================================================
 
 The insertion cap lets the chip balance this tree with the tracking engine's (see :doc:`integration`). The
 project's own script measures insertion and skew over all sinks of ``clk_core`` at each corner. ``clk_smp`` and
-``clk_ring`` drive few registers near their pins and need small trees only.
+``clk_ring`` drive few registers near their pins and get small trees from the tree builder.
 
 Clock gates
 -----------
 
 A register bank that takes a new value in few cycles stands behind a clock gate, which stops its branch of the
-tree in the other cycles. Each gate is an ``acr_clock_gate`` (``sg13g2_slgcp_1``) at the head of its own branch,
-with its test enable on ``scan_en``. A gate on a bank with reset values also stays open while the core reset is
+tree in the other cycles. Each gate is an ``acr_clock_gate`` (``sg13g2_slgcp_1``) at the gates' level of the tree
+(see `Clock tree`_), with its test enable on ``scan_en``, and drives one stage buffer. A gate on a bank with reset values also stays open while the core reset is
 asserted, so that the bank takes those values at the first clock edge. The base holds 148 gates.
+
+A gate drives one stage buffer and at most 8 leaves within 400 um. A bank that needs more leaves, or spreads wider,
+takes clones of its gate, made by the flow when it builds the tree: each clone is a further ``sg13g2_slgcp_1`` on
+the same enable net, with its test enable on ``scan_en``, and serves one compact part of the bank, clocked from the
+regional tap over that part. The gate itself stands by its first part. A gate's cell is ``<gate>.u_gate`` and its
+clones are ``<gate>.u_gate_clone_<n>``. The base holds 85 clones on the 148 gates, 233 gate cells in all:
+
+===================================================  =====  ======
+Gate                                                 Gates  Clones
+===================================================  =====  ======
+``u_acc[*].u_tap.u_sum_gate``                        24     0
+``u_acc[*].u_tap.u_snapshot_gate``                   24     0
+``u_mixer.u_mixed_gate``                             1      1
+``u_carrier_nco.u_phase_gate``                       1      0
+``u_carrier_nco.u_rate_gate``                        1      2
+``u_carrier_nco.u_next_phase_gate``                  1      0
+``u_carrier_nco.u_next_rate_gate``                   1      0
+``u_carrier_nco.u_times7_gate``                      1      0
+``u_carrier_nco.u_multiple_gate``                    1      1
+``u_code_nco.u_fraction_gate``                       1      0
+``u_code_nco.u_rate_gate``                           1      2
+``u_code_nco.u_next_fraction_gate``                  1      0
+``u_code_nco.u_next_rate_gate``                      1      0
+``u_code_nco.u_times7_gate``                         1      1
+``u_code_nco.u_multiple_gate``                       1      1
+``u_code_gen.u_state_gate``                          1      0
+``u_code_gen.u_next_state_gate``                     1      0
+``u_ring.u_write_gate``                              1      0
+``u_ring.g_pair_write[*].u_write_data_gate``         3      6
+``u_ring.g_pair_read[*].u_capture_gate``             3      7
+``u_context.u_read_gate``                            1      1
+``u_results.u_buffer_gate``                          1      1
+``u_top8.g_entry[*].u_entry_gate``                   8      1
+``u_search.u_search_gate``                           1      20
+``u_search.g_los[*].u_map_gate``                     16     0
+``u_search.g_los[*].u_phase_gate``                   16     0
+``u_search.g_los[*].u_xy_gate``                      16     16
+``u_search.g_los[*].u_z_gate``                       16     2
+``u_cordic.u_cordic_gate``                           1      7
+``u_xprod.u_xprod_gate``                             1      15
+``u_regs.u_regs_gate``                               1      1
+total                                                148    85
+===================================================  =====  ======
+
+The counts are those of the base's tree (runs 023 to 025). They follow from the placement, and a new placement may give
+other counts.
 
 The search, the cross product and CORDIC, the line-of-sight bank and the register bank are gated as their units
 describe. The gates in the table below follow the workload's activity table, which gives the load duty of each

@@ -36,13 +36,19 @@ Run  Commit      Stage         WNS (ns)         TNS (ns)    Hold (ns)  Overflow 
 021  3d26b2a     tree study    not timed        not timed   not timed  not routed  not run   --     --
 022  e62e57a     clock tree    -0.00 (est.)     -0.01       +0.06      0           not run   --     --
 022  3327e4b     clock tree    -0.19 (est.)     -1.10       +0.05      0           not run   --     --
+023  77f1931     sign-off      +0.110           0.00        +0.062     0           0         45.5%  37,759
+023  77f1931     ECO sign-off  +0.110           0.00        +0.062     0           0         45.5%  +0 (spares)
+024  3327e4b     sign-off      +0.094           0.00        +0.047     0           0         45.5%  37,759
+024  3327e4b     ECO sign-off  -0.178           -0.178      +0.047     0           0         45.5%  +0 (spares)
+025  a54871a     sign-off      +0.094           0.00        +0.047     0           0         45.5%  37,759
+025  a54871a     ECO sign-off  +0.094           0.00        +0.047     0           0         45.5%  +0 (spares)
 ===  ==========  ============  ===============  ==========  =========  ==========  ========  =====  ==============
 
 Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`, :doc:`004_clock_tree`,
 :doc:`005_global_route_overflow`, :doc:`006_channel_routing`, :doc:`007_first_signoff`,
 :doc:`008_routed_signoff`, :doc:`009_closure`, :doc:`010_closure_clock`, :doc:`011_eco_revision`,
 :doc:`012_closure_channels`, :doc:`013_closure_sram_clock`, :doc:`014_signed_off`, :doc:`015_spares_provisional`, :doc:`016_release_1_1`, :doc:`017_power_breakdown`, :doc:`018_gated_base`,
-:doc:`019_release_1_2`, :doc:`020_release_1_2`, :doc:`021_clock_tree_1_2`, :doc:`022_clock_plan_trials`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3, runs 006 to 008 the RTL of
+:doc:`019_release_1_2`, :doc:`020_release_1_2`, :doc:`021_clock_tree_1_2`, :doc:`022_clock_plan_trials`, :doc:`023_plan_tree_first_run`, :doc:`024_release_1_3_runs`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3, runs 006 to 008 the RTL of
 commit c8e760c. Runs 006 and 007 used the flow of commit 0940e29 without the fixes that record 007 names, so their
 commit is that of the nearest committed flow. Runs 007 and 008 time the routed layout on extracted parasitics
 (sign-off's own extraction), run 006 on the global routes' estimate. The DRC column counts the kit deck's
@@ -73,4 +79,8 @@ cb61b4b, the last commit before its record, with the flow files of a85e525: it e
 passing, and gave the same layout and figures as run 019, so ``runs/signoff.csv`` is unchanged. Run 021 measures the clock tree of run 020's base (padding, gate and buffer stage delays, register
 clusters) with three new scripts, and builds nothing. Run 022 tries the clock tree by plan of release 1.3 at the clock tree stage on
 run 020's placement, in trials from the working tree; its rows give the estimate at the tree stage of trial 10 (the
-script of e62e57a) and trial 16 (the script of 3327e4b) and the overflow of their global routing.
+script of e62e57a) and trial 16 (the script of 3327e4b) and the overflow of their global routing. Run 023 is one ``make signoff`` of
+77f1931 from a clean clone, with trial 10's tree: both revisions failed on one capacitance pin (300.1 fF) and one LVS
+short that Magic's merging of two ``Via1`` cuts 0.22 um apart made, and drew 27.35 mW. Runs 024 and 025 are the same
+of 3327e4b and a54871a: their bases pass sign-off at 27.86 mW, and their ECO revisions failed on capacitance (and run
+024's on setup). Run 026 repeats run 025's ECO revision with the ECO fix of ab9f359 and 1de0276 (record 024).
