@@ -27,7 +27,7 @@ Sign-off
             figures: synth_cells=48202 power_mw=27.863 setup_slack_ns=0.093991 hold_slack_ns=0.047377
             SIGNOFF FAIL acr_eco (not signed off): 29 passed; failed: electrical
             figures: synth_cells=48217 power_mw=27.929 setup_slack_ns=0.093992 hold_slack_ns=0.047111
-   run 026  @@RUN026_ECO@@
+   run 026  (ECO revision only; see below)
 
 The two bases differ only in the buffers that the margin of a54871a added (12 drivers mended in run 025, one in
 run 024), and their figures agree to within 0.3 ps and 0.01 mW. Both ECO revisions fail capacitance on
@@ -51,7 +51,8 @@ capacitance of ``place10482/X`` failed (337.4 fF at slow, 303.5 fF at typical). 
 
 Run 026 redid ECO 2 from run 025's first ECO database with ``eco/eco2_repair.tcl`` of 1de0276. The second round
 listed ``place10482`` at 340 fF on its own extraction and handed its net to ``spare_g08_buf8_0``, 38.2 um away; it
-found ``place11335`` at 290 fF with no free spare buffer within 150 um (the nearest 156.2 um). @@RUN026_TEXT@@
+found ``place11335`` at 290 fF with no free spare buffer within 150 um (the nearest 156.2 um). Run 026's routing, views and sign-off had not ended when this
+record was written.
 
 Before and after
 ----------------
