@@ -98,6 +98,16 @@ checks and spare budget, the scan flush of the ten chains on the netlist with th
 reset run pass, and each bad input fails as it must. The probe of run 023 for ``Via`` cuts that Magic's extraction
 would merge finds none in the routed bases of runs 024 and 025 or in their ECO revisions.
 
+Antenna probe
+-------------
+
+The stricter copy of the kit's antenna deck of record 020 (made with ``sed`` at run time, without the credit for
+a diode that only a higher metal joins) was run with KLayout on 2 threads on run 025's base GDS, in 10 minutes.
+It flags one gate on every layer from Metal2 up, at (10.7, 1717 to 1719) um on the west edge, with a cumulative
+ratio of 203.1 against 200: the input of ``hold13448`` (``sg13g2_dlygate4sd3_1``) on port ``smp_b_q[1]``, the
+same gate and ratio as in release 1.2. The two gates inside ``u_xprod_ram`` that record 020 listed at 200.8 and
+218.6 are not flagged. The ECO revision was not probed.
+
 Skew
 ----
 

@@ -68,8 +68,11 @@ Weaknesses that the sign-off does not judge:
   spare buffer within 150 um of a slow base buffer, and sign-off read -0.178 ns on that path.
 - Four clock gates of the search's line-of-sight bank take their enables from the decode of the ring address, deep
   logic timed at a gate pin that sees its clock before the launching register (runs 018 and later).
-- A stricter copy of the kit's antenna deck, without credit for a diode that only a higher metal joins, flagged
-  three gates at ratios of 200.8 to 218.6 against 200 in release 1.2 (record 020). It was not run on 1.3.
+- A stricter copy of the kit's antenna deck, without credit for a diode that only a higher metal joins, flags one
+  gate in run 025's base at a ratio of 203.1 against 200: the input of `hold13448`, a delay gate on port
+  `smp_b_q[1]` (the same gate and ratio as in 1.2). The two gates inside `u_xprod_ram` that 1.2 showed at 200.8
+  and 218.6 are no longer flagged. The kit's deck in sign-off passes it, and it lies under 220 (record 024). The
+  probe was not run on the ECO revision.
 - The utilization at start is 45.53%, 0.03 points inside the floorplan check's band.
 - The mutant check leaves the four survivors of release 1.2, each equivalent at the ports or unable to change
   while used (record 020 and `doc/design_review.rst`).
