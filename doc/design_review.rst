@@ -245,5 +245,5 @@ clock tree stage, and records 023 and 024 the routed runs that judged them.
      - serious
      - The routed rounds repair hold with 50 ps on the flow's own extraction (``ECO_HOLD_MARGIN``), and the 20 ps aim
        is judged on sign-off's figure for the base.
-     - sign-off's hold at the fast corner: +47.4 ps in the base (run 025) and +47.0 ps in
-       the ECO revision (run 024)
+     - sign-off's hold at the fast corner: +47.4 ps in the base (run 025) and +47.1 ps in
+       the ECO revision (run 026)

@@ -100,7 +100,7 @@ Power
 
 On the workload of the testbench (the ``workload`` case: four segments of 38,400 cycles with 32 channels and a
 search of 1,024 candidates, 2.50 ms at 115.2 MHz with ``clk_smp`` at 19.2 MHz and ``clk_ring`` at 20 MHz), the
-block draws 27.86 mW at the typical corner (run 025, release 1.3), and the ECO revision 27.93 mW (run 024). Of the
+block draws 27.86 mW at the typical corner (run 025, release 1.3), and the ECO revision 27.93 mW (run 026). Of the
 base's figure 8.45 mW is the clock network, 10.91 mW the registers, 5.13 mW the SRAMs and 3.38 mW the logic. No channel is processed in 47% of
 that run, and the clock gates stop the correlator's data path in those cycles, so a workload that keeps the
 correlator busy in more of its cycles draws more. That share was not measured on other workloads.

@@ -4,14 +4,15 @@ Runs 024 to 026: release runs of the clock tree by plan
 Runs 024 and 025 are each one ``make signoff`` from a clean clone: run 024 of 3327e4b (the tree of trial 16 of
 run 022, with the trunk's repeaters equal at each depth and the SRAM branches sized), run 025 of a54871a, which
 adds the capacitance margin of the second routed round that run 023 called for. The base of both is signed off.
-The ECO revision of both fails, and run 026 repeats run 025's ECO revision with the fix of ab9f359 and 1de0276.
+The ECO revision of both fails, and run 026, which repeats run 025's ECO revision with the fix of ab9f359 and
+1de0276, signs it off.
 
 What was run
 ------------
 
 Clean clones at ``/var/cache``, with ``build/`` linked to an empty folder, an empty ``HOME`` and the locked files
 beside the checkout, ``make signoff`` on 8 threads. Run 024 started at 17:11 and ended after 164 minutes with exit 2;
-run 025 started at 17:42. Both shared the machine with run 023 and with each other, so their times are not those of
+run 025 started at 17:42 and ended after 149 minutes with exit 2. Both shared the machine with run 023 and with each other, so their times are not those of
 a quiet machine. Run 026 is ``make signoff-eco`` in a copy of run 025's clone and build, with ``eco/eco2_repair.tcl``
 of 1de0276: it redoes ECO 2, its second round, the views, the ECO revision's sign-off and checks, and keeps the base
 of run 025.
@@ -27,7 +28,7 @@ Sign-off
             figures: synth_cells=48202 power_mw=27.863 setup_slack_ns=0.093991 hold_slack_ns=0.047377
             SIGNOFF FAIL acr_eco (not signed off): 29 passed; failed: electrical
             figures: synth_cells=48217 power_mw=27.929 setup_slack_ns=0.093992 hold_slack_ns=0.047111
-   run 026  (ECO revision only; see below)
+   run 026  SIGNOFF PASS acr_eco: 30 passed (figures: power_mw=27.929 setup_slack_ns=0.093993 hold_slack_ns=0.047103)
 
 The two bases differ only in the buffers that the margin of a54871a added (12 drivers mended in run 025, one in
 run 024), and their figures agree to within 0.3 ps and 0.01 mW. Both ECO revisions fail capacitance on
@@ -46,13 +47,17 @@ spare, ECO 2 92, and neither added, removed, moved or resized a cell. The ECO 2 
 revision's ``frozen`` check (base layers, clock tree, pins and outline 0 changes), its clock report (slow 2.433 /
 0.530 ns, typical 1.523 / 0.324 ns, fast 1.005 / 0.200 ns, insertion / skew), its scan flush and the ECO 2 proof on
 its bad plans. Sign-off read 27.93 mW, +0.094 ns of setup, +47.1 ps of hold and 121.5 ps of clock slew; only the
-capacitance of ``place10482/X`` failed (337.4 fF at slow, 303.5 fF at typical). ``runs/signoff.csv`` is run 025's
-``--record``: the base's figures of a signed-off run, and the ECO revision's of this failed one.
+capacitance of ``place10482/X`` failed (337.4 fF at slow, 303.5 fF at typical). ``runs/signoff.csv`` holds the base's
+figures from run 025's ``--record`` and the ECO revision's from run 026's.
 
-Run 026 redid ECO 2 from run 025's first ECO database with ``eco/eco2_repair.tcl`` of 1de0276. The second round
+Run 026 redid ECO 2 from run 025's ECO 1 database with ``eco/eco2_repair.tcl`` of 1de0276. The second round
 listed ``place10482`` at 340 fF on its own extraction and handed its net to ``spare_g08_buf8_0``, 38.2 um away; it
-found ``place11335`` at 290 fF with no free spare buffer within 150 um (the nearest 156.2 um). Run 026's routing, views and sign-off had not ended when this
-record was written.
+found ``place11335`` at 290 fF with no free spare buffer within 150 um (the nearest 156.2 um). Run 026's ECO revision passes sign-off with 27.93 mW,
++0.094 ns of setup, +47.1 ps of hold (+57.7 ps in ``func`` at the fast corner) and 121.5 ps of clock
+slew. ECO 1 and ECO 2 add and move no cell (94 spares reconnected), and ``frozen`` passes. The project's checks
+on it pass: clock report (slow 2.433 / 0.530 ns, typical 1.523 / 0.324 ns, fast 1.005 / 0.200 ns), scan flush,
+ECO 2 proof and its bad plans. Run 026 is not a clean run: it kept run 025's base and ECO 1 in a copy of that
+build. Its power table is ``runs/026_power_eco.txt`` (run 025's ECO revision: ``runs/025_power_eco.txt``).
 
 Before and after
 ----------------

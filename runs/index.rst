@@ -42,6 +42,7 @@ Run  Commit      Stage         WNS (ns)         TNS (ns)    Hold (ns)  Overflow 
 024  3327e4b     ECO sign-off  -0.178           -0.178      +0.047     0           0         45.5%  +0 (spares)
 025  a54871a     sign-off      +0.094           0.00        +0.047     0           0         45.5%  37,759
 025  a54871a     ECO sign-off  +0.094           0.00        +0.047     0           0         45.5%  +0 (spares)
+026  1de0276     ECO sign-off  +0.094           0.00        +0.047     0           0         45.5%  +0 (spares)
 ===  ==========  ============  ===============  ==========  =========  ==========  ========  =====  ==============
 
 Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`, :doc:`004_clock_tree`,

@@ -21,11 +21,11 @@ acr_eco,core_area_um2,5.28436e+06
 acr_eco,die_area_um2,5.38739e+06
 acr_eco,excepted_endpoints,5010
 acr_eco,exceptions,14
-acr_eco,hold_slack_ns,0.047111
+acr_eco,hold_slack_ns,0.047103
 acr_eco,max_delays_ns,8.68
 acr_eco,period_ns,8.68
-acr_eco,power_mw,27.929
-acr_eco,setup_slack_ns,0.093992
+acr_eco,power_mw,27.9289
+acr_eco,setup_slack_ns,0.093993
 acr_eco,synth_cells,48217
 acr_eco,timed_endpoints,35483
-acr_eco,wire_length_um,3.45635e+06
+acr_eco,wire_length_um,3.45614e+06

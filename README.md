@@ -22,23 +22,23 @@ same 11 stages: a spine and a trunk whose branches carry equal repeaters, region
 clones beside a free stage for the ungated registers, one stage buffer, and leaves of up to 8 registers (6 near the
 late-change units). No delay chain and no fanout split remain.
 
-**The base is signed off; the ECO revision is not yet.** Run 025, one `make signoff` of a54871a from a clean
-clone, gives `SIGNOFF PASS acr: 29 passed` at 27.86 mW. Its ECO revision fails capacitance on one base buffer
+**Both revisions pass sign-off, but not yet in one clean run.** Run 025, one `make signoff` of a54871a from a
+clean clone, gives `SIGNOFF PASS acr: 29 passed` at 27.86 mW. Its ECO revision fails capacitance on one base buffer
 whose net ECO 2 loads with a distant spare (337.4 fF against 300 fF). Commits ab9f359 and 1de0276 mend that in the ECO's second
-round, and run 026 repeated the ECO revision on run 025's base with it (record 024 gives its result). The skew at the slow
+round, and run 026 repeated the ECO revision on run 025's base with it: `SIGNOFF PASS acr_eco` at 27.93 mW. The skew at the slow
 corner, 0.533 ns, misses the release's aim of 0.50 ns and stands in `signoff/pending`. Records:
 `runs/022_clock_plan_trials.rst` (the tree at the tree stage), `runs/023_plan_tree_first_run.rst` (the first routed
 run) and `runs/024_release_1_3_runs.rst` (runs 024 to 026, with the tables against release 1.2).
 
-| Target | Limit or aim | Release 1.2 (run 020) | Base, run 025 | ECO revision, run 025 |
+| Target | Limit or aim | Release 1.2 (run 020) | Base, run 025 | ECO revision, run 026 |
 |---|---|---|---|---|
 | Power on the workload, typical | at most 35.0 mW | 37.96 mW | 27.86 mW | 27.93 mW |
 | Insertion of `clk_core`, slow, clock report | at most 2.60 ns (aim 2.45) | 2.778 ns | 2.431 ns | 2.433 ns |
 | Skew, slow, clock report | at most 0.50 ns base, 0.55 ns ECO | 0.510 ns | **0.533 ns (missed)** | 0.530 ns |
 | Skew, every corner | at most 0.6 ns | 0.510 / 0.357 / 0.270 ns | 0.533 / 0.326 / 0.201 ns (slow, typical, fast) | 0.530 / 0.324 / 0.200 ns |
 | Clock slew, sign-off | 150 ps (aim 125 ps) | 138.0 ps | 121.5 ps | 121.5 ps |
-| Capacitance, slew and fanout, sign-off | Liberty limits, fanout 8 | met | met | **failed: `place10482/X` 337.4 fF over 300 fF** |
-| Hold, fast, sign-off | base at least 20 ps, ECO at least 0 | +4.7 ps | +47.4 ps (shift), +56.8 ps (func) | +47.1 ps (shift), +57.7 ps (func) |
+| Capacitance, slew and fanout, sign-off | Liberty limits, fanout 8 | met | met | met (run 025: `place10482/X` 337.4 fF, mended in run 026) |
+| Hold, fast, sign-off | base at least 20 ps, ECO at least 0 | +4.7 ps | +47.4 ps (shift), +56.8 ps (func) | +47.1 ps (worst), +57.7 ps (func) |
 | Setup, slow, sign-off | met, aim at least 50 ps | +0.110 ns | +0.094 ns | +0.094 ns |
 | Clock buffers / levels of `clk_core` | reported | 2,383 (all clocks) / 19 | 1,916 (all clocks) / 12 | same tree |
 | Gates and clones | reported | 148 | 148 and 85 clones | same |
@@ -47,7 +47,7 @@ run) and `runs/024_release_1_3_runs.rst` (runs 024 to 026, with the tables again
 | DRC, LVS, antennas, IR drop | clean, 3% | pass, 0.10% | pass, 0.11% | pass, 0.11% |
 | Cycles, segment / search | 38,400 / 16,394 or fewer | 38,400 / 16,394 | 38,400 / 16,394 | 38,400 / 16,394 |
 | Cells | ceiling of the limits | 48,202 synthesized | 48,202 | 48,217 |
-| ECO 1 and ECO 2 in metal only | 0 cells added, 0 moved, `frozen` passes | passes | | 0 added, 0 moved, 93 spares reconnected; `frozen` passes |
+| ECO 1 and ECO 2 in metal only | 0 cells added, 0 moved, `frozen` passes | passes | | 0 added, 0 moved, 94 spares reconnected; `frozen` passes |
 
 The base of run 024 (3327e4b, the same tree without the capacitance margin) is signed off as well, with the same
 figures within 0.3 ps and 0.01 mW; its ECO revision failed capacitance on the same buffer and setup by 0.178 ns
@@ -58,7 +58,7 @@ Open in release 1.3:
 - The skew at the slow corner (0.533 ns; aim 0.50 ns). The level sizing slows early branches with small cells on
   placement estimates, and those gain most delay once extracted (record 024).
 - No single clean run of the committed flow has signed off both revisions together: the fix of 1de0276 was run on
-  run 025's base only (run 026).
+  run 025's base only (run 026), in a copy of that build.
 - The early probe that found run 023's LVS short (two `Via1` cuts of different nets 0.22 um apart, which the kit's
   Magic rules merge) is not part of the flow; runs 024 to 026 had no such pair.
 
