@@ -123,8 +123,8 @@ reset run with its bad input, the testbench on the ECO revision's RTL with its b
 wrong plan and on a wrong spare plan, the ECO 2 check on spare plans with a cell that is no spare and with a tied
 scan pin, and the spare, chain and leaf checks on their good and bad cases, each bad input failing as it must. It
 ends with a line
-`N passed, M failed`. CI runs it through `.ci/run` on a clean clone with an empty `HOME`; on 6c82682 it gave 12
-passed, 0 failed in 8.3 minutes on this machine.
+`N passed, M failed`. CI runs it through `.ci/run` on a clean clone with an empty `HOME`; on 8efe7c0 it gave 12
+passed, 0 failed in 7.4 minutes on this machine, beside a running ECO sign-off.
 
 `make signoff` builds the base from the RTL to the routed database, the timing ECO stage, GDS, picture and
 hand-off views, runs `signoff run signoff/acr.toml --record`, and then the project's own checks: the clock report
