@@ -43,6 +43,8 @@ Run  Commit      Stage         WNS (ns)         TNS (ns)    Hold (ns)  Overflow 
 025  a54871a     sign-off      +0.094           0.00        +0.047     0           0         45.5%  37,759
 025  a54871a     ECO sign-off  +0.094           0.00        +0.047     0           0         45.5%  +0 (spares)
 026  1de0276     ECO sign-off  +0.094           0.00        +0.047     0           0         45.5%  +0 (spares)
+027  8588316     sign-off      +0.094           0.00        +0.047     0           0         45.5%  37,759
+027  8588316     ECO sign-off  +0.094           0.00        +0.047     0           0         45.5%  +0 (spares)
 ===  ==========  ============  ===============  ==========  =========  ==========  ========  =====  ==============
 
 Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`, :doc:`004_clock_tree`,
@@ -84,4 +86,6 @@ script of e62e57a) and trial 16 (the script of 3327e4b) and the overflow of thei
 77f1931 from a clean clone, with trial 10's tree: both revisions failed on one capacitance pin (300.1 fF) and one LVS
 short that Magic's merging of two ``Via1`` cuts 0.22 um apart made, and drew 27.35 mW. Runs 024 and 025 are the same
 of 3327e4b and a54871a: their bases pass sign-off at 27.86 mW, and their ECO revisions failed on capacitance (and run
-024's on setup). Run 026 repeats run 025's ECO revision with the ECO fix of ab9f359 and 1de0276 (record 024).
+024's on setup). Run 026 repeats run 025's ECO revision with the ECO fix of ab9f359 and 1de0276 (record 024). Run 027 is one ``make signoff`` of 8588316 from a clean clone: exit 0,
+both revisions signed off with the figures of runs 025 and 026, and its ``--record`` wrote the same
+``runs/signoff.csv``.

@@ -22,7 +22,9 @@ same 11 stages: a spine and a trunk whose branches carry equal repeaters, region
 clones beside a free stage for the ungated registers, one stage buffer, and leaves of up to 8 registers (6 near the
 late-change units). No delay chain and no fanout split remain.
 
-**Both revisions pass sign-off, but not yet in one clean run.** Run 025, one `make signoff` of a54871a from a
+**Both revisions pass sign-off in one clean run.** Run 027, one `make signoff` of 8588316 from a clean clone,
+ended with exit 0: `SIGNOFF PASS acr: 29 passed` and `SIGNOFF PASS acr_eco: 30 passed`, every project check
+passing, with the figures of runs 025 and 026 below to the last digit (record to follow with run 029). Run 025, one `make signoff` of a54871a from a
 clean clone, gives `SIGNOFF PASS acr: 29 passed` at 27.86 mW. Its ECO revision fails capacitance on one base buffer
 whose net ECO 2 loads with a distant spare (337.4 fF against 300 fF). Commits ab9f359 and 1de0276 mend that in the ECO's second
 round, and run 026 repeated the ECO revision on run 025's base with it: `SIGNOFF PASS acr_eco` at 27.93 mW. The skew at the slow
@@ -57,8 +59,6 @@ Open in release 1.3:
 
 - The skew at the slow corner (0.533 ns; aim 0.50 ns). The level sizing slows early branches with small cells on
   placement estimates, and those gain most delay once extracted (record 024).
-- No single clean run of the committed flow has signed off both revisions together: the fix of 1de0276 was run on
-  run 025's base only (run 026), in a copy of that build.
 - The early probe that found run 023's LVS short (two `Via1` cuts of different nets 0.22 um apart, which the kit's
   Magic rules merge) is not part of the flow; runs 024 to 026 had no such pair.
 
