@@ -24,7 +24,8 @@ namespace eval plan {
   # sg13g2_dlygate4sd1_1 and sd2_1 add about 0.14 and 0.22 ns to an sg13g2_buf_2 into the same light load.
   # A delay cell is taken only where it gives its loads at most delay_slew_max ns of slew at the slow corner:
   # in the first trial of run 028, with the stages' limit of 0.30 ns alone, 51 gate stages of up to eight
-  # leaves took sd1_1 at 0.25 ns of slew, and half of the 42 latest leaves hung under them.
+  # leaves took sd1_1 at 0.25 ns of slew, and 21 of the 39 leaves whose latest register came after 2.40 ns
+  # (late arrival, estimated) hung under them.
   variable stage_delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
   variable delay_slew_max 0.15
 }
