@@ -405,12 +405,8 @@ grouped by recursive bisection of their placed positions, and a register in a pi
 grouped only with registers of the same channel, so that no clock net runs from one channel into another. After
 legalization each level is sized at the slow corner, on the estimated wires, so that its loads' clock arrives
 together: the taps from ``buf_1`` to ``buf_16``, the free stages from ``buf_1`` to ``buf_8``, the stages from
-``buf_2`` to ``buf_16`` and the leaves from ``buf_2`` to ``buf_8``. A stage over a light leaf, which arrives early
-even on ``buf_2``, may take one delay cell (``sg13g2_dlygate4sd1_1`` or ``sd2_1``) in place of its buffer, where
-that cell gives its loads at most 0.15 ns of slew at the slow corner and the stage feeds no SRAM branch; it is a
-single cell at the stage level, not a chain. Each stage keeps its loads' slew within 0.25 ns at the slow corner and
-each leaf within 0.19 ns. Every clock driver is within the kit's fanout limit of 8 as built, and no fanout split
-follows the tree.
+``buf_2`` to ``buf_16`` and the leaves from ``buf_2`` to ``buf_8``. Every clock driver is within the kit's fanout
+limit of 8 as built, and no fanout split follows the tree.
 
 The leaves near ``u_mixer``, ``u_search``, ``u_top8``, ``u_regs`` and ``u_ring_port``, the units that take late
 changes, hold at most 6 registers, two below the fanout limit, on ``sg13g2_buf_8``. A flop that a later change adds

@@ -186,8 +186,7 @@ foreach entry $plan {
   lappend connections [list $name $pin $reference $value $output]
 }
 
-# Clock leaves under a clock root: nets of a buffer that drive register clock pins and no further buffer (a
-# delay cell on a clock stage counts as a buffer)
+# Clock leaves under a clock root: nets of a buffer that drive register clock pins and no further buffer
 proc clock_leaves {root} {
   set leaves {}
   set pending [list $root]
@@ -201,7 +200,7 @@ proc clock_leaves {root} {
       }
       set inst [$iterm getInst]
       set output [$inst findITerm X]
-      if {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend pending [$output getNet]
         incr buffers
       } elseif {[[$iterm getMTerm] getName] eq "CLK"} {

@@ -340,8 +340,7 @@ proc split_channel_clock_nets {} {
 }
 
 # Count the clock nets whose driver and sinks lie in more than one channel
-# A buffer's or clock delay cell's input is left out, since a buffer serving another channel must be reached from
-# outside it.
+# A buffer's input is left out, since a buffer serving another channel must be reached from outside it.
 proc cross_channel_clock_nets {} {
   set channels [pin_channels]
   set crossing 0
@@ -353,7 +352,7 @@ proc cross_channel_clock_nets {} {
     foreach iterm [$net getITerms] {
       set channel [channel_of $iterm $channels]
       if {$channel >= 0 && ([$iterm isOutputSignal]
-          || ![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]])} {
+          || ![string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]])} {
         lappend inside $channel
       }
     }

@@ -18,16 +18,6 @@ namespace eval plan {
   variable micron 1000
   variable units {u_mixer u_search u_top8 u_regs u_ring_port}
   variable count 0
-  # Delay cells that a stage may take besides the buffers. A stage over one light leaf arrives early on its
-  # smallest buffer: in run 025 the two u_search leaves of two and three registers under such stages were the five
-  # earliest sinks (1.898 to 1.924 ns at the slow corner, 0.11 ns before the next, 0.53 ns before the latest).
-  # sg13g2_dlygate4sd1_1 and sd2_1 add about 0.14 and 0.22 ns to an sg13g2_buf_2 into the same light load.
-  # A delay cell is taken only where it gives its loads at most delay_slew_max ns of slew at the slow corner:
-  # in the first trial of run 028, with the stages' limit of 0.30 ns alone, 51 gate stages of up to eight
-  # leaves took sd1_1 at 0.25 ns of slew, and 21 of the 39 leaves whose latest register came after 2.40 ns
-  # (late arrival, estimated) hung under them.
-  variable stage_delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
-  variable delay_slew_max 0.15
 }
 
 # Register sinks a leaf near the units that take late changes, and elsewhere (fanout limit of 8)
@@ -536,8 +526,7 @@ proc plan::balance {choices slew_max label} {
     set best ""
     dict for {cell figures} [dict get $table $inst] {
       lassign $figures time slew
-      set limit [expr {$cell in $::plan::stage_delays ? min($slew_max, $::plan::delay_slew_max) : $slew_max}]
-      set cost [expr {abs($time - $target) + ($slew > $limit ? 10.0 + $slew : 0.0)}]
+      set cost [expr {abs($time - $target) + ($slew > $slew_max ? 10.0 + $slew : 0.0)}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $cell]
       }
@@ -564,12 +553,7 @@ proc plan::levels {} {
     } elseif {[string match clkbuf_free_* $name]} {
       dict set levels free $inst {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
     } elseif {[string match clkbuf_stage_* $name]} {
-      # A stage that feeds an SRAM branch keeps to buffers, since the branch is to arrive early
-      set cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-      if {![plan::feeds_sram $inst]} {
-        set cells [concat $::plan::stage_delays $cells]
-      }
-      dict set levels stages $inst $cells
+      dict set levels stages $inst {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     } elseif {[string match clkbuf_leaf_gated_* $name] || [string match clkbuf_leaf_free_* $name]} {
       if {[[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16} && [plan::near_units $inst]} {
         dict set levels leaves $inst {sg13g2_buf_8}
@@ -582,13 +566,11 @@ proc plan::levels {} {
 }
 
 # Balance the levels of the tree from the taps down, after the tree is placed and its wires estimated
-# The stages keep 0.25 ns of slew at their loads: in run 025 the extraction raised the stages' slew by up to 10%
-# (0.296 to 0.324 ns), and the latest register sat under a stage at 0.236 ns estimated, 0.271 ns extracted.
 proc plan::balance_tree {} {
   set levels [plan::levels]
   plan::balance [dict get $levels taps] 0.45 "regional taps"
   plan::balance [dict get $levels free] 0.45 "free drivers at the gates' level"
-  plan::balance [dict get $levels stages] 0.25 "stages below the gates' level"
+  plan::balance [dict get $levels stages] 0.30 "stages below the gates' level"
   plan::balance [dict get $levels leaves] $::env(CLOCK_LEAF_SLEW_SLOW) "leaves"
 }
 
@@ -664,16 +646,6 @@ proc plan::align_srams {target} {
 proc plan::near_units {inst} {
   foreach iterm [[plan::output_of $inst] getITerms] {
     if {[$iterm isInputSignal] && [lindex [split [[$iterm getInst] getName] .] 0] in $::plan::units} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# A driver whose output feeds the branch of an SRAM clock pin
-proc plan::feeds_sram {inst} {
-  foreach iterm [[plan::output_of $inst] getITerms] {
-    if {[$iterm isInputSignal] && [string match *_clock_buffer_* [[$iterm getInst] getName]]} {
       return 1
     }
   }

@@ -83,8 +83,7 @@ proc tree_head {iterm} {
 }
 
 # List the regional taps and free drivers of clk_core with room for one more load, with their head and arrival
-# An SRAM branch on the spine or trunk, up to 1,000 um of wire, slowed every register below by 0.25 ns. A stage
-# on a delay cell slows a light leaf on purpose, and no SRAM branch hangs from it.
+# An SRAM branch on the spine or trunk, up to 1,000 um of wire, slowed every register below by 0.25 ns.
 proc tree_drivers {} {
   set drivers {}
   set outputs {}
@@ -93,7 +92,7 @@ proc tree_drivers {} {
       continue
     }
     set net [[$inst findITerm X] getNet]
-    if {[llength [$net getITerms]] <= 8 && [[$inst getMaster] getName] ni $::plan::stage_delays} {
+    if {[llength [$net getITerms]] <= 8} {
       lappend drivers [list $inst $net [tree_head [$inst findITerm A]]]
       lappend outputs [$inst getName]/X
     }

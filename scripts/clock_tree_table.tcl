@@ -31,7 +31,7 @@ proc load_kind {iterm} {
   if {[$master isBlock]} {
     return sram
   }
-  if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match sg13g2_dlygate* $name]} {
+  if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]} {
     return buffer
   }
   if {[string match *lgcp* $name]} {

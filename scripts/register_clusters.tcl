@@ -47,7 +47,7 @@ while {[llength $frontier]} {
       if {[string match *lgcp* $master]} {
         dict set gates $inst {}
         lappend next [list [[$inst findITerm GCLK] getNet] $inst]
-      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      } elseif {[string match sg13g2_buf_* $master]} {
         lappend next [list [[$inst findITerm X] getNet] $gate]
       } elseif {[regexp {^sg13g2_s?df} $master] && $pin eq "CLK"} {
         lappend registers [list $inst {*}[centre $inst] $gate]
