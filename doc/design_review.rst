@@ -224,7 +224,8 @@ clock tree stage, and records 023 and 024 the routed runs that judged them.
      - Free registers get a ``buf_1`` at the gate's level, which matches the gate to within 41 ps at every corner,
        and each level is sized to balance its loads at the slow corner; the insertion target counts the gate.
      - the clock report at every corner: passes within 0.6 ns, but 0.533 ns at the slow corner misses the aim of
-       0.50 ns (run 025, listed in ``signoff/pending``)
+       0.50 ns (runs 025 and 027, listed in ``signoff/pending``); delay cells on light stages gave 0.450 ns in
+       run 029, whose layout failed LVS and ECO setup, and were taken back (record 027)
    * - R23
      - A leaf-level gate breaks fanout 8 or the gate count: the mixer's 96 flops need 16 leaves of 6.
      - serious

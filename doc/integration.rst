@@ -48,7 +48,8 @@ logic.
 
 The insertion delay of ``clk_core``, from the pin to the registers of the block, is capped by the clock tree plan
 of :doc:`specification` to let you balance it with the tree of the tracking engine. The Liberty view gives the
-actual insertion at each corner. On the extracted base of run 025 (release 1.3) it is:
+actual insertion at each corner. On the extracted base of run 025 (release 1.3; run 027, its release run, repeats
+it) it is:
 
 =======  ==================  ========  ============================
 Corner   Latest register     Skew      Mean at the port registers
@@ -100,7 +101,8 @@ Power
 
 On the workload of the testbench (the ``workload`` case: four segments of 38,400 cycles with 32 channels and a
 search of 1,024 candidates, 2.50 ms at 115.2 MHz with ``clk_smp`` at 19.2 MHz and ``clk_ring`` at 20 MHz), the
-block draws 27.86 mW at the typical corner (run 025, release 1.3), and the ECO revision 27.93 mW (run 026). Of the
+block draws 27.86 mW at the typical corner (runs 025 and 027, release 1.3), and the ECO revision 27.93 mW (runs 026
+and 027). Of the
 base's figure 8.45 mW is the clock network, 10.91 mW the registers, 5.13 mW the SRAMs and 3.38 mW the logic. No channel is processed in 47% of
 that run, and the clock gates stop the correlator's data path in those cycles, so a workload that keeps the
 correlator busy in more of its cycles draws more. That share was not measured on other workloads.

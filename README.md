@@ -9,7 +9,7 @@ heading. It is one flat level of about 37,800 cells (about 50,000 placed, with b
 
 <img src="doc/images/acr_routed.png" alt="Routed block" width="480">
 
-The picture is the routed base of release 1.3 (run 025), drawn from its GDS: ring banks in the west column,
+The picture is the routed base of release 1.3 (run 025; run 027 gave the same layout), drawn from its GDS: ring banks in the west column,
 candidate and score RAMs in the east column, context and cross-product RAMs along the south. Each facing pair of SRAMs shares a
 pin channel that holds its own registers.
 
@@ -22,24 +22,25 @@ same 11 stages: a spine and a trunk whose branches carry equal repeaters, region
 clones beside a free stage for the ungated registers, one stage buffer, and leaves of up to 8 registers (6 near the
 late-change units). No delay chain and no fanout split remain.
 
-**Both revisions pass sign-off in one clean run.** Run 027, one `make signoff` of 8588316 from a clean clone,
-ended with exit 0: `SIGNOFF PASS acr: 29 passed` and `SIGNOFF PASS acr_eco: 30 passed`, every project check
-passing, with the figures of runs 025 and 026 below to the last digit (record to follow with run 029). Run 025, one `make signoff` of a54871a from a
-clean clone, gives `SIGNOFF PASS acr: 29 passed` at 27.86 mW. Its ECO revision fails capacitance on one base buffer
-whose net ECO 2 loads with a distant spare (337.4 fF against 300 fF). Commits ab9f359 and 1de0276 mend that in the ECO's second
-round, and run 026 repeated the ECO revision on run 025's base with it: `SIGNOFF PASS acr_eco` at 27.93 mW. The skew at the slow
-corner, 0.533 ns, misses the release's aim of 0.50 ns and stands in `signoff/pending`. Records:
-`runs/022_clock_plan_trials.rst` (the tree at the tree stage), `runs/023_plan_tree_first_run.rst` (the first routed
-run) and `runs/024_release_1_3_runs.rst` (runs 024 to 026, with the tables against release 1.2).
+**Release 1.3 is signed off by run 027**, one `make signoff` of 8588316 from a clean clone (build folder empty,
+empty `HOME`): `SIGNOFF PASS acr: 29 passed` at 27.86 mW and `SIGNOFF PASS acr_eco: 30 passed` at 27.93 mW, every
+project check passing, exit 0 after 148 minutes. Its layouts are those of run 025 (the base) and run 026 (the ECO
+revision), byte for byte in the routed DEF, and so are its figures, and the committed flow is that of 8588316 (the commits after it change documents and
+add two measurement scripts, and ac83d9b takes back 805de8e). The skew at the slow corner, 0.533 ns, misses the
+release's aim of 0.50 ns and stands in `signoff/pending`. A third attempt, delay cells on the light stages that
+set the early end (805de8e), gave 0.450 ns in run 029 but failed LVS on one `Via1` cut pair that Magic merges and
+setup in the ECO revision, so it was taken back. Records: `runs/022_clock_plan_trials.rst` (the tree at the tree
+stage), `runs/023_plan_tree_first_run.rst`, `runs/024_release_1_3_runs.rst` (runs 024 to 026, with the tables
+against release 1.2) and `runs/027_skew_third_attempt.rst` (runs 027 to 029).
 
-| Target | Limit or aim | Release 1.2 (run 020) | Base, run 025 | ECO revision, run 026 |
+| Target | Limit or aim | Release 1.2 (run 020) | Base, run 027 (= run 025) | ECO revision, run 027 (= run 026) |
 |---|---|---|---|---|
 | Power on the workload, typical | at most 35.0 mW | 37.96 mW | 27.86 mW | 27.93 mW |
 | Insertion of `clk_core`, slow, clock report | at most 2.60 ns (aim 2.45) | 2.778 ns | 2.431 ns | 2.433 ns |
 | Skew, slow, clock report | at most 0.50 ns base, 0.55 ns ECO | 0.510 ns | **0.533 ns (missed)** | 0.530 ns |
 | Skew, every corner | at most 0.6 ns | 0.510 / 0.357 / 0.270 ns | 0.533 / 0.326 / 0.201 ns (slow, typical, fast) | 0.530 / 0.324 / 0.200 ns |
 | Clock slew, sign-off | 150 ps (aim 125 ps) | 138.0 ps | 121.5 ps | 121.5 ps |
-| Capacitance, slew and fanout, sign-off | Liberty limits, fanout 8 | met | met | met (run 025: `place10482/X` 337.4 fF, mended in run 026) |
+| Capacitance, slew and fanout, sign-off | Liberty limits, fanout 8 | met | met | met (run 025: `place10482/X` 337.4 fF, mended since 1de0276) |
 | Hold, fast, sign-off | base at least 20 ps, ECO at least 0 | +4.7 ps | +47.4 ps (shift), +56.8 ps (func) | +47.1 ps (worst), +57.7 ps (func) |
 | Setup, slow, sign-off | met, aim at least 50 ps | +0.110 ns | +0.094 ns | +0.094 ns |
 | Clock buffers / levels of `clk_core` | reported | 2,383 (all clocks) / 19 | 1,916 (all clocks) / 12 | same tree |
@@ -57,15 +58,19 @@ where no spare buffer stood near.
 
 Open in release 1.3:
 
-- The skew at the slow corner (0.533 ns; aim 0.50 ns). The level sizing slows early branches with small cells on
-  placement estimates, and those gain most delay once extracted (record 024).
-- The early probe that found run 023's LVS short (two `Via1` cuts of different nets 0.22 um apart, which the kit's
-  Magic rules merge) is not part of the flow; runs 024 to 026 had no such pair.
+- The skew at the slow corner (0.533 ns; aim 0.50 ns). Five registers on two light leaves of `u_search` set the
+  early end: their stages cannot be slowed enough with buffers alone (record 027). Delay cells there met the aim
+  (0.450 ns, run 029), but that layout failed LVS and ECO setup for the reasons below, and no run of a fix fitted
+  in the time.
+- Two `Via1` cuts of different nets 0.22 um apart are legal for the router and the DRC deck, but the kit's Magic
+  rules merge them, and sign-off's LVS then reads a short. Runs 023 and 029 each had one such pair; runs 024, 025
+  and 027 had none. The flow has no guard against it yet; the probe that finds them is not part of the flow.
 
 Weaknesses that the sign-off does not judge:
 
 - The metal-only ECO round closes timing only with spares that stand near a path. In run 024 the round found no
-  spare buffer within 150 um of a slow base buffer, and sign-off read -0.178 ns on that path.
+  spare buffer within 150 um of a slow base buffer, and sign-off read -0.178 ns on that path; in run 029, with
+  another tree, -0.107 ns on `u_search.best_index[9]` to `best_score[9]` (nearest spare 159.1 um away).
 - Four clock gates of the search's line-of-sight bank take their enables from the decode of the ring address, deep
   logic timed at a gate pin that sees its clock before the launching register (runs 018 and later).
 - A stricter copy of the kit's antenna deck, without credit for a diode that only a higher metal joins, flags one
@@ -131,7 +136,7 @@ hand-off views, runs `signoff run signoff/acr.toml --record`, and then the proje
 on the extracted views, the floorplan check, the scan flush of the final netlist and the four-state reset run, each
 with its bad input. Beside the base's sign-off it builds the ECO revision from the base's routed database (`make signoff-eco`):
 ECO 1, the ECO 2 proof and ECO 2 with their cell counts, the views, `signoff run signoff/acr_eco.toml --record`, the clock report and the
-scan flush, the ECO 2 proof on its bad plans and the ECO 2 check on bad spare plans. Run 025 took 149 minutes on 8 threads
+scan flush, the ECO 2 proof on its bad plans and the ECO 2 check on bad spare plans. Run 027 took 148 minutes on 8 threads
 beside other runs, most of it in detailed routing and DRC; the time depends on the machine. The project's
 checks run whatever the sign-off verdict, and `make signoff` fails if any part failed.
 
