@@ -184,7 +184,8 @@ signoff: timing $(RESULTS)/6_final.gds $(REPORTS)/6_final.png views
 signoff-base: timing $(RESULTS)/6_final.gds $(REPORTS)/6_final.png views
 	status=0; \
 	signoff run signoff/acr.toml --record || status=1; \
-	$(MAKE) -k clock-report test-clock-report check-floorplan check-clock-leaves test-check-spares spare-budget \
+	$(MAKE) -k clock-report test-clock-report check-floorplan check-clock-leaves check-via-cuts test-check-via-cuts \
+	  test-check-spares spare-budget \
 	  scan-flush test-scan-flush-bad xcheck test-xcheck-bad power-table clock-table || status=1; \
 	exit $$status
 

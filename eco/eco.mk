@@ -298,7 +298,7 @@ test-eco-bench-bad:
 # Hand-off views of the ECO revision, each timing model and parasitics file in a session of its own corner
 ECO_VIEWS = build/views/eco
 
-.PHONY: eco-views eco-clock-report signoff-eco
+.PHONY: eco-views eco-clock-report signoff-eco eco-check-via-cuts
 
 eco-views: $(ECO_VIEWS)/views.done
 
@@ -327,10 +327,14 @@ eco-clock-report: eco-views
 	exit $$status
 
 # Sign-off of the ECO revision and its own checks, whatever the verdict
+# Via cut pairs that Magic merges, on the ECO revision's routed database
+eco-check-via-cuts: $(ECO_RESULTS)/6_final.odb
+	$(PYTHON) scripts/check_via_cuts.py $(ECO_RESULTS)/6_final.def
+
 signoff-eco: eco eco-rtl eco-views
 	status=0; \
 	signoff run signoff/acr_eco.toml --record || status=1; \
-	$(MAKE) -k eco-clock-report eco-scan-flush test-eco2-plan-bad test-eco2-spare-plan-bad \
+	$(MAKE) -k eco-clock-report eco-scan-flush eco-check-via-cuts test-eco2-plan-bad test-eco2-spare-plan-bad \
 	  test-eco2-spare-cells-bad || status=1; \
 	$(MAKE) -k power-table clock-table POWER_SIGNOFF=build/signoff/acr_eco POWER_ODB=$(ECO_RESULTS)/6_final.odb \
 	  REPORTS=$(ECO_REPORTS) || status=1; \

@@ -2,7 +2,8 @@
 
 CHECKS = build/checks
 
-.PHONY: xcheck test-xcheck-bad scan-flush test-scan-flush-bad check-clock-leaves test-check-spares
+.PHONY: xcheck test-xcheck-bad scan-flush test-scan-flush-bad check-clock-leaves test-check-spares check-via-cuts \
+	test-check-via-cuts
 
 $(CHECKS):
 	mkdir -p $@
@@ -43,6 +44,24 @@ test-scan-flush-bad: $(SCAN_FLUSH_ODB) | $(CHECKS)
 # Register clock pins on the leaves of the final tree
 check-clock-leaves: $(RESULTS)/6_final.odb
 	$(CHECK_FLOORPLAN) --routed $(RESULTS)/6_final.def --only settings leaves
+
+# Via cut pairs of different nets that the kit's Magic rules merge, which sign-off's LVS reads as shorts
+check-via-cuts: $(RESULTS)/6_final.odb
+	$(PYTHON) scripts/check_via_cuts.py $(RESULTS)/6_final.def
+
+# Show that the via cut check passes two cuts 0.29 um apart and fails two cuts 0.22 um apart
+VIA_CASES = tests/cases/via_cuts
+
+test-check-via-cuts: | $(CHECKS)
+	@echo "check_via_cuts.py on $(VIA_CASES)/good.def and $(VIA_CASES)/bad.def"
+	@$(PYTHON) scripts/check_via_cuts.py $(VIA_CASES)/good.def > $(CHECKS)/via_cuts_good.log 2>&1 || \
+	  { cat $(CHECKS)/via_cuts_good.log; echo "the via cut check failed the good case"; exit 1; }
+	@if $(PYTHON) scripts/check_via_cuts.py $(VIA_CASES)/bad.def > $(CHECKS)/via_cuts_bad.log 2>&1; then \
+	  echo "the via cut check passed bad.def"; exit 1; \
+	fi
+	@grep -q "net_a (10.000, 10.000) with net_b (10.410, 10.000), 0.220 um apart" $(CHECKS)/via_cuts_bad.log || \
+	  { cat $(CHECKS)/via_cuts_bad.log; echo "the via cut check failed bad.def, but not on its pair"; exit 1; }
+	@echo "  failed as it should: $$(grep -m1 'VIA CUTS FAIL' $(CHECKS)/via_cuts_bad.log)"
 
 # Show that the spare, chain and leaf checks pass the good case and fail on each bad one
 SPARE_CASES = tests/cases/spares

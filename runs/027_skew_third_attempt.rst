@@ -141,6 +141,17 @@ Two items failed:
 
 Power rose by 0.17 mW over run 027 (28.04 against 27.86 mW), setup fell by 24 ps and hold by 5 ps.
 
+Via cut check
+-------------
+
+``scripts/check_via_cuts.py`` (added after these runs, run by ``make check-via-cuts`` and by ``make signoff`` on
+both revisions) places every ``Via1`` to ``Via4`` cut of the routed DEF and merges each pair of cuts of different
+nets within 0.22 um as Magic's reading of the kit's cut layers does (grow 5 nm, close by 105 nm, open by 95 nm). On
+the routed DEFs it finds the one ``Via1`` pair of run 029, in both revisions, and the same pair, between the same
+two nets at the same place, in run 023's base; it passes run 027's base (839,604 cuts) and ECO revision. It takes
+about 12 s. ``make test-check-via-cuts`` shows it passing two cuts 0.29 um apart and failing two cuts 0.22 um apart
+(``tests/cases/via_cuts``).
+
 Outcome
 -------
 

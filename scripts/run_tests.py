@@ -20,6 +20,7 @@ STEPS = [
     ("ECO 2 proof on a bad spare plan", ["make", "test-eco2-spare-plan-bad"]),
     ("ECO 2 check on spare plans with a wrong cell or scan pin", ["make", "test-eco2-spare-cells-bad"]),
     ("spare and leaf checks on good and bad cases", ["make", "test-check-spares"]),
+    ("via cut check on good and bad cases", ["make", "test-check-via-cuts"]),
 ]
 
 VERDICTS = ("SIGNOFF PASS", "SIGNOFF OPEN", "SIGNOFF PARTIAL")

@@ -63,8 +63,10 @@ Open in release 1.3:
   (0.450 ns, run 029), but that layout failed LVS and ECO setup for the reasons below, and no run of a fix fitted
   in the time.
 - Two `Via1` cuts of different nets 0.22 um apart are legal for the router and the DRC deck, but the kit's Magic
-  rules merge them, and sign-off's LVS then reads a short. Runs 023 and 029 each had one such pair; runs 024, 025
-  and 027 had none. The flow has no guard against it yet; the probe that finds them is not part of the flow.
+  rules merge them, and sign-off's LVS then reads a short. Runs 023 and 029 each had one such pair, between the
+  same two nets at the same place; runs 024, 025 and 027 had none. `scripts/check_via_cuts.py` (`make
+  check-via-cuts`, run by `make signoff` on both revisions) finds them, and passes run 027's layouts; the flow does
+  not yet reroute such a pair, and the check was added after run 027, so no full run has run it yet.
 
 Weaknesses that the sign-off does not judge:
 
@@ -126,20 +128,21 @@ It runs the model's tests, `signoff run signoff/acr.toml --only lock,design,benc
 through global placement with the floorplan check, `signoff run --early` on the placed database, the four-state
 reset run with its bad input, the testbench on the ECO revision's RTL with its bad input, the ECO 2 proof on a
 wrong plan and on a wrong spare plan, the ECO 2 check on spare plans with a cell that is no spare and with a tied
-scan pin, and the spare, chain and leaf checks on their good and bad cases, each bad input failing as it must. It
+scan pin, the spare, chain and leaf checks on their good and bad cases, and the via cut check on two cuts 0.29 and 0.22 um
+apart, each bad input failing as it must. It
 ends with a line
 `N passed, M failed`. CI runs it through `.ci/run` on a clean clone with an empty `HOME`; on 8efe7c0 it gave 12
 passed, 0 failed in 7.4 minutes on this machine, beside a running ECO sign-off.
 
 `make signoff` builds the base from the RTL to the routed database, the timing ECO stage, GDS, picture and
 hand-off views, runs `signoff run signoff/acr.toml --record`, and then the project's own checks: the clock report
-on the extracted views, the floorplan check, the scan flush of the final netlist and the four-state reset run, each
-with its bad input. Beside the base's sign-off it builds the ECO revision from the base's routed database (`make signoff-eco`):
+on the extracted views, the floorplan check, the via cut check on the routed DEF (no two cuts of different nets
+that Magic merges), the scan flush of the final netlist and the four-state reset run, each with its bad input. Beside the base's sign-off it builds the ECO revision from the base's routed database (`make signoff-eco`):
 ECO 1, the ECO 2 proof and ECO 2 with their cell counts, the views, `signoff run signoff/acr_eco.toml --record`, the clock report and the
 scan flush, the ECO 2 proof on its bad plans and the ECO 2 check on bad spare plans. Run 027 took 148 minutes on 8 threads
 beside other runs, most of it in detailed routing and DRC; the time depends on the machine. The project's
 checks run whatever the sign-off verdict, and `make signoff` fails if any part failed.
 
 Other targets: `make place`, `make route-global`, `make route`, `make route-eco`, `make gds`, `make views`,
-`make clock-report`, `make power-table`, `make clock-table`, `make activity-table`, `make check-floorplan`, `make scan-flush`, `make xcheck`, `make eco`, `make eco-views`,
+`make clock-report`, `make power-table`, `make clock-table`, `make activity-table`, `make check-floorplan`, `make scan-flush`, `make xcheck`, `make eco`, `make check-via-cuts`, `make eco-views`,
 `make eco-bench`, `make eco-scan-flush`. `FLOW=build/other` builds the base in another folder.
