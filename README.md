@@ -131,8 +131,8 @@ wrong plan and on a wrong spare plan, the ECO 2 check on spare plans with a cell
 scan pin, the spare, chain and leaf checks on their good and bad cases, and the via cut check on two cuts 0.29 and 0.22 um
 apart, each bad input failing as it must. It
 ends with a line
-`N passed, M failed`. CI runs it through `.ci/run` on a clean clone with an empty `HOME`; on 8efe7c0 it gave 12
-passed, 0 failed in 7.4 minutes on this machine, beside a running ECO sign-off.
+`N passed, M failed`. CI runs it through `.ci/run` on a clean clone with an empty `HOME`; on b127278 it gave 13
+passed, 0 failed in 9.1 minutes on this machine.
 
 `make signoff` builds the base from the RTL to the routed database, the timing ECO stage, GDS, picture and
 hand-off views, runs `signoff run signoff/acr.toml --record`, and then the project's own checks: the clock report
