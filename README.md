@@ -25,8 +25,9 @@ late-change units). No delay chain and no fanout split remain.
 **Release 1.3 is signed off by run 027**, one `make signoff` of 8588316 from a clean clone (build folder empty,
 empty `HOME`): `SIGNOFF PASS acr: 29 passed` at 27.86 mW and `SIGNOFF PASS acr_eco: 30 passed` at 27.93 mW, every
 project check passing, exit 0 after 148 minutes. Its layouts are those of run 025 (the base) and run 026 (the ECO
-revision), byte for byte in the routed DEF, and so are its figures, and the committed flow is that of 8588316 (the commits after it change documents and
-add two measurement scripts, and ac83d9b takes back 805de8e). The skew at the slow corner, 0.533 ns, misses the
+revision), byte for byte in the routed DEF, and so are its figures, and the flow that builds the layout is that of 8588316 (after it, ac83d9b takes back 805de8e,
+and the other commits change documents, add two measurement scripts and add the via cut check to `make signoff`
+and `make test`). The skew at the slow corner, 0.533 ns, misses the
 release's aim of 0.50 ns and stands in `signoff/pending`. A third attempt, delay cells on the light stages that
 set the early end (805de8e), gave 0.450 ns in run 029 but failed LVS on one `Via1` cut pair that Magic merges and
 setup in the ECO revision, so it was taken back. Records: `runs/022_clock_plan_trials.rst` (the tree at the tree
