@@ -42,17 +42,18 @@ set_output_delay -min 0.0 {*}$ring [get_ports {ring_out_valid ring_out_data[*]}]
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_core]
 # The synchronizer stages give this crossing its hold margin, so only the bound above is timed.
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
-# The read side's pointer and state return to the sample side under the same one-period bound.
+# The read side's running flag returns to the sample side under the same one-period bound; the read pointer does not cross.
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
 # The synchronizer stages give this crossing its hold margin, so only the bound above is timed.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 
 # Register ring crossing
-# The request and its data are held until acknowledged, and one core period bounds their skew.
+# The request toggle and the ring side's core-down flag pass through synchronizers; the request and its data are
+# held until acknowledged, and one core period bounds their skew.
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # The synchronizer stages give this crossing its hold margin, so only the bound above is timed.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-# The acknowledge toggle and the held response return under the same one-period bound.
+# The acknowledge toggle, the core's up flag and the held response return under the same one-period bound.
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # The synchronizer stages give this crossing its hold margin, so only the bound above is timed.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -640,11 +640,8 @@ module acr #(
   acr_ring_port u_ring_port (
     .clk_ring          (clk_ring),
     .rst_ring_sync_n   (rst_ring_sync_n),
-    .rst_ring_n        (rst_ring_n),
     .clk_core          (clk_core),
     .rst_core_sync_n   (rst_core_sync_n),
-    .rst_core_n        (rst_core_n),
-    .scan_mode         (scan_mode),
     .ring_in_data      (ring_in_data),
     .ring_in_valid     (ring_in_valid),
     .ring_out_data     (ring_out_data),

@@ -415,13 +415,14 @@ module acr_context #(
   logic       apply_rate;
   logic       apply_start;
   logic       start_late;
+  logic       take_returned;
 
   assign return_pending = (return_kind[2] == RETURN_PENDING);
   assign pending_type = read_word[63:62];
   assign target_match = (read_word[56:49] == prefetch_held_millisecond);
   assign apply_rate = return_pending && (pending_type == 2'd0);
-  assign apply_start = return_pending && (pending_type == 2'd1) && target_match;
-  assign start_late = return_pending && (pending_type == 2'd1) && !target_match;
+  assign apply_start = return_pending && (pending_type == 2'd1) && target_match && !take_returned;
+  assign start_late = return_pending && (pending_type == 2'd1) && (!target_match || take_returned);
 
   assign carrier_phase_write = (return_kind[2] == RETURN_CARRIER) || apply_start;
   assign carrier_rate_write = (return_kind[2] == RETURN_CARRIER) || apply_rate;
@@ -451,8 +452,10 @@ module acr_context #(
   // Channel flags
 
   logic [31:0] unsaved;
+  logic [31:0] returned;
   logic [31:0] pending_set;
   logic [31:0] pending_clear;
+  logic [31:0] written;
 
   // A pending word is taken in the cycle its read issues. Until the slot that used it has
   // written the channel state back, a restart hands a rate word back to the next boundary.
@@ -465,6 +468,26 @@ module acr_context #(
       pending <= '0;
     end else begin
       pending <= (pending & ~pending_clear) | pending_set;
+    end
+  end
+
+  // A word that a restart hands back was taken for the old session, so a start word among them is
+  // late at its next take. A word written for the channel after the take has replaced it.
+  assign written = aid_write_grant ? (32'd1 << aid_write_channel) : 32'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returned <= '0;
+    end else begin
+      returned <= (returned | (restart ? (unsaved & ~pending) : 32'd0)) & ~written & ~pending_clear;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_returned <= 1'b0;
+    end else if (pending_taken) begin
+      take_returned <= returned[prefetch_held_channel];
     end
   end
 

@@ -3,11 +3,8 @@
 module acr_ring_port (
   input  logic        clk_ring,
   input  logic        rst_ring_sync_n,
-  input  logic        rst_ring_n,
   input  logic        clk_core,
   input  logic        rst_core_sync_n,
-  input  logic        rst_core_n,
-  input  logic        scan_mode,
 
   // Ring
   input  logic [7:0]  ring_in_data,
@@ -31,10 +28,11 @@ module acr_ring_port (
   localparam int LINE_LAST = 12;
   localparam int REQUEST_SLOT = 6;
 
-  logic        core_running_ring;
-  logic        ring_running_core;
-  logic        ring_cross_rst_n;
-  logic        core_cross_rst_n;
+  logic        core_up;
+  logic        core_up_ring;
+  logic        ring_core_down;
+  logic        core_down_seen;
+  logic        core_link;
 
   logic [7:0]  in_data;
   logic        in_valid;
@@ -53,7 +51,9 @@ module acr_ring_port (
   logic        held_request_write;
   logic [15:0] held_request_address;
   logic [31:0] held_request_data;
+  logic        acknowledge_sync_out;
   logic        acknowledge_synced;
+  logic        acknowledge_change;
   logic        acknowledge_last;
   logic        acknowledge_seen;
   logic        response_valid;
@@ -67,29 +67,53 @@ module acr_ring_port (
   logic [31:0] frame_response;
   logic [7:0]  out_byte;
 
+  logic        request_sync_out;
   logic        request_synced;
   logic        request_last;
   logic        request_seen;
   logic        response_toggle;
   logic [31:0] held_response_data;
 
-  // Hold each side of the crossing in reset while either domain is
-  acr_reset_sync u_core_reset_ring (
-    .clk       (clk_ring),
-    .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_running_ring)
+  // Each side takes the other side's reset as a synchronous clear. Every flop of the port is reset
+  // only by its own domain's synchronized reset; the other domain's state arrives through acr_sync.
+  //
+  // core_up rises after a core reset only once the ring side has seen the core down, so the ring side
+  // sees a core reset of any length and clears its request state. The ring side reports the core down
+  // from its own reset until its synchronizer has run again, so the core takes no request then.
+  // The request and acknowledge toggles take one stage more than core_up and ring_core_down, so a
+  // toggle that a reset cleared never arrives before the news of that reset.
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      core_up <= 1'b0;
+    end else if (core_down_seen) begin
+      core_up <= 1'b1;
+    end
+  end
+
+  acr_sync u_core_up_sync (
+    .clk      (clk_ring),
+    .rst_n    (rst_ring_sync_n),
+    .data_in  (core_up),
+    .data_out (core_up_ring)
   );
 
-  acr_reset_sync u_ring_reset_core (
-    .clk       (clk_core),
-    .rst_in_n  (rst_ring_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (ring_running_core)
+  always_ff @(posedge clk_ring or negedge rst_ring_sync_n) begin
+    if (!rst_ring_sync_n) begin
+      ring_core_down <= 1'b1;
+    end else begin
+      ring_core_down <= !core_up_ring;
+    end
+  end
+
+  acr_sync u_core_down_sync (
+    .clk      (clk_core),
+    .rst_n    (rst_core_sync_n),
+    .data_in  (ring_core_down),
+    .data_out (core_down_seen)
   );
 
-  assign ring_cross_rst_n = rst_ring_sync_n & core_running_ring;
-  assign core_cross_rst_n = rst_core_sync_n & ring_running_core;
+  // The core serves requests while it is up and the ring side knows it
+  assign core_link = core_up && !core_down_seen;
 
   // Register the pins.
   // These flops take no reset, so a byte in the first cycle after reset release is kept.
@@ -116,7 +140,7 @@ module acr_ring_port (
   assign serve = frame_complete
                  && (line_data[5][5:0] == NODE)
                  && !line_data[5][6]
-                 && core_running_ring
+                 && core_up_ring
                  && !pending;
 
   // Delay every byte by a fixed time, dropping frames that were cut short
@@ -155,17 +179,28 @@ module acr_ring_port (
 
   acr_sync u_acknowledge_sync (
     .clk      (clk_ring),
-    .rst_n    (ring_cross_rst_n),
+    .rst_n    (rst_ring_sync_n),
     .data_in  (response_toggle),
-    .data_out (acknowledge_synced)
+    .data_out (acknowledge_sync_out)
   );
 
-  assign acknowledge_seen = acknowledge_synced ^ acknowledge_last;
+  always_ff @(posedge clk_ring or negedge rst_ring_sync_n) begin
+    if (!rst_ring_sync_n) begin
+      acknowledge_synced <= 1'b0;
+    end else begin
+      acknowledge_synced <= acknowledge_sync_out;
+    end
+  end
+
+  // An acknowledge counts only while the core is up: a core reset clears the toggle
+  assign acknowledge_change = acknowledge_synced ^ acknowledge_last;
+  assign acknowledge_seen = acknowledge_change && core_up_ring;
   assign out_first = line_valid[LINE_LAST] && (out_index == 3'd0);
   assign frame_served = line_request[LINE_LAST] && response_valid;
 
-  always_ff @(posedge clk_ring or negedge ring_cross_rst_n) begin
-    if (!ring_cross_rst_n) begin
+  // While the core is down, a request in flight is dropped: its frame leaves unchanged
+  always_ff @(posedge clk_ring or negedge rst_ring_sync_n) begin
+    if (!rst_ring_sync_n) begin
       request_toggle <= 1'b0;
       pending <= 1'b0;
       waiting <= 1'b0;
@@ -176,12 +211,12 @@ module acr_ring_port (
       if (serve) begin
         request_toggle <= !request_toggle;
         pending <= 1'b1;
-      end else if (acknowledge_seen) begin
+      end else if (acknowledge_seen || !core_up_ring) begin
         pending <= 1'b0;
       end
       if (serve) begin
         waiting <= 1'b1;
-      end else if (out_first && line_request[LINE_LAST]) begin
+      end else if ((out_first && line_request[LINE_LAST]) || !core_up_ring) begin
         waiting <= 1'b0;
       end
       if (acknowledge_seen && waiting) begin
@@ -242,22 +277,28 @@ module acr_ring_port (
   // Take the request in the core domain and toggle back when it is done
   acr_sync u_request_sync (
     .clk      (clk_core),
-    .rst_n    (core_cross_rst_n),
+    .rst_n    (rst_core_sync_n),
     .data_in  (request_toggle),
-    .data_out (request_synced)
+    .data_out (request_sync_out)
   );
 
-  assign request_seen = request_synced ^ request_last;
+  // A toggle counts only on the link; otherwise the core follows the ring side's parity. An access
+  // already passed on completes in the core, and its acknowledge is held at 0 while the link is down.
+  assign request_seen = (request_synced ^ request_last) && core_link;
 
-  always_ff @(posedge clk_core or negedge core_cross_rst_n) begin
-    if (!core_cross_rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      request_synced <= 1'b0;
       request_last <= 1'b0;
       access_valid <= 1'b0;
       response_toggle <= 1'b0;
     end else begin
+      request_synced <= request_sync_out;
       request_last <= request_synced;
       access_valid <= request_seen;
-      if (access_done) begin
+      if (!core_link) begin
+        response_toggle <= 1'b0;
+      end else if (access_done) begin
         response_toggle <= !response_toggle;
       end
     end

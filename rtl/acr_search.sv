@@ -164,6 +164,9 @@ module acr_search (
   logic [11:0] previous_new_score;
   logic signed [12:0] previous_with_margin;
   logic        replace_best;
+  logic        best_in_range;
+  logic        best_clear_held;
+  logic        best_clear_now;
   logic        previous_valid;
   logic [11:0] previous_score;
   logic [3:0]  record_rank;
@@ -282,11 +285,12 @@ module acr_search (
 
     assign slot_phase[index] = phase;
 
-    // Channel 0 opens an epoch, so it also clears the slots of every other channel
+    // Channel 0 opens an epoch, so it also clears the slots of every other channel. A restart clears
+    // them only between searches: a search that is pending or running reads them for every term.
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_valid[index] <= 1'b0;
-      end else if (restart) begin
+      end else if (restart && !search_busy) begin
         slot_valid[index] <= 1'b0;
       end else if (result_valid) begin
         if (channel == result_channel) begin
@@ -627,8 +631,26 @@ module acr_search (
   assign best_bank = best_index[9];
   assign previous_new_score = best_bank ? score_capture[1][11:0] : score_capture[0][11:0];
   assign previous_with_margin = 13'(signed'(previous_new_score)) + signed'({5'd0, margin});
+
+  // A best candidate outside the range that the search covered has no new score, so the search takes
+  // it as no previous best.
+  assign best_in_range = best_valid && (best_index <= last_candidate);
   assign replace_best = top_valid[0]
-                        && (!best_valid || (13'(signed'(top_score[11:0])) > previous_with_margin));
+                        && (!best_in_range || (13'(signed'(top_score[11:0])) > previous_with_margin));
+
+  // A write to NUM_CANDIDATES clears the best at once between searches. During a search, which covers
+  // the range that it started with, the clear waits until the search has stored its records.
+  assign best_clear_now = (best_clear || best_clear_held) && (search_state == SEARCH_IDLE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_clear_held <= 1'b0;
+    end else if (best_clear_now) begin
+      best_clear_held <= 1'b0;
+    end else if (best_clear) begin
+      best_clear_held <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -637,19 +659,23 @@ module acr_search (
       best_valid <= 1'b0;
       previous_valid <= 1'b0;
       previous_score <= 12'd0;
-    end else if (best_clear) begin
+    end else if (best_clear_now) begin
       best_index <= 10'd0;
       best_score <= 12'd0;
       best_valid <= 1'b0;
     end else if (search_state == SEARCH_BEST_APPLY) begin
-      previous_valid <= best_valid;
-      previous_score <= best_valid ? previous_new_score : 12'd0;
+      previous_valid <= best_in_range;
+      previous_score <= best_in_range ? previous_new_score : 12'd0;
       if (replace_best) begin
         best_index <= top_index[9:0];
         best_score <= top_score[11:0];
         best_valid <= 1'b1;
-      end else if (best_valid) begin
+      end else if (best_in_range) begin
         best_score <= previous_new_score;
+      end else begin
+        best_index <= 10'd0;
+        best_score <= 12'd0;
+        best_valid <= 1'b0;
       end
     end
   end

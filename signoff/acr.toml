@@ -31,8 +31,23 @@ sdc = ["constraints/shift.sdc", "constraints/acr.sdc"]
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_core_n", "rst_smp_n", "rst_ring_n"]
-reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer in every domain that it reaches"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+reason = "the core reset is asserted asynchronously and released through the two-stage reset synchronizer of clk_core, its only load; the sample and ring sides see the core through acr_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_smp_n"]
+to = ["u_smp_reset_sync.sync_stage1", "u_smp_reset_sync.sync_stage2"]
+reason = "the sample reset is asserted asynchronously and released through the two-stage reset synchronizer of clk_smp, its only load; the core sees the sample side through acr_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.sync_stage1", "u_ring_reset_sync.sync_stage2"]
+reason = "the ring reset is asserted asynchronously and released through the two-stage reset synchronizer of clk_ring, its only load; the core sees the ring side through acr_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -41,8 +56,8 @@ reason = "sample FIFO: Gray write pointer, the write side's start and clear stat
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_port.request_toggle", "u_ring_port.response_toggle"]
-reason = "register ring handshake: request and response toggles through acr_sync"
+from = ["u_ring_port.request_toggle", "u_ring_port.response_toggle", "u_ring_port.core_up", "u_ring_port.ring_core_down"]
+reason = "register ring handshake: request and response toggles, the core's up flag and the ring side's core-down flag, each through acr_sync"
 
 [[crossing]]
 scheme = "qualified"
