@@ -122,10 +122,10 @@ For each channel and tap, with the dumps AI, AQ, BI and BQ:
    re = AI x BI + AQ x BQ
    im = AQ x BI - AI x BQ
 
-This is A times the conjugate of B, so the data bit cancels. Each sum is added into the cross-product memory at
-word ``16 x channel + tap`` (re in bits 31 to 0, im in bits 63 to 32), modulo 2\ :sup:`32`. The first dump of an
-epoch writes the sums in place of the stored ones. Ten dumps reach at most 20 x 7,200\ :sup:`2` = 1.04 x 10\ :sup:`9`,
-so the 32-bit sums never wrap.
+This is A times the conjugate of B, so the data bit cancels. Its phase is the phase of A less the phase of B. Each
+sum is added into the cross-product memory at word ``16 x channel + tap`` (re in bits 31 to 0, im in bits 63 to 32),
+modulo 2\ :sup:`32`. The first dump of an epoch writes the sums in place of the stored ones. Ten dumps reach at most
+20 x 7,200\ :sup:`2` = 1.04 x 10\ :sup:`9`, so the 32-bit sums never wrap.
 
 CORDIC
 ------
@@ -192,6 +192,8 @@ strictly lower, the entries behind it move down one place, and the last one drop
 candidate therefore stays ahead.
 
 After the list is complete, the block reads the previous best candidate's new score from the score memory. If there
-was no previous best, or the top entry's score is greater than that new score plus the margin, the top entry
-becomes the best candidate with its score. Otherwise the previous best stays, with its new score. The margin is 0
-in this revision. The best candidate is cleared by a core reset and by a write to ``NUM_CANDIDATES``.
+was no previous best, or the top entry's score is greater than that new score plus the margin, the top entry becomes
+the best candidate with its score. Otherwise the previous best stays, with its new score. A previous best at or
+above the number of candidates searched counts as none, and its new score is then taken as 0. The margin is 0 in
+this revision. The best candidate is cleared by a core reset and by a write to ``NUM_CANDIDATES``, at the time that
+:doc:`interface` (Registers) gives.

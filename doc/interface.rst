@@ -21,8 +21,8 @@ The three clocks are asynchronous to each other. Every reset is active low, is a
 released through a two-stage synchronizer in its own domain. A reset of one domain leaves the other domains
 running.
 
-Each reset also reaches the domains that it crosses to, as a synchronous clear taken through a two-stage
-synchronizer. A crossing is held in reset while either of its sides is.
+A reset reaches another domain only through the crossings between the two, as a flag taken through a two-stage
+synchronizer and never as a reset. Each crossing stays idle while either of its sides is in reset.
 
 The block's behaviour under each reset alone is as follows.
 
@@ -33,11 +33,15 @@ Reset asserted    What you see
                   restarts the sample path (see `Restart`_) once the reset is released. The register
                   ring, the register bank, the search memories and any frame already complete are kept.
 ``rst_core_n``    ``aid_ready`` and ``res_valid`` are low. Samples are dropped. The ring port forwards
-                  every frame unchanged and serves none. After release, the register bank holds its
-                  reset values, the context memory is cleared (``aid_ready`` stays low for at most
-                  1,024 cycles while this goes on) and the sample path restarts.
+                  every frame unchanged and serves none, and a frame whose first byte arrives after
+                  ``rst_core_n`` rises is served. After release, the register bank holds its reset
+                  values, the context memory is cleared (``aid_ready`` stays low for at most 1,024
+                  cycles after ``rst_core_n`` rises while this goes on) and the sample path restarts.
+                  The candidate and score memories are kept.
 ``rst_ring_n``    ``ring_out_valid`` is low and ``ring_in_*`` is ignored. A request already passed to
-                  the core completes there, but its frame is not sent.
+                  the core completes there, but its frame is not sent. A frame whose first byte
+                  arrives at the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises, or
+                  later, is served. One that began earlier may be discarded.
 ================  ====================================================================================
 
 A transfer is never accepted on a port while the logic behind it is in reset.
@@ -120,15 +124,18 @@ sample 0, the first sample of segment 0 and of millisecond 0. Millisecond m ther
 ``SEG_ROWS``.
 
 ``SEG_ROWS``, ``DUMPS_PER_EPOCH`` and ``NUM_CHANNELS`` are read at each restart and hold until the next one. A search
-that is running at a restart completes and updates ``TOP`` and ``BEST``, but its frame is discarded.
+that is pending or running at a restart completes and updates ``TOP`` and ``BEST``, but its frame is discarded. The
+restart leaves that search's slots as they were, so the search scores every candidate with the phases of its own
+epoch.
 
 Aiding link
 -----------
 
 The aiding link is a 64-bit valid/ready port. A word transfers in a cycle in which ``aid_valid`` and ``aid_ready``
-are both high. ``aid_ready`` comes from a register and the word enters a one-word skid register. ``aid_ready`` is
-low while the skid register waits for a free cycle of the context memory, while ``rst_core_n`` is asserted, and
-while the context memory is cleared after a core reset.
+are both high. ``aid_valid`` may fall before a transfer, and the word is then not taken. ``aid_ready`` comes from a
+register and the word enters a one-word skid register. ``aid_ready`` is low while the skid register waits for a free
+cycle of the context memory, while ``rst_core_n`` is asserted, and while the context memory is cleared after a core
+reset.
 
 Every channel has one pending aiding word. A word that arrives for a channel replaces its pending word, if any,
 and takes effect at the channel's next millisecond boundary, which is the start of the channel's slot in the
@@ -162,7 +169,16 @@ increment, and its code rate becomes the 29-bit field. The phases carry on from 
 Start word (type 1)
 ~~~~~~~~~~~~~~~~~~~
 
-A start word aligns a channel's replica to the samples. You send it during millisecond m - 1 for millisecond m.
+A start word aligns a channel's replica to the samples from millisecond m on. Channel c's boundary of millisecond m
+comes once sample ``RESTART_COUNT + (2m + 1) x 48 x SEG_ROWS - 1``, the last of segment 2m, is captured, plus
+``c x 6 x SEG_ROWS`` core cycles, plus the latency from that capture to the start of the slot. The latency is
+between 46 and 47 core cycles, from the rising edge of ``clk_smp`` that captures the sample to the rising edge of
+``clk_core`` that begins the slot, and one cycle more if a synchronizer resolves late.
+
+The word must be accepted after the channel's boundary of millisecond m - 1 and at least 64 core cycles before its
+boundary of millisecond m. Note that the boundary of millisecond m - 1 comes only once segment 2m - 2 is complete,
+half way through that millisecond. A word accepted early in millisecond m - 1 is therefore taken at that boundary
+and dropped as late.
 
 =============  ===============================================================================
 Bits           Field
@@ -190,8 +206,8 @@ Results link
 ------------
 
 The results link is a 64-bit valid/ready port. A record transfers in a cycle in which ``res_valid`` and
-``res_ready`` are both high. ``res_data`` does not change while ``res_valid`` is high and ``res_ready`` is low, and
-every record is sent exactly once and in order.
+``res_ready`` are both high. ``res_valid`` stays high until the record transfers. ``res_data`` does not change while
+``res_valid`` is high and ``res_ready`` is low, and every record is sent exactly once and in order.
 
 While ``res_ready`` is high, the records of a frame leave five core cycles apart, except that the two records held
 by a stall leave first, one cycle apart. A cycle in which the cross product accumulates, feeds the CORDIC, or takes
@@ -206,9 +222,9 @@ for each channel from 0 to ``NUM_CHANNELS`` - 1 in order, then, if the search ra
 summary record. The search is skipped while ``CONTROL.search_hold`` is 1 at the end of the epoch. A frame is sent
 only once it is complete.
 
-A new frame begins with the first channel record of its epoch. If the previous frame has not been sent in full
-by then, the whole new frame is dropped, ``STATUS.overflow`` is set and ``DROPPED_FRAMES`` counts up. The search of
-the dropped epoch still runs and updates the top list and the best candidate.
+A new frame begins with the first channel record of its epoch. If the last frame that was not dropped has not been
+sent in full by then, the whole new frame is dropped, ``STATUS.overflow`` is set and ``DROPPED_FRAMES`` counts up.
+The search of the dropped epoch still runs and updates the top list and the best candidate.
 
 Records
 ~~~~~~~
@@ -240,6 +256,8 @@ Bits           Field
 ``[33:10]``    0
 ``[9:0]``      epoch number, low 10 bits
 =============  ==================================================================
+
+An empty entry has index 0 and score 0.
 
 Summary record:
 
@@ -280,9 +298,9 @@ stores the data, and for a read it replaces the data bytes with the register's v
 served bit. Every other frame passes unchanged, and so does every frame while ``rst_core_n`` is asserted.
 
 Each frame leaves on ``ring_out_*`` as seven consecutive bytes, and its first byte leaves within 16 ``clk_ring``
-cycles after its last byte arrived. Frames leave in the order in which they arrived, with at least one idle cycle
-between them. A frame whose request is in the core when ``rst_core_n`` is asserted leaves either served or
-unchanged.
+cycles after its last byte arrived, counted from the rising edge that takes the last byte in to the rising edge on
+which the first byte leaves. Frames leave in the order in which they arrived, with at least one idle cycle between
+them. A frame whose request is in the core when ``rst_core_n`` is asserted leaves either served or unchanged.
 
 Registers
 ~~~~~~~~~
@@ -322,9 +340,16 @@ Address           Name                  Access  Reset       Function
 ================  ====================  ======  ==========  =================================================
 
 A write outside the stated range of ``SEG_ROWS``, ``DUMPS_PER_EPOCH``, ``NUM_CHANNELS``, ``NUM_SLOTS`` or
-``NUM_CANDIDATES`` is ignored. ``NUM_SLOTS`` and ``NUM_CANDIDATES`` take effect at the next search. A write to
-``NUM_CANDIDATES`` also clears the best candidate. W1C bits clear where you write 1. A hardware event in the same cycle as the write sets the bit. A write to
-``NUM_CANDIDATES`` in the cycle in which a search ends still clears the best candidate.
+``NUM_CANDIDATES`` is ignored. The range check applies to the whole 32-bit value written. W1C bits clear where you
+write 1, and a hardware event in the same cycle as the write sets the bit. ``search_busy`` is 1 from the end of the
+epoch until the best candidate is updated and the search records are stored.
+
+``NUM_SLOTS`` and ``NUM_CANDIDATES`` take effect at the next search that starts. A write to ``NUM_CANDIDATES``
+clears the best candidate at once when no search is running, and a pending search that has not started then covers
+the new range. During a running search the clear waits until the search has stored its records, so the search
+covers the range that it started with, ``BEST`` and its summary record show its decision, and ``BEST`` is cleared
+after that. A search takes a best candidate at or above the number of candidates that it covers as no previous best,
+and its top entry becomes the best.
 
 ``SEGMENT_CYCLES`` counts core cycles from the first ring word of channel 0 entering the correlator to the last word
 of the last active channel, both included. ``SEARCH_CYCLES`` counts core cycles from the search start to the cycle in
@@ -352,8 +377,9 @@ Pending aiding word                  A word that arrives while the channel's pen
                                      A start word taken there is dropped, except in the three core cycles
                                      after it is taken. A start word that the restart meets in that window
                                      returns to pending and is handled as a late start word at the
-                                     channel's first boundary after the restart. A pending word that was
-                                     never taken is kept over a restart.
+                                     channel's first boundary after the restart. A word written for the
+                                     channel after the take replaces the returned one. A pending word that
+                                     was never taken is kept over a restart.
 Sample ring bank                     A ring write that meets a correlator read of the same bank waits one
                                      cycle in a holding register. Reads never wait, and the correlator never
                                      reads a word that is still being written.

@@ -20,9 +20,11 @@ and a word of eight samples takes 48. ``clk_smp`` clocks only the sample capture
 FIFO, and ``clk_ring`` clocks only the register ring framing. Everything else runs on ``clk_core``.
 
 Each domain has its own active-low reset, asserted asynchronously and released through ``acr_reset_sync``, a
-two-stage synchronizer in that domain. A reset never reaches a running flop of another domain directly. Each
-crossing takes the other domain's reset as a synchronous clear through a two-stage ``acr_sync``, and is held clear
-while either side is in reset. The behaviour that follows at the ports is given in :doc:`interface`.
+two-stage synchronizer in that domain. A reset never reaches a running flop of another domain directly. Every flop
+is reset only by the synchronized reset of its own domain, and a crossing learns of a reset on its other side from a
+state flag of that side, taken through a two-stage ``acr_sync``. A crossing stays idle while either side is in reset.
+The sample FIFO and the register ring port are the only crossings (see `Sample ingest`_ and `Register ring port`_).
+The behaviour that follows at the ports is given in :doc:`interface`.
 
 ================  ===========  =============  ============================================================
 Mode              ``scan_en``  ``scan_mode``  Operation
@@ -93,21 +95,22 @@ Sample ingest
 
 The four 2-bit sample inputs are captured in a register next to their pins on ``clk_smp``. A 32-bit counter numbers
 the samples as :doc:`interface` (Sample numbering) describes. Each sample then enters an 8-entry asynchronous FIFO
-of 8-bit entries whose pointers cross in Gray code through ``acr_sync``. On the core side, eight samples are packed
-into a word for the ring.
+of 8-bit entries. The write pointer crosses to the core in Gray code through ``acr_sync`` and one more register. On
+the core side, eight samples are packed into a word for the ring.
 
-The FIFO is never full in operation. A write pointer reaches the core within one ``clk_smp`` period, the entry is
-read in the next core cycle, and the read pointer returns through three ``clk_smp`` stages. So an entry is free
-again, as the writer sees it, within about five ``clk_smp`` cycles, and at most five of the eight entries are in
-use.
+No read pointer crosses back, and the writer has no full flag. The core reads each entry within a few core cycles
+of its pointer crossing, six times faster than samples arrive. An entry is read within five core cycles of its
+write, before the next sample comes six cycles later, so at most one entry is in use.
 
-A reset of either domain clears both sides of the FIFO. Each side takes the other domain's reset as a synchronous
-clear through a two-stage synchronizer. The Gray pointer that comes from the other side passes one stage more than
-that clear. The clear therefore arrives first, and a pointer from before the reset is not taken after it. The
-write side starts only once it has seen that the read side is out of clear, and then at the next sample whose number
-is a multiple of 64. It latches that number, which the core reads as ``RESTART_COUNT`` once the start has crossed.
-A write of 1 to ``CONTROL.restart`` acts on the crossing like a short core reset. This is how the tracking engine
-and the block agree on the time of each sample after a reset.
+A reset of either domain clears both sides of the FIFO. Besides the write pointer, only the state of each side
+crosses to the other, through a two-stage ``acr_sync``. The write side sees whether the read side is running, and
+holds its pointer at zero and writes nothing while it is not. The read side sees whether the write side is clear and
+whether it is writing, and it stops and returns to clear when it sees the write side clear. The write pointer passes
+one stage more than the flags of the write side, so the clear arrives no later than a pointer that jumped back to
+zero and a torn Gray value is never used. The read side starts running once it has seen the write side clear, and
+the write side then starts at the next sample whose number is a multiple of 64. It latches that number, which the
+core reads as ``RESTART_COUNT`` once the start has crossed. A write of 1 to ``CONTROL.restart`` stops the read side
+as a core reset would. This is how the tracking engine and the block agree on the time of each sample after a reset.
 
 Ring
 ~~~~
@@ -244,6 +247,23 @@ a search never mixes old and new satellite data.
 After the top list is complete, the search reads the previous best candidate's new score through the capture
 register of the score memory and applies the best-candidate rule of :doc:`datapath`. The margin of that rule comes
 from eight kept tie cells in this revision (see `Late changes`_).
+
+Register ring port
+~~~~~~~~~~~~~~~~~~
+
+``acr_ring_port`` passes every byte through a line of 13 ``clk_ring`` stages, which drops a frame that an idle
+cycle cuts short. When the last byte of a frame for node 10 that nobody has served comes in, the ring side holds the
+request and hands it to the core with a toggle. The core makes the register access and answers with a toggle of its
+own, and the ring side puts the served bit and any read data into the frame as it leaves the line. Each toggle
+crosses through an ``acr_sync`` and one more register, three stages in all.
+
+The core announces that it is up with a flag that crosses to ``clk_ring`` through ``acr_sync``, and the ring side
+returns a flag that shows the core down, also through ``acr_sync``. The toggles take one stage more than these
+flags, so a toggle that a reset cleared never arrives before the news of that reset. After a core reset the up flag
+rises only once the ring side has seen the core down, so a core reset of any length reaches the ring side. While the
+ring side sees the core down, it serves no frame and drops a request in flight, whose frame leaves unchanged. The
+ring side shows the core down from its own reset until its synchronizer has run again, so the core takes no
+request while the ring side is in reset. An access already passed to the core completes there.
 
 Word widths
 ~~~~~~~~~~~
