@@ -46,7 +46,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+case=workload", "+case=full_scale", "+case=backpressure", "+case=reset_smp", "+case=reset_core",
-                 "+case=reset_ring", "+case=short_segment", "+case=aiding", "+case=search", "+case=registers"]
+                 "+case=reset_ring", "+case=short_segment", "+case=aiding", "+case=search", "+case=registers",
+                 "+case=requests_meet"]
   },
   "spec": "doc/specification.rst",
   "model": "model/acr_model.py",

@@ -52,6 +52,7 @@ class Timing:
     take_lead: float = 27 / CYCLES_PER_SAMPLE
     write_back: float = 7 / CYCLES_PER_SAMPLE
     cut_guard: float = 1.0
+    search_guard: float = 4.0
     ready_change: tuple = (0.0, 0.2)
     ready_rate: dict = field(default_factory=lambda: {"always": (6.0, 6.0), "random": (3.0, 1.0), "stall": (0.0, 0.0)})
     end_guard: float = 40.0
@@ -64,6 +65,7 @@ class Action:
     args: tuple = ()
     mask: int = 0xFFFFFFFF
     expect: object = None
+    window: tuple = None
 
 
 @dataclass
@@ -82,6 +84,7 @@ class Frame:
 class Pending:
     word: int
     effective: float
+    returned: bool = False
 
 
 @dataclass
@@ -123,6 +126,7 @@ class Run:
 
         # Reset state, all asserted at the start
         self.in_reset = {"smp": True, "core": True, "ring": True}
+        self.core_resets = 0
         self.core_windows = [[0.0, math.inf]]
         self.ring_windows = [[0.0, math.inf]]
         self.ring_pin_windows = [[0.0, math.inf]]
@@ -169,6 +173,7 @@ class Run:
         self.line_of_sight = [[0, 0, 0] for _ in range(16)]
         self.top = [(False, 0, 0)] * arith.TOP_ENTRIES
         self.best = arith.Best()
+        self.best_clear_held = False
         self.margin = 0 if self.margin_register else self.tied_margin
         self.search_until = -math.inf
         self.search_from = math.inf
@@ -241,6 +246,7 @@ class Run:
             if frame.finish > self.now:
                 raise Ambiguous(f"core reset at {self.now:.1f} while frame of epoch {frame.epoch} is unsent")
         self.path += 1
+        self.core_resets += 1
         self.running = False
         self.reset_core_state()
         self.init_until = math.inf
@@ -271,8 +277,15 @@ class Run:
                 raise Ambiguous(f"{reason} at {self.now:.1f} is at a segment end")
         if not processing and self.now < self.processing_until + 2:
             raise Ambiguous(f"{reason} at {self.now:.1f} during segment processing")
-        if self.epoch_busy and not (processing and self.cuts_dropped_frame()):
+        if self.epoch_busy and not (processing and self.cuts_dropped_frame()) and not self.only_search_left():
             raise Ambiguous(f"{reason} at {self.now:.1f} during the end of an epoch")
+
+    def only_search_left(self):
+        """The epoch's channel records are in and its search runs, clear of both ends."""
+        guard = self.timing.search_guard
+        if not self.search_from + guard <= self.now <= self.search_until - guard:
+            return False
+        return self.frame is not None and len(self.frame.detail) == self.config[2]
 
     def cuts_dropped_frame(self):
         """A restart may meet the channel results of a frame that is dropped anyway, before the last one."""
@@ -284,7 +297,7 @@ class Run:
         return path == self.path and self.now + self.bench(self.timing.restart_cut) < last_record
 
     # Restart of the sample path
-    def restart(self, reason):
+    def restart(self, reason, window=None, learned_at=None):
         if self.in_reset["core"] or self.in_reset["smp"]:
             return
 
@@ -294,7 +307,9 @@ class Run:
         # the latest cut against the slots.
         software = reason == "restart bit"
         self.check_quiet(f"restart ({reason})", processing=software)
-        if software:
+        if window is not None:
+            self.cut_slots(self.now, window)
+        elif software:
             self.cut_slots(self.now + self.bench(self.timing.restart_cut))
         self.path += 1
         path = self.path
@@ -314,7 +329,8 @@ class Run:
         if reason == "sample release":
             count = 64 if self.block_late else 0
         else:
-            learned = self.now + self.block(self.timing.write_side) - self.first_sample_edge
+            learned = (self.now if learned_at is None else learned_at) + self.block(self.timing.write_side)
+            learned -= self.first_sample_edge
             count = 64 * math.ceil(learned / 64)
         self.restarts.append({"time": self.now, "reason": reason, "first_sample_edge": self.first_sample_edge,
                               "restart_count": count, "config": self.config})
@@ -330,15 +346,22 @@ class Run:
             self.restart_count = count
 
     # Cut the slots under way when the restart arrives
-    def cut_slots(self, cut):
+    def cut_slots(self, cut, window=None):
         if not self.running or self.segment_begin is None or self.segment_begin[0] != self.path:
+            if window is not None:
+                raise ValueError(f"restart at {cut:.1f} finds no segment for its take window")
             return
         _, segment, begin = self.segment_begin
         rows, _, count = self.config
+        if window is not None and window[1] != segment:
+            raise ValueError(f"restart at {cut:.1f} meets segment {segment}, not the take window's {window[1]}")
         for channel in range(count):
             start = begin + channel * rows
             opens = start - self.timing.take_lead
             closes = start + rows + self.timing.write_back
+            if window == (channel, segment):
+                self.cut_in_window(channel, segment, start)
+                continue
             if min(abs(cut - opens), abs(cut - closes)) < self.timing.cut_guard:
                 raise Ambiguous(f"restart at {cut:.1f} meets an edge of channel {channel}'s slot in segment {segment}")
             if not opens < cut <= closes:
@@ -354,17 +377,48 @@ class Run:
                 if segment % 2 == 0 and pending is not None and pending.effective <= start:
                     self.pending[channel] = None
                     slot.word = pending.word
-                    self.apply_word(channel, pending.word, segment // 2)
+                    self.apply_word(channel, pending.word, segment // 2, pending.returned)
 
             # Drop the slot's state, and hand a rate word back unless a newer word has arrived
             self.channels[channel] = slot.state
             if slot.word is not None and arith.decode_word(slot.word)["kind"] == 0:
                 self.hand_back(channel, slot.word)
 
-    def hand_back(self, channel, word):
+    def hand_back(self, channel, word, returned=False):
         if self.pending[channel] is None:
-            self.pending[channel] = Pending(word, self.now)
-            self.note(f"channel {channel} rate word returns to pending")
+            self.pending[channel] = Pending(word, self.now, returned)
+            self.note(f"channel {channel} word returns to pending")
+
+    # Restart tuned into the three cycles after a take
+    def window_time(self, window, late=None):
+        """Time of the core cycle after channel's take in segment, in this pass's block timing or at the
+        late or early end of its bounds."""
+        channel, segment = window
+        rows = self.config[0]
+        if late is None and self.segment_begin is not None and self.segment_begin[:2] == (self.path, segment):
+            begin = self.segment_begin[2]
+        else:
+            bounds = self.timing.segment
+            offset = self.block(bounds) if late is None else bounds[1] if late else bounds[0]
+            begin = self.start_edge + 48 * rows * (segment + 1) - 1 + offset
+        return begin + channel * rows - self.timing.take_lead + 1 / CYCLES_PER_SAMPLE
+
+    def restart_in_window(self, window):
+        if window[0] == 0 or window[1] % 2:
+            raise ValueError("a take window needs a millisecond boundary after channel 0")
+        self.at(self.window_time(window), self.restart, "restart bit", window, self.now)
+
+    def cut_in_window(self, channel, segment, start):
+        """The word taken for the slot goes back to pending, and a start word among them will be late."""
+        if self.slots.get(channel) is not None:
+            raise ValueError(f"channel {channel}'s slot in segment {segment} started before its take window")
+        self.cuts.append((len(self.restarts), segment, channel))
+        self.note(f"restart in the take window of channel {channel} in segment {segment}")
+        pending = self.pending[channel]
+        if pending is None or pending.effective > start:
+            raise ValueError(f"channel {channel} takes no word in segment {segment}")
+        self.pending[channel] = None
+        self.hand_back(channel, pending.word, returned=arith.decode_word(pending.word)["kind"] == 1)
 
     # Segments and channel slots
     def schedule_segment(self, path, segment):
@@ -414,7 +468,7 @@ class Run:
             if pending is not None and pending.effective <= self.now:
                 self.pending[channel] = None
                 slot.word = pending.word
-                self.apply_word(channel, pending.word, millisecond)
+                self.apply_word(channel, pending.word, millisecond, pending.returned)
             aligned = self.aligned[channel]
             if millisecond % dumps == 0:
                 self.epoch_aligned[channel] = aligned
@@ -458,12 +512,15 @@ class Run:
         self.at(self.now + rows + self.block(self.timing.record), self.on_record, path, epoch, channel, record,
                 {"real": real, "imaginary": imaginary, "magnitude": magnitude, "phase": phase})
 
-    def apply_word(self, channel, word, millisecond):
+    def apply_word(self, channel, word, millisecond, returned=False):
         fields = arith.decode_word(word)
         state = self.channels[channel]
         if fields["kind"] == 0:
             self.channels[channel] = replace(state, code_rate=fields["code_rate"], phase_rate=fields["phase_rate"])
             self.note(f"channel {channel} rate word at ms {millisecond}")
+        elif returned:
+            self.status["late_start"] = 1
+            self.note(f"channel {channel} start word handed back by a restart, late at ms {millisecond}")
         elif fields["target"] == millisecond & 0xFF:
             self.channels[channel] = replace(state, phase=fields["phase"], fraction=fields["fraction"],
                                              g1=fields["g1"], g2=fields["g2"], parity=fields["parity"],
@@ -520,21 +577,32 @@ class Run:
         scores = arith.search_scores(candidates, line_of_sight, phases, contributing)
         self.search_from = self.now
         self.search_until = self.now + count * slots / CYCLES_PER_SAMPLE + self.block(self.timing.search_pipeline)
-        self.at(self.search_until, self.on_search_end, path, epoch, frame, scores, count * slots)
+        self.at(self.search_until, self.on_search_end, path, epoch, frame, scores, count * slots, self.core_resets)
         self.note(f"search of epoch {epoch}: {count} candidates, {slots} slots, "
                   f"{sum(contributing)} contributing")
 
-    def on_search_end(self, path, epoch, frame, scores, cycles):
-        if path != self.path:
+    def on_search_end(self, path, epoch, frame, scores, cycles, core_resets):
+        if core_resets != self.core_resets:
             return
+
+        # A search that a restart met completes, but its frame is gone
+        if path != self.path:
+            if not self.running:
+                raise Ambiguous(f"search of epoch {epoch} ends inside a sample reset")
+            frame = None
+            self.note(f"search of epoch {epoch} completes after a restart, its frame discarded")
         for candidate, score in enumerate(scores):
             self.score_memory[candidate] = int(score)
         top = arith.top_list(scores)
         self.top = [(True, c, s) for c, s in top] + [(False, 0, 0)] * (arith.TOP_ENTRIES - len(top))
-        if self.best.valid and self.best.index >= len(scores):
-            raise Ambiguous("previous best lies outside the searched candidates")
+
+        # Take a best outside the searched range as none
+        previous = self.best
+        if previous.valid and previous.index >= len(scores):
+            self.note(f"best candidate {previous.index} lies outside the {len(scores)} searched")
+            previous = arith.Best()
         memory = np.array([self.score_memory.get(c, 0) for c in range(1024)])
-        self.best, previous_score, previous_valid = arith.update_best(self.best, top, memory, self.margin)
+        self.best, previous_score, previous_valid = arith.update_best(previous, top, memory, self.margin)
         self.search_cycles = cycles
         self.searches[-1].update(scores=scores, top=top, best=self.best, previous_score=previous_score,
                                  previous_valid=previous_valid, margin=self.margin)
@@ -544,7 +612,14 @@ class Run:
             frame.records.append(arith.summary_record(self.best, previous_score, previous_valid, self.dropped, epoch))
             frame.search = {"scores": scores, "top": top, "best": self.best, "previous_score": previous_score}
         self.note(f"search of epoch {epoch} done, top {top[0]}, best {self.best}")
-        self.at(self.now + self.block(self.timing.frame), self.on_frame_complete, path, frame)
+
+        # Apply a clear of the best that waited for the search
+        if self.best_clear_held:
+            self.best = arith.Best()
+            self.best_clear_held = False
+            self.note("best candidate cleared after the search")
+        if path == self.path:
+            self.at(self.now + self.block(self.timing.frame), self.on_frame_complete, path, frame)
 
     def on_frame_complete(self, path, frame):
         self.epoch_busy = False
@@ -602,7 +677,16 @@ class Run:
             return
         if core_touching:
             raise Ambiguous(f"ring frame of line {index} at {start:.1f} meets a core reset edge")
-        self.at(start + self.bench(self.timing.ring_to_core), self.on_register_access, index)
+        access = start + self.bench(self.timing.ring_to_core)
+
+        # A restart tuned into a take window must be able to reach it, and lands there in both passes
+        if action.window is not None:
+            low = start + self.timing.ring_to_core[0] + self.timing.restart_cut[0]
+            high = start + self.timing.ring_to_core[1] + self.timing.restart_cut[1]
+            if self.window_time(action.window, late=True) < low or self.window_time(action.window, late=False) > high:
+                raise ValueError(f"restart of line {index} at {start:.1f} cannot reach its take window")
+            access = min(access, self.window_time(action.window))
+        self.at(access, self.on_register_access, index)
 
     def on_register_access(self, index):
         action = self.actions[index]
@@ -610,7 +694,7 @@ class Run:
             raise Ambiguous(f"ring access of line {index} lands in a core reset")
         if action.kind == "ring_write":
             address, data = action.args
-            self.register_write(address, data)
+            self.register_write(address, data, action.window)
             self.results[index] = ("served", data)
         elif action.kind == "ring_raw":
             header, address, data = action.args
@@ -635,14 +719,16 @@ class Run:
             return self.margin_register
         return 0x0010 <= address < 0x0048 or 0x1000 <= address < 0x1800 or 0x2000 <= address < 0x2400
 
-    def register_write(self, address, data):
+    def register_write(self, address, data, window=None):
         self.note(f"write {address:#06x} {data:#010x}")
         if self.search_register(address) and self.searching():
             self.status["collision"] = 1
             return
         if address == 0x0001:
             self.hold = data & 1
-            if data & 2:
+            if data & 2 and window is not None:
+                self.restart_in_window(window)
+            elif data & 2:
                 self.restart("restart bit")
         elif address == 0x0002:
             for bit, name in ((1, "overflow"), (2, "collision"), (3, "late_start")):
@@ -652,7 +738,9 @@ class Run:
             low, high = REGISTER_RANGES[address]
             if low <= data <= high:
                 self.registers[address] = data
-                if address == 0x0007:
+                if address == 0x0007 and self.searching():
+                    self.best_clear_held = True
+                elif address == 0x0007:
                     self.best = arith.Best()
             elif address == 0x0007 and self.best.valid:
                 raise Ambiguous("an ignored write to NUM_CANDIDATES may or may not clear the best candidate")

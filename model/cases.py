@@ -91,6 +91,7 @@ class Case:
         self.restart_counts = []
         self.checks = []
         self.search_cycles = 0
+        self.fill = None
 
     # Script actions
     def add(self, t, kind, *args, mask=MASK32):
@@ -157,9 +158,11 @@ class Case:
             self.write(t, address, value)
         self.search_cycles = slots * candidates
 
-    def restart(self, t, hold=0, rows=None, dumps=None, channels=None, exact=False):
+    def restart(self, t, hold=0, rows=None, dumps=None, channels=None, exact=False, window=None):
         """Write CONTROL.restart at a sample number two above a multiple of 64 with the ring queue empty,
-        or at exactly t, which must leave the write side clear of a multiple of 64."""
+        or at exactly t, which must leave the write side clear of a multiple of 64. window (channel,
+        segment) says that t was tuned in simulation for the restart to reach the core within the three
+        cycles after that channel's take at that segment."""
         if exact:
             if self.ring_idle(t) != t or not 2 <= (t - self.first_sample_edge) % 64 <= 24:
                 raise ValueError(f"restart at edge {t} meets the ring queue or a multiple of 64")
@@ -168,7 +171,7 @@ class Case:
             while (t - self.first_sample_edge) % 64 != 2:
                 t += 1
         count = 64 * ((t - self.first_sample_edge) // 64) + 64
-        self.write(t, CONTROL, RESTART | hold)
+        self.write(t, CONTROL, RESTART | hold).window = window
         self.restart_counts.append(count)
         previous = self.timeline
         rows = rows or previous.rows
@@ -220,6 +223,8 @@ class Case:
             self.write(t, CAND + 2 * (first + offset) + 1, z & 0xFFFF)
 
     def samples(self, length):
+        if self.fill is not None:
+            return np.full(length, self.fill, dtype=np.uint8)
         edges = np.arange(length)
         antenna_a, antenna_b = gnss.antenna_signals(self.satellites, edges, self.baseline, self.noise, self.seed)
         return gnss.pack(antenna_a, antenna_b, self.threshold)
@@ -883,6 +888,193 @@ def near_candidate(case, run, epoch, low=1, high=6):
     raise ValueError("no near-equal candidate found")
 
 
+# Requests that meet a take or a running search
+MEET_FILL = 0x5B
+MEET_TRUTH = 1000
+MEET_TWIN = 10
+MEET_FEWER = 500
+MEET_SEARCH = 1160
+MEET_PARTS = ("start_word", "restart", "sample_reset", "candidates")
+
+# Edges from the write of each of the two restarts that meet channel 1's take to the channel's slot of
+# millisecond 0. A sweep of the write's edge in simulation placed the restart at the core one cycle
+# after the take. At six core cycles a sample one edge moves it by six cycles, so one edge earlier
+# lands before the take and one edge later past the three-cycle window.
+MEET_TAKE = (16, 16)
+
+
+def meet_start(channel, target):
+    if channel == 0:
+        return arith.start_word(0, target, 0, 0, 0x3FF, 0x3FF, 0, 0)
+    return arith.start_word(1, target, 2, 1, 0x3FF, 0x1C5, 0x40000000, 0x20000000)
+
+
+def case_requests_meet(phase=0, parts=MEET_PARTS):
+    """phase: channel 0's measured phase, which every slot's line of sight carries. Constant samples and
+    zero rates give the same phase in every epoch, so candidate 1000 scores 16 x 127 and every other
+    candidate 16 x 94.
+    """
+    case = Case("requests_meet", seed=151)
+    case.fill = MEET_FILL
+    case.bring_up()
+    case.configure(30, 50, 1, 2, slots=16, candidates=1024)
+    case.first_timeline(200, 10, 32)
+
+    # Queue the search setup for the gaps that the restarts leave in the ring
+    candidates = [(128, 0, 16384)] * 1024
+    candidates[MEET_TRUTH] = (128, 0, 0)
+    case.setup = []
+    for slot in range(16):
+        case.setup += [(SLOT_MAP + slot, 32), (LOS + 2 * slot, phase & 0xFFFF), (LOS + 2 * slot + 1, 64)]
+    for candidate, (x, y, z) in enumerate(candidates):
+        case.setup += [(CAND + 2 * candidate, (x & 0xFFFF) | (y & 0xFFFF) << 16), (CAND + 2 * candidate + 1, z)]
+    if "start_word" in parts:
+        returned_start_word(case)
+
+    # One channel for the search parts
+    t = case.ring_idle()
+    case.write(t, NUM_CHANNELS, 1)
+    case.restart(t, hold=HOLD, rows=50, dumps=1, channels=1)
+    timeline = case.timeline
+    case.aid(timeline.aid_window(1)[0], meet_start(0, 1))
+    feed_setup(case, math.inf)
+
+    # Clear the hold between two epoch ends
+    clear = case.ring_idle()
+    epoch = next(e for e in range(1, 100) if timeline.search_start(e) > clear + 200)
+    clear = max(clear, math.ceil(timeline.search_start(epoch - 1) + 150))
+    case.write(clear, CONTROL, 0)
+    after = math.ceil(timeline.search_end(epoch) + 60)
+    case.read(after, BEST)
+    epoch += 1
+
+    # Meet each search about 7,000 cycles after it starts
+    searches = [part for part in parts if part != "start_word"]
+    for part in searches:
+        meet = math.ceil(timeline.search_start(epoch) + MEET_SEARCH)
+        if part == "restart":
+            restart = case.restart(meet, hold=HOLD)
+            case.note(restart, "restart during the search")
+            case.read(restart, STATUS)
+            search_reads(case, math.ceil(timeline.search_end(epoch) + 60))
+            timeline = case.timeline
+            case.aid(timeline.aid_window(1)[0], meet_start(0, 1))
+            case.write(math.ceil(timeline.search_start(0) + 200), CONTROL, 0)
+            epoch = 1
+
+        elif part == "sample_reset":
+            release = meet + 7000 // block.CYCLES_PER_SAMPLE
+            case.reset(meet, "smp", 0)
+            case.reset(release, "smp", 1)
+            case.first_sample_edge = release + 3
+            case.note(release + 3, f"sample0 at edge {release + 3}")
+            search_reads(case, math.ceil(timeline.search_end(epoch) + 60))
+
+            # Either 0 or 64 is correct after a sample reset, so restart once more
+            case.restart(case.ring_idle(), hold=HOLD)
+            timeline = case.timeline
+            case.aid(timeline.aid_window(1)[0], meet_start(0, 1))
+            case.write(math.ceil(timeline.search_start(0) + 200), CONTROL, 0)
+            epoch = 1
+
+        else:
+            case.write(meet, NUM_CANDIDATES, MEET_FEWER)
+            case.note(meet, f"NUM_CANDIDATES {MEET_FEWER} during the search")
+            after = math.ceil(timeline.search_end(epoch) + 60)
+            case.read(after, BEST)
+            case.read(after, NUM_CANDIDATES)
+
+            # Hold one epoch and give candidate 10 the baseline of candidate 1000
+            case.write(after, CONTROL, HOLD)
+            case.write_candidates(after, MEET_TWIN, [candidates[MEET_TRUTH]])
+            case.note(after, f"candidate {MEET_TWIN} now equals candidate {MEET_TRUTH}")
+            case.write(math.ceil(timeline.search_start(epoch + 1) + 200), CONTROL, 0)
+            epoch += 2
+            after = math.ceil(timeline.search_end(epoch) + 60)
+            case.read(after, BEST)
+            case.read(after, TOP)
+            case.read(after, SCORE + MEET_TWIN)
+            case.read(after, SCORE + MEET_TRUTH)
+
+    case.end(case.ring_idle() + 200)
+    if "start_word" in parts:
+        case.checks.append(("both restarts meet channel 1's take window",
+                            lambda run: [cut[1:] for cut in run.cuts if cut[2] == 1] == [(0, 1)] * 2))
+        case.checks.append(("one start word handed back as late",
+                            lambda run: sum("late at ms 0" in line for line in run.log) == 1))
+    count = len(searches) + 1 + ("candidates" in parts)
+    case.checks.append((f"{count} searches, each over 1,024 with candidate 1000 alone at the top",
+                        lambda run: len(run.searches) == count and all(truth_on_top(search) for search in run.searches
+                                                                       if len(search["scores"]) == 1024)))
+    if "candidates" in parts:
+        case.checks.append(("the search over 500 candidates starts with no best",
+                            lambda run: fresh_twin(run.searches[-1])))
+    return case
+
+
+def returned_start_word(case):
+    """Restart one cycle after channel 1 takes its start word at its boundary of millisecond 0, so that
+    the word returns as a late one. Then the same with a start word written after the restart, which
+    replaces the returned one.
+    """
+    for index in range(2):
+        first = case.restart(case.ring_idle(), hold=HOLD, rows=50, dumps=1, channels=2)
+        case.aid(first, meet_start(1, 0))
+        take = math.floor(case.timeline.slot(0, 1)) - MEET_TAKE[index]
+        feed_setup(case, take)
+        case.restart(take, hold=HOLD, exact=True, window=(1, 0))
+        case.note(take, "restart one cycle after channel 1 takes its start word")
+        timeline = case.timeline
+        if index:
+            low, _ = timeline.aid_window(0)
+            case.aid(low, meet_start(0, 0))
+            case.aid(low, meet_start(1, 0))
+            case.note(low, "start words for millisecond 0, channel 1's replaces the returned one")
+        low, _ = timeline.quiet(1)
+        feed_setup(case, low)
+        case.read(low, STATUS)
+        if not index:
+            case.write(low, STATUS, LATE_START)
+            case.read(low, STATUS)
+
+
+def feed_setup(case, until):
+    """Send queued setup writes while the ring has room for them before edge until."""
+    t = case.ring_idle()
+    count = len(case.setup) if until == math.inf else max(0, int((until - 2 - t) // FRAME_EDGES))
+    for address, data in case.setup[:count]:
+        case.write(t, address, data)
+    del case.setup[:count]
+
+
+def search_reads(case, t):
+    """Reads once the search that a restart met has stored its results."""
+    for address in (STATUS, BEST, TOP, TOP + 1, SCORE + MEET_TRUTH, SCORE + MEET_TRUTH - 1, SCORE + MEET_TWIN,
+                    SCORE + 1023):
+        case.read(t, address)
+    case.read(t, SEARCH_CYCLES, mask=~0x7F & MASK32)
+
+
+def truth_on_top(search):
+    scores = search["scores"]
+    others = np.delete(scores, MEET_TRUTH)
+    return scores[MEET_TRUTH] == 16 * 127 and np.all(others == 16 * 94) and search["best"].index == MEET_TRUTH
+
+
+def fresh_twin(search):
+    return (len(search["scores"]) == MEET_FEWER and search["best"].index == MEET_TWIN
+            and not search["previous_valid"])
+
+
+def measured_phase(run):
+    """Phase of channel 0 in its aligned records, which must all agree."""
+    phases = {(record >> 10) & 0xFFFF for record in run.records
+              if record >> 60 == 1 and (record >> 55) & 31 == 0 and (record >> 54) & 1}
+    if len(phases) != 1:
+        raise ValueError(f"channel 0 gives phases {sorted(phases)}")
+    return phases.pop()
+
+
 BUILDERS = {
     "workload": case_workload,
     "full_scale": case_full_scale,
@@ -894,6 +1086,7 @@ BUILDERS = {
     "aiding": case_aiding,
     "search": case_search,
     "registers": case_registers,
+    "requests_meet": case_requests_meet,
 }
 
 
@@ -903,6 +1096,9 @@ def build(name, options=None):
     if name == "search":
         near = near_candidate(case, run, 5)
         case = case_search(near)
+        run = case.simulate(options)
+    if name == "requests_meet":
+        case = case_requests_meet(measured_phase(run))
         run = case.simulate(options)
     for label, check in case.checks:
         if not check(run):
