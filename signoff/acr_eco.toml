@@ -78,7 +78,7 @@ reason = "sample FIFO: Gray write pointer, the write side's start and clear stat
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_port.request_toggle", "u_ring_port.response_toggle", "u_ring_port.core_up", "u_ring_port.ring_core_down"]
+from = ["u_ring_port.request_toggle", "u_ring_port.response_toggle", "u_ring_port.core_up", "u_ring_port.ring_core_down_reg"]
 reason = "register ring handshake: request and response toggles, the core's up flag and the ring side's core-down flag, each through acr_sync"
 
 [[crossing]]
