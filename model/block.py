@@ -66,6 +66,7 @@ class Action:
     mask: int = 0xFFFFFFFF
     expect: object = None
     window: tuple = None
+    passed: bool = False
 
 
 @dataclass
@@ -130,6 +131,8 @@ class Run:
         self.core_windows = [[0.0, math.inf]]
         self.ring_windows = [[0.0, math.inf]]
         self.ring_pin_windows = [[0.0, math.inf]]
+        self.ring_flight = {}
+        self.ring_lost = set()
         self.first_sample_edge = None
         self.path = 0
         self.running = False
@@ -228,6 +231,7 @@ class Run:
             elif domain == "ring":
                 self.ring_windows.append([self.now, math.inf])
                 self.ring_pin_windows.append([self.now, math.inf])
+                self.ring_reset_meets()
             else:
                 self.assert_smp()
             return
@@ -660,6 +664,21 @@ class Run:
         touching = any(lo <= last and first <= hi for lo, hi in windows)
         return inside, touching
 
+    def ring_reset_meets(self):
+        """A ring reset loses the frames in flight. A request that the case tuned to have passed to the core
+        by then completes there."""
+        for index, start in self.ring_flight.items():
+            if self.now > start + (FRAME_BYTES + 16) * RING_CYCLE:
+                continue
+            if not self.actions[index].passed:
+                raise Ambiguous(f"ring reset at {self.now:.1f} meets the frame of line {index} in flight")
+            if not start + FRAME_BYTES * RING_CYCLE < self.now < start + self.timing.ring_to_core[1]:
+                raise ValueError(f"ring reset at {self.now:.1f} is no time for line {index} to have passed")
+            self.ring_lost.add(index)
+            if index in self.results:
+                self.results[index] = ("vanish",)
+            self.note(f"ring reset after the request of line {index} passed to the core")
+
     def on_frame_start(self, index, start):
         action = self.actions[index]
         last = start + FRAME_BYTES * RING_CYCLE + 16 * RING_CYCLE
@@ -677,6 +696,7 @@ class Run:
             return
         if core_touching:
             raise Ambiguous(f"ring frame of line {index} at {start:.1f} meets a core reset edge")
+        self.ring_flight[index] = start
         access = start + self.bench(self.timing.ring_to_core)
 
         # A restart tuned into a take window must be able to reach it, and lands there in both passes
@@ -710,6 +730,8 @@ class Run:
             if action.kind == "figure":
                 self.figures[index] = value
             self.results[index] = ("served", value)
+        if index in self.ring_lost:
+            self.results[index] = ("vanish",)
 
     def searching(self):
         return self.search_from <= self.now <= self.search_until

@@ -894,13 +894,21 @@ MEET_TRUTH = 1000
 MEET_TWIN = 10
 MEET_FEWER = 500
 MEET_SEARCH = 1160
-MEET_PARTS = ("start_word", "restart", "sample_reset", "candidates")
+MEET_SLOTS = 9
+MEET_PARTS = ("start_word", "restart", "sample_reset", "candidates", "ring_reset")
 
 # Edges from the write of each of the two restarts that meet channel 1's take to the channel's slot of
 # millisecond 0. A sweep of the write's edge in simulation placed the restart at the core one cycle
 # after the take. At six core cycles a sample one edge moves it by six cycles, so one edge earlier
 # lands before the take and one edge later past the three-cycle window.
 MEET_TAKE = (16, 16)
+
+# Edges from the ring idle after the last search to the NUM_SLOTS write that the ring reset meets. The
+# bench drives a reset 2.15 ns after a clk_core edge, and the ring clock's phase against the sample edges
+# walks by 2.08 ns an edge. A sweep in simulation placed the reset 2.15 ns after the edge at which a
+# crossing of two stages would pass the write's request to the register bank. The port's toggles take
+# three stages, so the request reaches the bank 15 ns after the reset and must still complete.
+MEET_RING = 40
 
 
 def meet_start(channel, target):
@@ -910,7 +918,11 @@ def meet_start(channel, target):
 
 
 def case_requests_meet(phase=0, parts=MEET_PARTS):
-    """phase: channel 0's measured phase, which every slot's line of sight carries. Constant samples and
+    """Two restarts in the cycle after channel 1 takes its start word, a restart, a sample reset and a
+    NUM_CANDIDATES write during searches of 1,024 candidates, then a ring reset after a write has passed
+    to the core. parts picks some of them.
+
+    phase: channel 0's measured phase, which every slot's line of sight carries. Constant samples and
     zero rates give the same phase in every epoch, so candidate 1000 scores 16 x 127 and every other
     candidate 16 x 94.
     """
@@ -936,31 +948,31 @@ def case_requests_meet(phase=0, parts=MEET_PARTS):
     case.write(t, NUM_CHANNELS, 1)
     case.restart(t, hold=HOLD, rows=50, dumps=1, channels=1)
     timeline = case.timeline
-    case.aid(timeline.aid_window(1)[0], meet_start(0, 1))
+    case.aid(timeline.aid_window(0)[0], meet_start(0, 0))
     feed_setup(case, math.inf)
 
     # Clear the hold between two epoch ends
     clear = case.ring_idle()
-    epoch = next(e for e in range(1, 100) if timeline.search_start(e) > clear + 200)
-    clear = max(clear, math.ceil(timeline.search_start(epoch - 1) + 150))
+    epoch = next(e for e in range(100) if timeline.search_start(e) > clear + 200)
+    if epoch:
+        clear = max(clear, math.ceil(timeline.search_start(epoch - 1) + 150))
     case.write(clear, CONTROL, 0)
     after = math.ceil(timeline.search_end(epoch) + 60)
     case.read(after, BEST)
     epoch += 1
 
     # Meet each search about 7,000 cycles after it starts
-    searches = [part for part in parts if part != "start_word"]
+    searches = [part for part in parts if part not in ("start_word", "ring_reset")]
     for part in searches:
         meet = math.ceil(timeline.search_start(epoch) + MEET_SEARCH)
         if part == "restart":
-            restart = case.restart(meet, hold=HOLD)
+            restart = case.restart(meet)
             case.note(restart, "restart during the search")
             case.read(restart, STATUS)
             search_reads(case, math.ceil(timeline.search_end(epoch) + 60))
             timeline = case.timeline
-            case.aid(timeline.aid_window(1)[0], meet_start(0, 1))
-            case.write(math.ceil(timeline.search_start(0) + 200), CONTROL, 0)
-            epoch = 1
+            case.aid(timeline.aid_window(0)[0], meet_start(0, 0))
+            epoch = 0
 
         elif part == "sample_reset":
             release = meet + 7000 // block.CYCLES_PER_SAMPLE
@@ -971,11 +983,10 @@ def case_requests_meet(phase=0, parts=MEET_PARTS):
             search_reads(case, math.ceil(timeline.search_end(epoch) + 60))
 
             # Either 0 or 64 is correct after a sample reset, so restart once more
-            case.restart(case.ring_idle(), hold=HOLD)
+            case.restart(case.ring_idle())
             timeline = case.timeline
-            case.aid(timeline.aid_window(1)[0], meet_start(0, 1))
-            case.write(math.ceil(timeline.search_start(0) + 200), CONTROL, 0)
-            epoch = 1
+            case.aid(timeline.aid_window(0)[0], meet_start(0, 0))
+            epoch = 0
 
         else:
             case.write(meet, NUM_CANDIDATES, MEET_FEWER)
@@ -995,6 +1006,14 @@ def case_requests_meet(phase=0, parts=MEET_PARTS):
             case.read(after, TOP)
             case.read(after, SCORE + MEET_TWIN)
             case.read(after, SCORE + MEET_TRUTH)
+
+    # Ring reset once a write has passed to the core, which completes it
+    if "ring_reset" in parts:
+        write = case.ring_idle(after) + MEET_RING
+        case.raw(write, 0x8A, NUM_SLOTS, MEET_SLOTS).passed = True
+        case.reset(write + 8, "ring", 0)
+        case.reset(write + 48, "ring", 1)
+        case.read(write + 68, NUM_SLOTS)
 
     case.end(case.ring_idle() + 200)
     if "start_word" in parts:
