@@ -3,8 +3,8 @@ Design review
 
 The plan of ``acr`` was reviewed before any design work by readers who had only the requirements and the plan.
 They worked concrete cases through it and reported only the faults that they could show. The plan was then fixed,
-and the design carries each fix. Rows R1 to R9 come from that review. Rows S1 to S5 are cases found later, which
-were fixed and covered in the same way. Rows R10 to R15 are the cases that the spare-cell plan of release 1.1 had
+and the design carries each fix. Rows R1 to R9 come from that review. Rows S1 to S9 are cases found later (S6 to
+S9 after release 1.3), which were fixed and covered in the same way. Rows R10 to R15 are the cases that the spare-cell plan of release 1.1 had
 to answer, so that both late changes can be made in metal only. Rows R16 to R20 are the cases that the power
 recovery of release 1.2 had to answer. Rows R21 to R25 are the cases that the clock tree by plan of release 1.3 has
 to answer. Their fixes stand in ``flow/clock_plan.tcl`` and ``flow/cts.tcl``. Record 022 gives the trials at the
@@ -31,7 +31,7 @@ clock tree stage, and records 023 and 024 the routed runs that judged them.
        then sees 10 entries in an 8-entry FIFO and replays old samples. Asserting ``rst_core_n`` alone lets the write
        side keep accepting samples.
      - serious
-     - A crossing is held clear while either of its sides is in reset, and both FIFO pointers stay at 0 under
+     - Each crossing stays idle while either of its sides is in reset, and both FIFO pointers stay at 0 under
        either reset. The ring port forwards frames unchanged while the core is in reset.
      - ``reset_smp``, ``reset_core``, ``reset_ring``
    * - R3
@@ -107,9 +107,10 @@ clock tree stage, and records 023 and 024 the routed runs that judged them.
      - A reset of one domain changed live signals asynchronously in the running core, so flops of another domain
        could go metastable or take a pointer from before the reset.
      - serious
-     - Each reset reaches the other domains as a synchronous clear through a synchronizer, and the crossing
-       pointers pass one stage more than that clear.
-     - ``reset_smp``, ``reset_core``, crossings check of the sign-off command
+     - Each reset reaches the other domains as a flag through ``acr_sync``, taken there as a synchronous clear, and
+       the crossing pointers and toggles pass one stage more than that flag.
+     - ``reset_smp``, ``reset_core``, ``reset_ring``, ``requests_meet``, crossings check of the sign-off command
+       with each reset's entry limited to its own synchronizer
    * - S4
      - When ``res_ready`` stays low for longer than a channel slot, the results had no defined outcome. A record of
        the next epoch could meet one that was not yet sent.
@@ -123,6 +124,34 @@ clock tree stage, and records 023 and 024 the routed runs that judged them.
      - ``CONTROL.search_hold`` keeps the next search from starting, ``STATUS.search_busy`` shows a running one, and
        an access to the search's memories during a search is refused with ``STATUS.collision`` set.
      - ``search``
+   * - S6
+     - A restart during a search cleared every slot's valid flag, which the running search reads for each term, so
+       the rest of the search scored 0 and ``BEST`` moved to a wrong candidate. A sample reset did the same.
+     - serious
+     - A restart clears the slots only while no search is pending or running.
+     - ``requests_meet``
+   * - S7
+     - ``NUM_CANDIDATES`` lowered during a search left a best outside the new range, held with a stale score that
+       no candidate of the range could beat.
+     - serious
+     - The clear of a write that meets a running search waits until the search has stored its records, and a best
+       at or above the searched range counts as no previous best.
+     - ``requests_meet``
+   * - S8
+     - A start word that a restart handed back to pending was applied at the new session's first boundary when
+       its target matched, aligning the channel to a replica of the old session.
+     - serious
+     - A per-channel flag marks a returned word, and its next take drops it as late. A new word for the channel
+       clears the flag.
+     - ``requests_meet``
+   * - S9
+     - The ring port cleared its crossing flops of one domain directly from the other domain's raw reset, in the
+       middle of that domain's cycle. A write that had passed to the core could be lost or half taken, and a
+       served frame could leave with a metastable served bit.
+     - serious
+     - Every flop of the port is reset only by its own domain. The core's up flag and the ring side's core-down
+       flag cross through ``acr_sync``, and the core rises after a reset only once the ring side has seen it down.
+     - ``requests_meet``, crossings check as for S3
    * - R10
      - A metal-only change reroutes nets, and a long one can break the antenna rule. Metal5 is the top signal
        layer, so no jumper can go above it, and a new diode would add a cell to the base layers.
