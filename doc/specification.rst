@@ -748,11 +748,15 @@ Run                 What it covers
                     best candidate held between near-equal candidates over several searches.
 ``registers``       The reset value, range and access of each register, unmapped addresses, W1C bits and
                     ``ID``.
+``requests_meet``   Requests that meet at the edges of the crossings and the search: restarts one cycle
+                    after a start word's take, a restart and a sample reset during a search, a
+                    ``NUM_CANDIDATES`` write during a search, and a ring reset just after a write has passed
+                    to the core.
 ==================  =====================================================================================
 
 Short runs shrink ``SEG_ROWS``, ``DUMPS_PER_EPOCH``, ``NUM_CHANNELS`` and ``NUM_CANDIDATES``, which are registers
 with the full values at reset. For the ECO revision, ``model/eco_cases.py`` runs the model with the rounding and
-the ``MARGIN`` register switched on and writes ``tests/cases/eco/``: the ten runs above and a ``margin`` run.
+the ``MARGIN`` register switched on and writes ``tests/cases/eco/``: the eleven runs above and a ``margin`` run.
 
 The sign-off command judges the testbench on the RTL and the netlists, coverage, mutants, equivalence,
 clock-domain crossings, timing in both modes, the layout and the power grid. Mutants are judged from the first
