@@ -3,7 +3,7 @@
 CHECKS = build/checks
 
 .PHONY: xcheck test-xcheck-bad scan-flush test-scan-flush-bad check-clock-leaves test-check-spares check-via-cuts \
-	test-check-via-cuts
+	test-check-via-cuts test-requests-meet-reverts
 
 $(CHECKS):
 	mkdir -p $@
@@ -91,3 +91,27 @@ test-check-spares: | $(CHECKS)
 	    { cat $$log; echo "the $$check check failed $$name.def, but not on its defect"; exit 1; }; \
 	  echo "  failed as it should: $$(grep -m1 "$$symptom" $$log | sed 's/^ *//')"; \
 	done
+
+# Show that bench case requests_meet fails on the RTL with each of its four repairs taken back alone
+REVERT_CASES = tests/cases/requests_meet_reverts
+REVERTS = restart_slots best_range returned_start ring_resets
+
+test-requests-meet-reverts: $(foreach name,$(REVERTS),$(CHECKS)/reverts/$(name).failed)
+
+$(CHECKS)/reverts/%.failed: $(REVERT_CASES)/%.patch $(REVERT_CASES)/%.expect FORCE | $(CHECKS)
+	@rm -rf $(CHECKS)/reverts/$* $@
+	@mkdir -p $(CHECKS)/reverts/$*
+	@cp -r rtl tb $(CHECKS)/reverts/$*/
+	@patch -d $(CHECKS)/reverts/$* -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- -i $(CURDIR)/$< > /dev/null
+	@cd $(CHECKS)/reverts/$* && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -j 2 --top-module acr_tb --Mdir obj -o bench $(ECO_KIT_MODELS) \
+	  $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(DESIGN_JSON)) \
+	  > build.log 2>&1 || { tail -n 30 build.log; exit 1; }
+	@if $(CHECKS)/reverts/$*/obj/bench +case=requests_meet +case_dir=$(CURDIR)/tests/cases +period_ns=8.68 \
+	    > $(CHECKS)/reverts/$*/bench.log 2>&1 && grep -qx "BENCH PASS" $(CHECKS)/reverts/$*/bench.log; then \
+	  echo "requests_meet passed with $< applied"; exit 1; \
+	fi
+	@grep -qF "$$(cat $(REVERT_CASES)/$*.expect)" $(CHECKS)/reverts/$*/bench.log || \
+	  { tail -n 20 $(CHECKS)/reverts/$*/bench.log; echo "requests_meet failed with $< applied, but not on its own part"; exit 1; }
+	@echo "requests_meet with $*.patch failed as it should: $$(grep -m1 'BENCH FAIL' $(CHECKS)/reverts/$*/bench.log | sed 's/^.*FAIL: //')"
+	@touch $@

@@ -21,6 +21,7 @@ STEPS = [
     ("ECO 2 check on spare plans with a wrong cell or scan pin", ["make", "test-eco2-spare-cells-bad"]),
     ("spare and leaf checks on good and bad cases", ["make", "test-check-spares"]),
     ("via cut check on good and bad cases", ["make", "test-check-via-cuts"]),
+    ("bench case requests_meet on RTL with each repair taken back", ["make", "-j4", "test-requests-meet-reverts"]),
 ]
 
 VERDICTS = ("SIGNOFF PASS", "SIGNOFF OPEN", "SIGNOFF PARTIAL")
