@@ -147,6 +147,10 @@ module acr_search (
   logic        target_score;
   logic        target_memory;
   logic        los_write;
+  logic        load_xy;
+  logic        load_z;
+  logic        load_map;
+  logic [3:0]  load_slot;
   logic [3:0]  access_slot;
   logic [2:0]  access_rank;
   logic [9:0]  access_candidate;
@@ -196,6 +200,24 @@ module acr_search (
   assign search_busy = start_pending || (search_state != SEARCH_IDLE);
   assign access_accept = access_valid && !search_busy;
   assign los_write = access_accept && access_write && (target_slot_map || target_los);
+
+  // Register the bank's write strobes, so that its clock gates take their enables from flops rather than
+  // from the access decode. The write lands one cycle after its access, while the access's data holds.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_xy <= 1'b0;
+      load_z <= 1'b0;
+      load_map <= 1'b0;
+      load_slot <= 4'd0;
+    end else begin
+      load_xy <= los_write && target_los && !access_address[0];
+      load_z <= los_write && target_los && access_address[0];
+      load_map <= los_write && target_slot_map;
+      if (los_write) begin
+        load_slot <= access_slot;
+      end
+    end
+  end
   assign access_active = |access_pending;
 
   // Write the line-of-sight bank and slot map.
@@ -214,25 +236,25 @@ module acr_search (
     logic        enable;
     logic [15:0] phase;
 
-    assign slot_selected = los_write && (access_slot == 4'(index));
+    assign slot_selected = (load_slot == 4'(index));
 
     acr_clock_gate u_xy_gate (
       .clk         (clk),
-      .enable      ((slot_selected && target_los && !access_address[0]) || !rst_n),
+      .enable      ((slot_selected && load_xy) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (xy_clk)
     );
 
     acr_clock_gate u_z_gate (
       .clk         (clk),
-      .enable      ((slot_selected && target_los && access_address[0]) || !rst_n),
+      .enable      ((slot_selected && load_z) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (z_clk)
     );
 
     acr_clock_gate u_map_gate (
       .clk         (clk),
-      .enable      ((slot_selected && target_slot_map) || !rst_n),
+      .enable      ((slot_selected && load_map) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (map_clk)
     );
