@@ -92,7 +92,7 @@ $(RESULTS)/6_route_eco1.odb: $(STAMPS)/route_eco.sha
 
 # Second round (clock slew and hold) on the first round's extraction at each corner
 $(STAMPS)/route_eco_hold.sha: $(RESULTS)/6_route_eco1.odb FORCE | $(FLOW_DIRS)
-	@$(PYTHON) flow/stamp.py $@ flow/route_eco_hold.tcl flow/reroute.tcl flow/clock_leaves.tcl flow/extract.tcl \
+	@$(PYTHON) flow/stamp.py $@ flow/route_eco_hold.tcl flow/reroute.tcl flow/clock_leaves.tcl flow/via_bridges.tcl scripts/check_via_cuts.py flow/extract.tcl \
 	  $(COMMON) $(SDC_FUNC) \
 	  $(RESULTS)/6_route_eco1.odb
 

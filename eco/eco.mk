@@ -93,7 +93,7 @@ $(ECO_RESULTS)/6_eco1_slow.spef: $(ECO_RESULTS)/6_eco1.odb flow/extract.tcl $(CO
 
 $(ECO_STAMPS)/eco2.sha: $(ECO_RESULTS)/6_eco1.odb $(ECO_RESULTS)/6_eco1_slow.spef $(ECO2_PLAN) \
 		$(ECO_REPORTS)/eco2_check.txt FORCE | $(ECO_DIRS)
-	@$(PYTHON) flow/stamp.py $@ eco/eco2.tcl eco/eco2_repair.tcl $(ECO_SCRIPTS) flow/clock_leaves.tcl \
+	@$(PYTHON) flow/stamp.py $@ eco/eco2.tcl eco/eco2_repair.tcl $(ECO_SCRIPTS) flow/clock_leaves.tcl flow/via_bridges.tcl scripts/check_via_cuts.py \
 	  flow/extract.tcl $(ECO_RESULTS)/6_eco1.odb $(ECO_RESULTS)/6_eco1_slow.spef $(ECO2_PLAN) $(ECO_BASE_CHAINS)
 
 # The first round puts the plan on spares and routes it; the second times the first on its own extraction at

@@ -2,6 +2,7 @@
 source flow/common.tcl
 source flow/reroute.tcl
 source eco/spares.tcl
+source flow/via_bridges.tcl
 load_stage $::env(ECO_START) {slow fast}
 read_spef -corner slow $::env(ECO_START_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_START_SPEF_FAST)
@@ -200,6 +201,7 @@ if {!$failing && ![llength $loaded]} {
 if {[llength $fixes]} {
   finish_metal_round
 }
+repair_via_bridges $::env(ECO_RESULT)_vias metal
 write_result $::env(ECO_RESULT)
 if {[llength $fixes]} {
   write_spare_report $::env(REPORTS)/spares_repair.txt [concat $fixes \

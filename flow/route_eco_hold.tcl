@@ -9,6 +9,7 @@
 source flow/common.tcl
 source flow/reroute.tcl
 source flow/clock_leaves.tcl
+source flow/via_bridges.tcl
 load_stage $::env(RESULTS)/6_route_eco1.odb {slow typ fast}
 foreach corner {slow typ fast} {
   read_spef -corner $corner $::env(RESULTS)/6_route_eco1_$corner.spef
@@ -329,6 +330,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # The nets that a split left with fewer sinks are rerouted too
 finish_round $split_nets 5
+repair_via_bridges $::env(RESULTS)/6_final_vias
 check_supply_pins
 write_db $::env(RESULTS)/6_final.odb
 write_def $::env(RESULTS)/6_final.def
