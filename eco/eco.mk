@@ -194,7 +194,7 @@ test-eco2-spare-cells-bad: $(ECO_RESULTS)/1_synth.v $(ECO_BASE_SYNTH) | $(CHECKS
 	    --build $(CHECKS)/test_eco2_spare_master_bad > $(CHECKS)/test_eco2_spare_master_bad.log 2>&1; then \
 	  cat $(CHECKS)/test_eco2_spare_master_bad.log; echo "the ECO 2 check passed a plan with a nand2_2"; exit 1; \
 	fi
-	@grep -q "ECO2 CHECK FAIL: gate eco2_44 is a sg13g2_nand2_2" $(CHECKS)/test_eco2_spare_master_bad.log || \
+	@grep -q "ECO2 CHECK FAIL: gate eco2_43 is a sg13g2_nand2_2" $(CHECKS)/test_eco2_spare_master_bad.log || \
 	  { cat $(CHECKS)/test_eco2_spare_master_bad.log; echo "the ECO 2 check failed, but not on the nand2_2"; exit 1; }
 	@echo "  failed as it should: $$(grep -m1 'ECO2 CHECK FAIL' $(CHECKS)/test_eco2_spare_master_bad.log)"
 	@echo "eco2_check.py on tests/cases/eco2/spare_scan_pin_plan.txt"

@@ -369,8 +369,43 @@ def main():
     patched.write_text("".join(pieces))
     print(f"Wrote {patched}: {len(edits)} instances changed, {len(added)} added", flush=True)
 
+    # Pair the registers that the two syntheses merged under different names, by the nets that they drive, as
+    # eco2_cones.py pairs them, and give the ECO synthesis's register the base's name. A wrong pair fails the proof.
+    gold = Netlist(args.new, directions)
+
+    def outputs(cell):
+        return {key(net) for pin, net in cell["pins"].items()
+                if directions[cell["master"]].get(pin) == "output" and key(net)}
+
+    base_only = {}
+    for name, cell in base.instances.items():
+        if name not in gold.instances:
+            for net in outputs(cell):
+                base_only[net] = name
+    renames = []
+    for name, cell in gold.instances.items():
+        partners = {base_only.get(net) for net in outputs(cell)}
+        if name in base.instances or len(partners) != 1 or None in partners:
+            continue
+        partner = partners.pop()
+        if base.instances[partner]["master"] == cell["master"]:
+            renames.append((cell, base.instances[partner]["name"]))
+            print(f"  {name} of the ECO synthesis is the base's {partner}", flush=True)
+    gold_path = args.new
+    if renames:
+        pieces = []
+        position = 0
+        for cell, base_name in sorted(renames, key=lambda pair: pair[0]["span"][0]):
+            begin, end = cell["span"]
+            pieces += [gold.text[position:begin], gold.text[begin:end].replace(cell["name"], base_name, 1)]
+            position = end
+        pieces.append(gold.text[position:])
+        gold_path = build / "eco2_gold.v"
+        gold_path.write_text("".join(pieces))
+        print(f"Wrote {gold_path}: {len(renames)} registers named as in the base", flush=True)
+
     # Cut both netlists at their registers, clock gates and macros
-    environment = dict(os.environ, TOP=args.top, CHECK_BUILD=str(build), CHECK_GOLD=args.new,
+    environment = dict(os.environ, TOP=args.top, CHECK_BUILD=str(build), CHECK_GOLD=str(gold_path),
                        CHECK_GATE=str(patched), CHECK_ENGINE=args.engine, STD_LIB_SLOW=args.liberty[0],
                        SRAM_LIBS_SLOW=" ".join(args.liberty[1:]))
     log = build / "eco2_check_yosys.log"
