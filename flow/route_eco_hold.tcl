@@ -223,20 +223,31 @@ unset_dont_use $delay_cells
 # On the first gated base repair_design left u_ingest.pack_word[58] at 317 fF against 300 fF, a flop that drives
 # the write data of all three ring pairs across the core. In run 022 the flow's extraction read
 # u_ingest.pack_word[57] under its limit here, and sign-off read 300.1 fF after the last reroute: a design limit of
-# 270 fF for the second report lists the outputs of registers and gates that stand that near it (a buffer's own
-# limit is larger, and the first report judges buffers).
+# 270 fF for the second report lists the outputs of registers and gates that stand that near it, and of buf_1,
+# whose limit is 300 fF as well (larger buffers have larger limits, and the first report judges them). In run 030
+# sign-off read place11018, a buf_1 of the placement's repair, at 331 fF, which neither report had listed. Clock
+# buffers are left to the tree's own steps.
 set violators $::env(REPORTS)/route_eco_hold_capacitance.txt
 report_check_types -max_capacitance -violators > $violators
 set_max_capacitance 0.270 [current_design]
 report_check_types -max_capacitance -violators > $violators.near
 set_max_capacitance 1000 [current_design]
 set lines {}
-foreach {file pattern} [list $violators {.} $violators.near {/(Q|Y)$}] {
+foreach {file pattern} [list $violators {.} $violators.near {/(Q|Y|X)$}] {
   set channel [open $file]
   foreach line [split [read $channel] "\n"] {
-    if {[regexp {^(\S+)\s} $line -> name] && [regexp $pattern $name]} {
-      lappend lines $line
+    if {![regexp {^(\S+)\s} $line -> name] || ![regexp $pattern $name]} {
+      continue
     }
+    if {$file ne $violators && [regexp {/X$} $name]} {
+      set db_pin [sta::sta_to_db_pin [get_pins $name]]
+      set inst [$db_pin getInst]
+      if {[[$inst getMaster] getName] ne "sg13g2_buf_1" || [[$db_pin getNet] getSigType] eq "CLOCK"
+          || [string match clk* [$inst getName]]} {
+        continue
+      }
+    }
+    lappend lines $line
   }
   close $channel
 }
@@ -330,6 +341,55 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # The nets that a split left with fewer sinks are rerouted too
 finish_round $split_nets 5
+
+# Buffer each driver that the reroute took near its capacitance limit, and reroute once more
+# The reroute can lengthen a net that the guard above passed. In run 030 it took the net of place11018, a buf_1,
+# from 193 to 272 fF of wire at the typical corner, and sign-off read 331 fF against 300 fF at the slow corner.
+# So the rerouted layout is extracted at the slow corner, and the outputs of registers, gates and buf_1 (all with a
+# limit of 300 fF) are held to 285 fF, clock buffers apart.
+write_db $::env(RESULTS)/6_final_check.odb
+set ::env(CORNER) slow
+set ::env(EXTRACT_ODB) $::env(RESULTS)/6_final_check.odb
+set ::env(EXTRACT_SPEF) $::env(RESULTS)/6_final_check_slow.spef
+exec [info nameofexecutable] -no_init -no_splash -exit flow/extract.tcl > $::env(REPORTS)/route_eco_hold_extract.log 2>@1
+read_spef -corner slow $::env(RESULTS)/6_final_check_slow.spef
+file delete $::env(RESULTS)/6_final_check.odb $::env(RESULTS)/6_final_check_slow.spef
+set late_report $::env(REPORTS)/route_eco_hold_capacitance_late.txt
+set_max_capacitance 0.285 [current_design]
+report_check_types -max_capacitance -violators > $late_report
+set_max_capacitance 1000 [current_design]
+set late_pins {}
+set channel [open $late_report]
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^(\S+/(Q|Y|X))\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name] || $name in $late_pins} {
+    continue
+  }
+  set db_pin [sta::sta_to_db_pin [get_pins $name]]
+  set inst [$db_pin getInst]
+  if {[regexp {/X$} $name] && ([[$inst getMaster] getName] ne "sg13g2_buf_1"
+      || [[$db_pin getNet] getSigType] eq "CLOCK" || [string match clk* [$inst getName]])} {
+    continue
+  }
+  lappend late_pins $name
+}
+close $channel
+if {[llength $late_pins]} {
+  start_round
+  set late_mended 0
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach name $late_pins {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -buffer_name cap_late_$late_mended \
+      -net_name cap_late_${late_mended}_net -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    puts "Capacitance after the reroute at $name: [llength $loads] loads moved behind cap_late_$late_mended"
+    incr late_mended
+  }
+  finish_round {} 5
+}
+puts "Capacitance after the reroute: [llength $late_pins] drivers mended by a buffer"
 repair_via_bridges $::env(RESULTS)/6_final_vias
 check_supply_pins
 write_db $::env(RESULTS)/6_final.odb
