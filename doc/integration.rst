@@ -48,20 +48,19 @@ logic.
 
 The insertion delay of ``clk_core``, from the pin to the registers of the block, is capped by the clock tree plan
 of :doc:`specification` to let you balance it with the tree of the tracking engine. The Liberty view gives the
-actual insertion at each corner. On the extracted base of run 025 (release 1.3; run 027, its release run, repeats
-it) it is:
+actual insertion at each corner. On the extracted base of run 032 (release 1.3.1) it is:
 
 =======  ==================  ========  ============================
 Corner   Latest register     Skew      Mean at the port registers
 =======  ==================  ========  ============================
-slow     2.431 ns            0.533 ns  2.081 ns
-typical  1.522 ns            0.326 ns  1.310 ns
-fast     1.004 ns            0.201 ns  0.870 ns
+slow     2.538 ns            0.507 ns  2.184 ns
+typical  1.596 ns            0.316 ns  1.374 ns
+fast     1.060 ns            0.203 ns  0.913 ns
 =======  ==================  ========  ============================
 
 The means at the port registers are sign-off's, over the registers behind the ``clk_core`` ports. The skew counts
 every sink, the SRAM clocks included. The tree is built by plan (see :doc:`specification`, Clock tree): every
-register, gated or not, reaches the clock through the same stages, and the 148 clock gates and their 85 clones stand
+register, gated or not, reaches the clock through the same stages, and the 148 clock gates and their 84 clones (run 031) stand
 at one level of the tree with a free stage beside them for the ungated registers. A register behind a gate sees the
 same edge as an ungated one, within the skew above, so the gates change nothing in how you balance the block against
 the tracking engine.

@@ -465,14 +465,14 @@ A gate drives one stage buffer and at most 8 leaves within 400 um. A bank that n
 takes clones of its gate, made by the flow when it builds the tree: each clone is a further ``sg13g2_slgcp_1`` on
 the same enable net, with its test enable on ``scan_en``, and serves one compact part of the bank, clocked from the
 regional tap over that part. The gate itself stands by its first part. A gate's cell is ``<gate>.u_gate`` and its
-clones are ``<gate>.u_gate_clone_<n>``. The base holds 85 clones on the 148 gates, 233 gate cells in all:
+clones are ``<gate>.u_gate_clone_<n>``. The base holds 84 clones on the 148 gates, 232 gate cells in all:
 
 ===================================================  =====  ======
 Gate                                                 Gates  Clones
 ===================================================  =====  ======
-``u_acc[*].u_tap.u_sum_gate``                        24     0
+``u_acc[*].u_tap.u_sum_gate``                        24     1
 ``u_acc[*].u_tap.u_snapshot_gate``                   24     0
-``u_mixer.u_mixed_gate``                             1      1
+``u_mixer.u_mixed_gate``                             1      2
 ``u_carrier_nco.u_phase_gate``                       1      0
 ``u_carrier_nco.u_rate_gate``                        1      2
 ``u_carrier_nco.u_next_phase_gate``                  1      0
@@ -483,28 +483,28 @@ Gate                                                 Gates  Clones
 ``u_code_nco.u_rate_gate``                           1      2
 ``u_code_nco.u_next_fraction_gate``                  1      0
 ``u_code_nco.u_next_rate_gate``                      1      0
-``u_code_nco.u_times7_gate``                         1      1
-``u_code_nco.u_multiple_gate``                       1      1
+``u_code_nco.u_times7_gate``                         1      0
+``u_code_nco.u_multiple_gate``                       1      0
 ``u_code_gen.u_state_gate``                          1      0
 ``u_code_gen.u_next_state_gate``                     1      0
 ``u_ring.u_write_gate``                              1      0
-``u_ring.g_pair_write[*].u_write_data_gate``         3      6
-``u_ring.g_pair_read[*].u_capture_gate``             3      7
+``u_ring.g_pair_write[*].u_write_data_gate``         3      4
+``u_ring.g_pair_read[*].u_capture_gate``             3      9
 ``u_context.u_read_gate``                            1      1
-``u_results.u_buffer_gate``                          1      1
-``u_top8.g_entry[*].u_entry_gate``                   8      1
-``u_search.u_search_gate``                           1      20
+``u_results.u_buffer_gate``                          1      0
+``u_top8.g_entry[*].u_entry_gate``                   8      5
+``u_search.u_search_gate``                           1      19
 ``u_search.g_los[*].u_map_gate``                     16     0
 ``u_search.g_los[*].u_phase_gate``                   16     0
-``u_search.g_los[*].u_xy_gate``                      16     16
-``u_search.g_los[*].u_z_gate``                       16     2
+``u_search.g_los[*].u_xy_gate``                      16     17
+``u_search.g_los[*].u_z_gate``                       16     0
 ``u_cordic.u_cordic_gate``                           1      7
-``u_xprod.u_xprod_gate``                             1      15
-``u_regs.u_regs_gate``                               1      1
-total                                                148    85
+``u_xprod.u_xprod_gate``                             1      12
+``u_regs.u_regs_gate``                               1      2
+total                                                148    84
 ===================================================  =====  ======
 
-The counts are those of the base's tree (runs 023 to 025). They follow from the placement, and a new placement may give
+The counts are those of the base's tree in run 031. They follow from the placement, and a new placement may give
 other counts.
 
 The search, the cross product and CORDIC, the line-of-sight bank and the register bank are gated as their units
@@ -669,7 +669,8 @@ On the global placement of release 1.1 this gives 15 grid, 58 dense and 5 channe
 5 x 9 = 1,599 cells: 3.27% of the 48,829 placed cells without fill, 18,924 um² of cell area and 0.22 uW of
 leakage at the typical corner (``make spare-budget``). On the placement of release 1.2 the same rule gives 15
 grid, 50 dense and 5 channel groups, 1,455 cells: 3.18% of the 45,721 placed cells without fill, 17,255 um² and
-0.20 uW. The first estimate of about 40 groups of 30 cells gave too
+0.20 uW. On the placement of release 1.3.1 (run 031) it gives 15 grid, 52 dense and 5 channel groups, 1,491 cells.
+The first estimate of about 40 groups of 30 cells gave too
 few dense groups: a register of the late-change units must have a group within 100 um after legalization, which
 took a dense cover of 80 um.
 

@@ -48,13 +48,17 @@ Run  Commit      Stage         WNS (ns)         TNS (ns)    Hold (ns)  Overflow 
 028  805de8e     clock tree    -0.19 (est.)     -1.09       +0.05      0           not run   --     --
 029  805de8e     sign-off      +0.070           0.00        +0.042     0           0 (LVS 1)  45.5%  37,759
 029  805de8e     ECO sign-off  -0.107           -0.432      +0.042     0           0 (LVS 1)  45.5%  +0 (spares)
+030  66cdade     sign-off      met (cap 1)      met         met        0           not run    45.6%  38,023
+031  dd793b7     sign-off      met (slew 1)     met         met        0           not run    45.6%  38,070
+032  f1355bf     sign-off      +0.184           0.00        +0.052     0           0          45.6%  38,070
+032  f1355bf     ECO sign-off  +0.161           0.00        +0.052     0           0          45.6%  +0 (spares)
 ===  ==========  ============  ===============  ==========  =========  ==========  ========  =====  ==============
 
 Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`, :doc:`004_clock_tree`,
 :doc:`005_global_route_overflow`, :doc:`006_channel_routing`, :doc:`007_first_signoff`,
 :doc:`008_routed_signoff`, :doc:`009_closure`, :doc:`010_closure_clock`, :doc:`011_eco_revision`,
 :doc:`012_closure_channels`, :doc:`013_closure_sram_clock`, :doc:`014_signed_off`, :doc:`015_spares_provisional`, :doc:`016_release_1_1`, :doc:`017_power_breakdown`, :doc:`018_gated_base`,
-:doc:`019_release_1_2`, :doc:`020_release_1_2`, :doc:`021_clock_tree_1_2`, :doc:`022_clock_plan_trials`, :doc:`023_plan_tree_first_run`, :doc:`024_release_1_3_runs`, :doc:`027_skew_third_attempt`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3, runs 006 to 008 the RTL of
+:doc:`019_release_1_2`, :doc:`020_release_1_2`, :doc:`021_clock_tree_1_2`, :doc:`022_clock_plan_trials`, :doc:`023_plan_tree_first_run`, :doc:`024_release_1_3_runs`, :doc:`027_skew_third_attempt`, :doc:`030_repairs`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3, runs 006 to 008 the RTL of
 commit c8e760c. Runs 006 and 007 used the flow of commit 0940e29 without the fixes that record 007 names, so their
 commit is that of the nearest committed flow. Runs 007 and 008 time the routed layout on extracted parasitics
 (sign-off's own extraction), run 006 on the global routes' estimate. The DRC column counts the kit deck's
@@ -94,4 +98,10 @@ both revisions signed off with the figures of runs 025 and 026, and its ``--reco
 ``runs/signoff.csv``; it is the release run of 1.3. Run 028 measures run 025's skew by stage and tries delay cells on
 light stages at the tree stage and global route (trial 2's row). Run 029 is one ``make signoff`` of 805de8e, which
 carries that change, from a clean clone: skew 0.450 ns at slow, but LVS failed on a ``Via1`` cut pair that Magic
-merges and the ECO revision missed setup; ac83d9b takes the change back (record 027).
+merges and the ECO revision missed setup; ac83d9b takes the change back (record 027). Run 030 is one ``make signoff``
+of 66cdade (the four RTL repairs) from a clean clone: its base failed one capacitance pin (331 fF) and the crossing
+entry's name of the ring side's core-down flag, and it was stopped during DRC. Run 031 began as a clean clone of
+a727f8a, moved to dd793b7 during detailed routing; its base failed one slew pin (2.594 ns) and it was stopped during
+DRC. Run 032 is ``make signoff`` of f1355bf in run 031's build, from the second timing round on; both revisions pass,
+and it is the release run of 1.3.1 (record 030). Runs 030 and 031 left no report, so their slack columns say only
+what their sign-off printed.
