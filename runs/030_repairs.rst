@@ -1,13 +1,14 @@
-Runs 030 and 031: four RTL repairs and one new layout
-=====================================================
+Runs 030 to 032: four RTL repairs and one new layout
+====================================================
 
 Four defects of the base RTL were mended at their causes (66cdade): a restart no longer clears the search's slots
-while a search is pending or running; a ``NUM_CANDIDATES`` write during a search clears the best once that search has
-stored its records, and a best at or above the searched range counts as no previous best; a start word that a
+while a search is pending or running; a ``NUM_CANDIDATES`` write during a search clears the best once that search
+has stored its records, and a best at or above the searched range counts as no previous best; a start word that a
 restart hands back to pending is dropped as late at its next take; and the ring port takes the other domain's reset
 as a flag through ``acr_sync`` (``core_up``, ``ring_core_down``), its toggles through three stages, so no flop of a
 running domain is cleared between its edges. The sign-off crossing declarations now limit each raw reset to its own
-synchronizer. Run 030 laid out and signed off that RTL; its layout needed three more fixes, which run 031 carries.
+synchronizer. Run 030 laid out and signed off that RTL. Its layout needed four more fixes, which runs 031 and 032
+carry, and run 032 is the release run of 1.3.1.
 
 Tests of the repairs
 --------------------
@@ -59,8 +60,8 @@ its own extraction:
      _68189_/Y (sg13g2_o21ai_1)  fanout 3  0.120 pF  slew 1.802
      slack -0.518 (VIOLATED), 32 gate pins under 0
 
-The enables came through the access decode, whose ``search_busy`` term the restart repair loads with 16 more slot
-flops, and the one-size gates on the path could not be buffered (``makeBufferedNet failed``). The second round
+The enables came through the access decode of ``search_busy``, which the restart repair also loads (the clear of 16
+slot flops), and the one-size gates on the path could not be buffered (``makeBufferedNet failed``). The second round
 closed the estimate to +0.06 ns, and the base's sign-off passed slack, LVS, IR drop, power, routing, gate-level
 simulation, mutants and the RTL check, but failed two items:
 
@@ -74,8 +75,8 @@ extraction and 272 fF after the second round's last reroute, which no guard saw.
 above. Run 030 was stopped during the base's DRC and the ECO revision's ECO 2 once run 031 had started; it has no
 ``report.json``, and its sign-off compared no lock (no locked files stood beside its clone).
 
-Fixes carried by run 031
-------------------------
+Fixes carried by runs 031 and 032
+---------------------------------
 
 - 8899637: the line-of-sight bank's write strobes are registered, so its 48 clock gates take their enables from
   flops. A write lands one cycle after its access, while the access's data holds; every bench case passes.
@@ -110,8 +111,8 @@ mutants, and failed one item:
    FAIL  electrical   slew/func/slow_1p08V_125C: 2 pins over; worst _57835_/B1 2.594 ns (at most 2.507),
                       _57834_/Y 2.585 ns (at most 2.507)
 
-``_57834_`` is a ``nand2_1`` whose one load, ``_57835_``, stands 970 um away. Its net was rerouted after every guard
-of the round. The check after the last reroute now holds outputs to 2.0 ns of slew as well (f1355bf); on run 031's
+``_57834_`` is a ``nand2_1`` whose one load, ``_57835_``, stands 970 um away, and no guard of the round held its
+slew. The check after the last reroute now holds outputs to 2.0 ns of slew as well (f1355bf); on run 031's
 final base, with sign-off's extraction, it names ``_57834_/Y`` alone. Run 031 was stopped during the base's DRC and
 ECO 2.
 
@@ -130,8 +131,10 @@ timing round unchanged and began at the second round, whose check after the last
             SIGNOFF PASS acr_eco: 30 passed
             figures: synth_cells=48507 power_mw=28.749 setup_slack_ns=0.16123 hold_slack_ns=0.05195
 
-Every project check passed on both revisions: the clock report at every corner, the floorplan, leaf and spare checks, the via cut check (843,048 cuts in the ECO revision), the scan flush and the four-state reset run with their bad inputs, and the ECO 2 proof and check on their bad plans. Its ``--record`` wrote ``runs/signoff.csv``.
-Run 032 is the release run of 1.3.1.
+Every project check passed on both revisions: the clock report at every corner, the floorplan, leaf and spare
+checks, the via cut check (843,048 cuts in the ECO revision), the scan flush and the four-state reset run with their
+bad inputs, and the ECO 2 proof and check on their bad plans. Its ``--record`` wrote ``runs/signoff.csv``. Run 032
+is the release run of 1.3.1.
 
 ==============================  ==================  ==================  ==================
 Figure                          Run 027 (1.3)       Run 032, base       Run 032, ECO
@@ -146,18 +149,19 @@ Cells, synthesis                48,202              48,650              48,507
 Clock gates and clones          148 and 85          148 and 84          same tree
 ==============================  ==================  ==================  ==================
 
-The power rose by 0.82 mW, 0.56 mW of it in the clock tree (7.96 to 8.52 mW; tables in ``runs/025_power_base.txt`` and ``runs/032_power_base.txt``).
-The skew at the slow corner misses the aim of 0.50 ns by 7 ps, with ``u_search.score_enable[0]_reg`` the earliest
-register (2.031 ns) and ``u_ring.g_pair_write[0].data[62]_reg`` the latest (2.538 ns); ``signoff/pending`` keeps
-the row. The insertion's aim of 2.45 ns and the clock slew's aim of 125 ps are missed as well, within their limits.
+The power rose by 0.82 mW, 0.56 mW of it in the clock tree (7.96 to 8.52 mW; tables in ``runs/025_power_base.txt``
+and ``runs/032_power_base.txt``). The skew at the slow corner misses the aim of 0.50 ns by 7 ps, with
+``u_search.score_enable[0]_reg`` the earliest register (2.031 ns) and ``u_ring.g_pair_write[0].data[62]_reg`` the
+latest (2.538 ns); ``signoff/pending`` keeps the row. The insertion's aim of 2.45 ns and the clock slew's aim of 125
+ps are missed as well, within their limits.
 
 What was run
 ------------
 
 Runs 030 and 031 began as clean clones at ``/var/cache``, ``build/`` linked to an empty folder, an empty ``HOME``
 and ``make signoff`` on 8 threads; run 031 had the locked files beside its clone. Run 030 started at 11:26 and was
-stopped at 13:38, run 031 started at 12:58 and was stopped at 14:54, and run 032 started at 14:55 and ended at 16:28 with exit 0 after 93 minutes.
-They shared the machine with each other, with CI runs and with the scratch runs named above, so their times are not
-those of a quiet machine. The scratch runs (the crossings checks on renamed databases, the reroute trials on run
-030's layouts and the slew and capacitance probes on run 031's) used copies of the flow's scripts outside the
-repository; none of their outputs is committed.
+stopped at 13:38, run 031 started at 12:58 and was stopped at 14:54, and run 032 started at 14:55 and ended at 16:28
+with exit 0 after 93 minutes. They shared the machine with each other, with CI runs and with the scratch runs named
+above, so their times are not those of a quiet machine. The scratch runs (the crossings checks on renamed databases,
+the reroute trials on run 030's layouts and the slew and capacitance probes on run 031's) used copies of the flow's
+scripts outside the repository; none of their outputs is committed.
