@@ -100,11 +100,11 @@ Power
 
 On the workload of the testbench (the ``workload`` case: four segments of 38,400 cycles with 32 channels and a
 search of 1,024 candidates, 2.50 ms at 115.2 MHz with ``clk_smp`` at 19.2 MHz and ``clk_ring`` at 20 MHz), the
-block draws 27.86 mW at the typical corner (runs 025 and 027, release 1.3), and the ECO revision 27.93 mW (runs 026
-and 027). Of the
-base's figure 8.45 mW is the clock network, 10.91 mW the registers, 5.13 mW the SRAMs and 3.38 mW the logic. No channel is processed in 47% of
-that run, and the clock gates stop the correlator's data path in those cycles, so a workload that keeps the
-correlator busy in more of its cycles draws more. That share was not measured on other workloads.
+block draws 28.68 mW at the typical corner (run 032, release 1.3.1), and the ECO revision 28.75 mW (run 032). Of
+the base's figure 9.00 mW is the clock network, 11.11 mW the registers, 5.13 mW the SRAMs, 3.44 mW the logic and
+0.02 mW leakage. No channel is processed in 47% of that run's core cycles, and the clock gates stop the
+correlator's data path in those cycles, so a workload that keeps the correlator busy in more of its cycles draws
+more. That share was not measured on other workloads.
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the TopMetal1 stripes of its grid, which run
 north to south over the whole block. You connect them from your TopMetal2 straps with vias wherever a strap crosses
