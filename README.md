@@ -15,27 +15,7 @@ pin channel that holds its own registers.
 
 ## Release 1.3.1
 
-Release 1.3.1 mends four defects of the RTL at their causes, with the targets, outline, pins and limits of 1.3:
-
-- A restart, or a release of `rst_smp_n`, during a search cleared the slots that the running search reads for every
-  term, so the rest of the search scored 0 and `BEST` moved to a wrong candidate. A restart now clears the slots only
-  while no search is pending or running.
-- A `NUM_CANDIDATES` write during a search left a best outside the new range with a stale score. The clear of such
-  a write now waits until the search has stored its records, and a best at or above the searched range counts as no
-  previous best.
-- A start word that a restart handed back to pending could be applied at the new session's first boundary. It is now
-  dropped as late (`STATUS.late_start`).
-- The ring port cleared its crossing flops directly from the other domain's raw reset. Each side now takes the
-  other's reset as a flag through `acr_sync`, and the sign-off crossing declarations hold each raw reset to its own
-  synchronizer.
-
-Bench case `requests_meet` covers all four and fails on the RTL with any one repair taken back (`make
-test-requests-meet-reverts`); the crossings check fails on the old RTL with the narrowed declarations and passes on
-the new (record 030). The layout needed three fixes of its own: the line-of-sight bank's write strobes are
-registered so that its 48 clock gates take their enables from flops; the flow reroutes any via cut pair that the
-kit's Magic rules merge (`flow/via_bridges.tcl`); and the second timing round extracts the layout after its last
-reroute and buffers any output over 285 fF or 2.0 ns. The documents also state the start word's window, the
-boundary timing and the FIFO's occupancy, and close ten gaps of the interface.
+Release 1.3.1 mends four defects of the RTL, with the targets, outline, pins and limits of 1.3 (record 030).
 
 **Release 1.3.1 is signed off by run 032**: `SIGNOFF PASS acr: 29 passed` at 28.68 mW and `SIGNOFF PASS acr_eco: 30 passed` at 28.75 mW,
 every project check passing on both revisions, exit 0 after 93 minutes. Run 032 is `make signoff` of f1355bf in the build of run 031, a clean clone of a727f8a (build
