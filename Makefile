@@ -67,18 +67,18 @@ $(RESULTS)/$(4): $(STAMPS)/$(1).sha
 endef
 
 $(eval $(call openroad_stage,scan,scan.tcl,$(RESULTS)/1_synth.v,2_scan.odb))
-$(eval $(call openroad_stage,floorplan,floorplan.tcl,$(RESULTS)/2_scan.odb flow/macro_place.tcl flow/pin_place.tcl $(SDC_FUNC),3_floorplan.odb))
+$(eval $(call openroad_stage,floorplan,floorplan.tcl,$(RESULTS)/2_scan.odb flow/macro_place.tcl flow/pin_place.tcl flow/macro_diodes.tcl $(SDC_FUNC),3_floorplan.odb))
 $(eval $(call openroad_stage,pdn,pdn.tcl,$(RESULTS)/3_floorplan.odb,4_pdn.odb))
 $(eval $(call openroad_stage,place_global,place_global.tcl,$(RESULTS)/4_pdn.odb flow/channel_nets.tcl $(SDC_FUNC),5_1_place_global.odb))
 $(eval $(call openroad_stage,spares,spares.tcl,$(RESULTS)/5_1_place_global.odb flow/channel_nets.tcl,5_2_spares.odb))
 $(eval $(call openroad_stage,place,place.tcl,$(RESULTS)/5_2_spares.odb flow/scan_stitch.tcl flow/channel_nets.tcl $(SDC_FUNC),5_place.odb))
 $(eval $(call openroad_stage,cts,cts.tcl,$(RESULTS)/5_place.odb flow/clock_plan.tcl flow/channel_nets.tcl $(SDC_FUNC),6_cts.odb))
-$(eval $(call openroad_stage,route_global,route_global.tcl,$(RESULTS)/6_cts.odb flow/channel_nets.tcl $(SDC_FUNC),7_route_global.odb))
-$(eval $(call openroad_stage,route_detail,route_detail.tcl,$(RESULTS)/7_route_global.odb,6_route.odb))
+$(eval $(call openroad_stage,route_global,route_global.tcl,$(RESULTS)/6_cts.odb flow/channel_nets.tcl flow/macro_diodes.tcl $(SDC_FUNC),7_route_global.odb))
+$(eval $(call openroad_stage,route_detail,route_detail.tcl,$(RESULTS)/7_route_global.odb flow/macro_diodes.tcl,6_route.odb))
 
 # Timing ECO on the routed database, from its extraction at the slow and fast corners
 $(STAMPS)/route_eco.sha: $(RESULTS)/6_route.odb FORCE | $(FLOW_DIRS)
-	@$(PYTHON) flow/stamp.py $@ flow/route_eco.tcl flow/clock_leaves.tcl flow/channel_nets.tcl flow/extract.tcl $(COMMON) \
+	@$(PYTHON) flow/stamp.py $@ flow/route_eco.tcl flow/clock_leaves.tcl flow/channel_nets.tcl flow/macro_diodes.tcl flow/extract.tcl $(COMMON) \
 	  $(SDC_FUNC) $(RESULTS)/6_route.odb
 
 $(RESULTS)/6_route_eco1.odb: $(STAMPS)/route_eco.sha
@@ -92,7 +92,7 @@ $(RESULTS)/6_route_eco1.odb: $(STAMPS)/route_eco.sha
 
 # Second round (clock slew and hold) on the first round's extraction at each corner
 $(STAMPS)/route_eco_hold.sha: $(RESULTS)/6_route_eco1.odb FORCE | $(FLOW_DIRS)
-	@$(PYTHON) flow/stamp.py $@ flow/route_eco_hold.tcl flow/reroute.tcl flow/clock_leaves.tcl flow/via_bridges.tcl scripts/check_via_cuts.py flow/extract.tcl \
+	@$(PYTHON) flow/stamp.py $@ flow/route_eco_hold.tcl flow/reroute.tcl flow/macro_diodes.tcl flow/clock_leaves.tcl flow/via_bridges.tcl scripts/check_via_cuts.py flow/extract.tcl \
 	  $(COMMON) $(SDC_FUNC) \
 	  $(RESULTS)/6_route_eco1.odb
 

@@ -14,7 +14,7 @@ ECO_STAMPS = $(ECO_FLOW)/stamps
 ECO_SOURCE = $(ECO_FLOW)/source
 ECO_PATCHES = eco/eco1.patch eco/eco2.patch
 ECO_DIRS = $(ECO_RESULTS) $(ECO_REPORTS)/eco1 $(ECO_REPORTS)/eco2 $(ECO_LOGS) $(ECO_STAMPS)
-ECO_SCRIPTS = eco/spares.tcl flow/reroute.tcl $(COMMON)
+ECO_SCRIPTS = eco/spares.tcl flow/reroute.tcl flow/macro_diodes.tcl $(COMMON)
 
 # Plan of ECO 2 with spare masters only, which eco/eco2.tcl puts on the spares
 ECO2_PLAN ?= $(ECO_REPORTS)/eco2_spare_plan.txt

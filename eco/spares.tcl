@@ -1,5 +1,7 @@
 # Spare cells and metal-only rounds
 
+source flow/macro_diodes.tcl
+
 # Centre of an instance, in database units
 proc centre {inst} {
   set box [$inst getBBox]
@@ -398,8 +400,20 @@ proc antenna_violations {} {
 proc finish_metal_round {{antenna_rounds 3}} {
   set block [ord::get_db_block]
   drop_unread_nets
-  route_touched
+
+  # An SRAM pin or SRAM load that the change moved to another net takes back the diode that its old net
+  # keeps beside it, else the nearest free spare diode
+  rehome_macro_diodes reconnect
   set ::diodes {}
+  foreach pin [unprotected_macro_pins] {
+    lassign $pin net iterm x y
+    set diode [nearest_spare $::env(ANTENNA_CELL) [list $x $y]]
+    reconnect [$diode findITerm A] $net
+    lappend ::diodes [list [$diode getName] [$net getName]]
+    puts "SRAM pin diodes: [$diode getName] joins [$net getName],\
+      [microns [distance [centre $diode] [list $x $y]]] um from [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  route_touched
   for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set violations [antenna_violations]
     if {![dict size $violations]} {
@@ -433,6 +447,7 @@ proc finish_metal_round {{antenna_rounds 3}} {
       see $::env(REPORTS)/eco_antenna.rpt"
   }
   puts "Round: $::routing_violations routing violations and $::antenna_violations antenna violations left"
+  check_macro_diodes
   check_cells_held
   check_supply_pins
 }

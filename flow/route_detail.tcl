@@ -1,5 +1,6 @@
 # Detailed route and fill
 source flow/common.tcl
+source flow/macro_diodes.tcl
 load_stage $::env(RESULTS)/7_route_global.odb
 set_layers
 
@@ -37,6 +38,7 @@ if {[check_antennas -report_file $::env(REPORTS)/8_antenna.rpt]} {
   puts "Antenna violations remain after $round rounds of repair, see $::env(REPORTS)/8_antenna.rpt"
 }
 
-# Check the supplies and write the routed database
+# Check the SRAM pin diodes and the supplies, and write the routed database
+check_macro_diodes
 check_supply_pins
 write_db $::env(RESULTS)/6_route.odb

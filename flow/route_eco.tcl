@@ -2,6 +2,7 @@
 source flow/common.tcl
 source flow/channel_nets.tcl
 source flow/clock_leaves.tcl
+source flow/macro_diodes.tcl
 load_stage $::env(RESULTS)/6_route.odb {slow fast}
 set ::clock_tree_built 1
 read_constraints func
@@ -169,6 +170,9 @@ repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# A buffer that repair put before an SRAM pin leaves the pin without its diode
+add_macro_diodes
+
 # Legalize with the untouched cells locked, so that only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
@@ -211,6 +215,9 @@ foreach inst [$block getInsts] {
 foreach net $split_nets {
   dict set touched [$net getName] $net
 }
+foreach net $::macro_diode_nets {
+  dict set touched [$net getName] $net
+}
 set removed [expr {[dict size $before] - ([llength [$block getInsts]] - $added)}]
 set unrouted 0
 dict for {name net} $touched {
@@ -245,5 +252,6 @@ if {[check_antennas -report_file $::env(REPORTS)/9_eco_antenna.rpt]} {
 
 # Check the supplies and write the first round's database, which the second round (route_eco_hold.tcl) reads
 # on its own extraction
+check_macro_diodes
 check_supply_pins
 write_db $::env(RESULTS)/6_route_eco1.odb

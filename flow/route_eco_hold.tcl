@@ -10,6 +10,7 @@ source flow/common.tcl
 source flow/reroute.tcl
 source flow/clock_leaves.tcl
 source flow/via_bridges.tcl
+source flow/macro_diodes.tcl
 load_stage $::env(RESULTS)/6_route_eco1.odb {slow typ fast}
 foreach corner {slow typ fast} {
   read_spef -corner $corner $::env(RESULTS)/6_route_eco1_$corner.spef
@@ -339,8 +340,10 @@ report_tns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# The nets that a split left with fewer sinks are rerouted too
-finish_round $split_nets 5
+# A buffer or delay gate put before an SRAM pin leaves the pin without its diode
+add_macro_diodes
+# The nets that a split left with fewer sinks are rerouted too, and those of the moved diodes
+finish_round [concat $split_nets $::macro_diode_nets] 5
 
 # Buffer each driver that the reroute took near its capacitance or slew limit, and reroute once more
 # The reroute can lengthen a net that the guards above passed. In run 030 it took the net of place11018, a buf_1,
@@ -395,10 +398,12 @@ if {[llength $late_pins]} {
     puts "Capacitance or slew after the reroute at $name: [llength $loads] loads moved behind cap_late_$late_mended"
     incr late_mended
   }
-  finish_round {} 5
+  add_macro_diodes
+  finish_round $::macro_diode_nets 5
 }
 puts "Capacitance and slew after the reroute: [llength $late_pins] drivers mended by a buffer"
 repair_via_bridges $::env(RESULTS)/6_final_vias
+check_macro_diodes
 check_supply_pins
 write_db $::env(RESULTS)/6_final.odb
 write_def $::env(RESULTS)/6_final.def

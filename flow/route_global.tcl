@@ -1,6 +1,7 @@
 # Global route
 source flow/common.tcl
 source flow/channel_nets.tcl
+source flow/macro_diodes.tcl
 load_stage $::env(RESULTS)/6_cts.odb {slow fast}
 set ::clock_tree_built 1
 read_constraints func
@@ -60,7 +61,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/7_congestion_repaired.rpt
 check_placement -verbose
 
-# Protect gates with diodes where a long wire collects charge
+# Give every SRAM input, and every cell input that an SRAM output drives, a diode beside it
+global_route -start_incremental
+add_macro_diodes
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+check_macro_diodes
+
+# Protect the other gates with diodes where a long wire collects charge
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30
 check_placement -verbose
 
