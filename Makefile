@@ -67,7 +67,7 @@ $(RESULTS)/$(4): $(STAMPS)/$(1).sha
 endef
 
 $(eval $(call openroad_stage,scan,scan.tcl,$(RESULTS)/1_synth.v,2_scan.odb))
-$(eval $(call openroad_stage,floorplan,floorplan.tcl,$(RESULTS)/2_scan.odb flow/macro_place.tcl flow/pin_place.tcl flow/macro_diodes.tcl $(SDC_FUNC),3_floorplan.odb))
+$(eval $(call openroad_stage,floorplan,floorplan.tcl,$(RESULTS)/2_scan.odb flow/macro_place.tcl flow/pin_place.tcl $(SDC_FUNC),3_floorplan.odb))
 $(eval $(call openroad_stage,pdn,pdn.tcl,$(RESULTS)/3_floorplan.odb,4_pdn.odb))
 $(eval $(call openroad_stage,place_global,place_global.tcl,$(RESULTS)/4_pdn.odb flow/channel_nets.tcl $(SDC_FUNC),5_1_place_global.odb))
 $(eval $(call openroad_stage,spares,spares.tcl,$(RESULTS)/5_1_place_global.odb flow/channel_nets.tcl,5_2_spares.odb))

@@ -43,9 +43,5 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_ROW_MARGIN)
 
 source flow/pin_place.tcl
 
-# Fix a diode beside each SRAM input, before any cell is placed (flow/macro_diodes.tcl)
-source flow/macro_diodes.tcl
-add_macro_diodes {input clock} reserve
-
 write_db $::env(RESULTS)/3_floorplan.odb
 write_def $::env(RESULTS)/3_floorplan.def

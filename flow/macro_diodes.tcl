@@ -7,12 +7,12 @@
 # Metal2 piece at the pin against the gate. A diode in the first free row beside the pin is joined by that
 # piece whatever the route above it does.
 #
-# The floorplan fixes a diode beside each SRAM input, in the rows beside the pin before any cell is placed,
-# so that the pin channels' own registers settle around them; where a halo keeps cells off the pin edge (the
-# context and cross-product RAMs), they stand in the first row beyond it. The clock pin's diode is placed
-# there too but joins its net at global route, once the tree stands; the diodes of the cells that an SRAM
-# drives go in at global route, beside each cell. Each later repair stage gives any pin whose net lost its
-# diode that diode back, or a new one, and every routed stage checks that each pin has one.
+# At global route, after repair, each SRAM input gets a diode fixed in the nearest free place of the first
+# rows beside its pin, or beyond the halo where the pin edge has one (the context and cross-product RAMs);
+# where placed cells fill every place within reach, the diode takes one over a cell and the legalizer moves
+# the cell aside. Each cell input that an SRAM drives gets a diode on the cell, which the legalizer moves to
+# the nearest free site. Each later repair stage gives any pin whose net lost its diode that diode back, or
+# a new one, and every routed stage checks that each pin has one.
 
 # A pin is protected by a diode on its net within this many microns (Manhattan, centre to centre) beyond
 # the first free row beside it
@@ -57,7 +57,6 @@ proc macro_diode_pins {} {
         continue
       }
       if {[$iterm isInputSignal]} {
-        # The clock pin is on clk_core, whose tree is built around the SRAMs, so its diode waits for the tree
         set kind [expr {[[$iterm getMTerm] getName] eq "A_CLK" ? "clock" : "input"}]
         lappend pins [concat [list $net $iterm] [macro_box_centre [$iterm getBBox]] $kind]
       } elseif {[$iterm isOutputSignal]} {
@@ -341,9 +340,8 @@ proc macro_diode_connect {iterm net} {
 
 # Give every unprotected pin a diode: first one that repair left on another net, else a new one, fixed in a
 # free place beside an SRAM input or placed on a load cell, which the caller's legalization then moves to the
-# nearest free site. With reserve_clock set, the diodes of the clock pins are placed but left unconnected.
-# Returns the new instances; ::macro_diode_nets holds the nets of the moved diodes.
-proc add_macro_diodes {{kinds {input clock load}} {reserve_clock ""}} {
+# nearest free site. Returns the new instances; ::macro_diode_nets holds the nets of the moved diodes.
+proc add_macro_diodes {{kinds {input clock load}}} {
   set block [ord::get_db_block]
   set master [macro_diode_master]
   set micron [$block getDbUnitsPerMicron]
@@ -384,10 +382,7 @@ proc add_macro_diodes {{kinds {input clock load}} {reserve_clock ""}} {
       $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $diode setPlacementStatus PLACED
     }
-    # A clock pin's diode waits unconnected until the tree stands, and rehome_macro_diodes then joins it
-    if {$kind ne "clock" || $reserve_clock eq ""} {
-      [$diode findITerm A] connect $net
-    }
+    [$diode findITerm A] connect $net
     lappend added $diode
   }
   puts "SRAM pin diodes: [llength [macro_diode_pins]] pins, [llength $open] without a diode, [llength $added] new diodes\

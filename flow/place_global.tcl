@@ -181,10 +181,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
 puts "Moving [dict size $members] cells into the pin channels, [dict size $followers] of them registers\
   behind channel cells and [dict size $feeders] logic that feeds them"
 dict for {inst place} $members {
-  # The SRAM pin diodes are fixed beside their pins already
-  if {[$inst isFixed]} {
-    continue
-  }
   lassign $place box side
   set height [[$inst getMaster] getHeight]
   set y [expr {$side eq "up" ? [$box yMax] + 2 * $micron : [$box yMin] - 2 * $micron - $height}]
