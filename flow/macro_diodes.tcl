@@ -1,18 +1,17 @@
 # Antenna diodes at the SRAMs
 #
 # Every input pin of an SRAM, and every cell input that an SRAM output drives, has a diode of its own beside
-# it on the same net. The router's antenna check reads an SRAM pin with the partial metal area that the
-# macro's LEF declares, yet the layout holds the macro's own wire as well, which takes up to 41% of the
-# limit, and a rule deck that counts a driver or diode only from the metal that joins it reads the whole
-# Metal2 piece at the pin against the gate. A diode in the first free row beside the pin is joined by that
-# piece whatever the route above it does.
+# it on the same net. The router's antenna check does not count the wire inside a macro, and a rule deck that
+# counts it, and credits a driver or diode only from the metal that joins it, reads the whole Metal2 piece at
+# the pin against the gate. A diode in the first free row beside the pin is joined by that piece whatever the
+# route above it does.
 #
 # At global route, after repair, each SRAM input gets a diode fixed in the nearest free place of the first
 # rows beside its pin, or beyond the halo where the pin edge has one (the context and cross-product RAMs);
 # where placed cells fill every place within reach, the diode takes one over a cell and the legalizer moves
-# the cell aside. Each cell input that an SRAM drives gets a diode on the cell, which the legalizer moves to
-# the nearest free site. Each later repair stage gives any pin whose net lost its diode that diode back, or
-# a new one, and every routed stage checks that each pin has one.
+# the cell aside. Each cell input that an SRAM drives gets a diode fixed in the same way beside the cell.
+# Each later repair stage gives any pin whose net lost its diode that diode back, or a new one, and every
+# routed stage checks that each pin has one.
 
 # A pin is protected by a diode on its net within this many microns (Manhattan, centre to centre) beyond
 # the first free row beside it
@@ -233,6 +232,54 @@ proc macro_diode_place {iterm master {taken macro_diode_taken}} {
   return [lrange $best 0 1]
 }
 
+# Free place for a diode beside a cell at the point x y, nearest the point (Manhattan, centre to centre) among
+# the rows within reach above and below it: {row x}, or {} if none
+proc macro_diode_place_near {x y master {taken macro_diode_taken}} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set width [$master getWidth]
+  set half_height [expr {[$master getHeight] / 2}]
+  set reach [expr {round($::macro_diode_reach * $micron) - $width}]
+  set rows {}
+  foreach row [$block getRows] {
+    set rb [$row getBBox]
+    set rise [expr {abs(([$rb yMin] + $half_height) - $y)}]
+    if {$rise <= $reach && $x >= [$rb xMin] && $x <= [$rb xMax]} {
+      lappend rows [list $row $rise]
+    }
+  }
+  set best {}
+  foreach entry [lsort -integer -index 1 $rows] {
+    lassign $entry row rise
+    if {[llength $best] && $rise >= [lindex $best 2]} {
+      break
+    }
+    set site [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    set centre [expr {$origin + round(double($x - $width / 2 - $origin) / $site) * $site}]
+    set slide [expr {$reach - $rise}]
+    set spans [macro_row_spans $row [expr {$centre - $slide - $site}] [expr {$centre + $slide + $width + $site}] $taken]
+    for {set step 0} {$step * $site <= $slide} {incr step} {
+      if {[llength $best] && $rise + $step * $site >= [lindex $best 2]} {
+        break
+      }
+      set found 0
+      foreach sign {1 -1} {
+        set x1 [expr {$centre + $sign * $step * $site}]
+        if {[macro_span_free $row $spans $x1 [expr {$x1 + $width}]]} {
+          set best [list $row $x1 [expr {$rise + $step * $site}]]
+          set found 1
+          break
+        }
+      }
+      if {$found} {
+        break
+      }
+    }
+  }
+  return [lrange $best 0 1]
+}
+
 # Distance from an SRAM pin to the first row beside it that no blockage covers
 proc macro_first_row {iterm} {
   lassign [macro_box_centre [$iterm getBBox]] x y
@@ -338,10 +385,11 @@ proc macro_diode_connect {iterm net} {
   $iterm connect $net
 }
 
-# Give every unprotected pin a diode: first one that repair left on another net, else a new one, fixed in a
-# free place beside an SRAM input or placed on a load cell, which the caller's legalization then moves to the
-# nearest free site. Returns the new instances; ::macro_diode_nets holds the nets of the moved diodes.
-proc add_macro_diodes {{kinds {input clock load}}} {
+# Give every unprotected pin a diode: first one that repair left on another net, else a new one, fixed in the
+# nearest free place beside the SRAM pin or the cell within reach, or over a placed cell, which the caller's
+# legalization then moves aside; with over_cells 0, as where the caller locks the placed cells, a pin without a
+# free place within reach stops the stage. Returns the new instances; ::macro_diode_nets holds the nets of the moved diodes.
+proc add_macro_diodes {{kinds {input clock load}} {over_cells 1}} {
   set block [ord::get_db_block]
   set master [macro_diode_master]
   set micron [$block getDbUnitsPerMicron]
@@ -362,26 +410,31 @@ proc add_macro_diodes {{kinds {input clock load}}} {
     set name "macro_diode_$index"
     if {$kind in {input clock}} {
       set place [macro_diode_place $iterm $master]
-      if {![llength $place]} {
-        # Where placed cells fill every row within reach, the diode takes a place over one of them, and the
-        # legalizer moves that cell aside
-        set place [macro_diode_place $iterm $master macro_diode_hard]
-        if {![llength $place]} {
-          error "no place within reach for a diode beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        incr displacing
-      }
-      lassign $place row dx
-      set diode [odb::dbInst_create $block $master $name]
-      $diode setOrient [$row getOrient]
-      $diode setLocation $dx [[$row getBBox] yMin]
-      $diode setPlacementStatus FIRM
-      macro_diode_take [$diode getBBox]
     } else {
-      set diode [odb::dbInst_create $block $master $name]
-      $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-      $diode setPlacementStatus PLACED
+      set place [macro_diode_place_near $x $y $master]
     }
+    if {![llength $place] && !$over_cells} {
+      error "no free place within reach for a diode beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {![llength $place]} {
+      # Where placed cells fill every place within reach, the diode takes one over a cell, and the
+      # legalizer moves that cell aside
+      if {$kind in {input clock}} {
+        set place [macro_diode_place $iterm $master macro_diode_hard]
+      } else {
+        set place [macro_diode_place_near $x $y $master macro_diode_hard]
+      }
+      if {![llength $place]} {
+        error "no place within reach for a diode beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      incr displacing
+    }
+    lassign $place row dx
+    set diode [odb::dbInst_create $block $master $name]
+    $diode setOrient [$row getOrient]
+    $diode setLocation $dx [[$row getBBox] yMin]
+    $diode setPlacementStatus FIRM
+    macro_diode_take [$diode getBBox]
     [$diode findITerm A] connect $net
     lappend added $diode
   }

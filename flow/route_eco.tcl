@@ -171,7 +171,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # A buffer that repair put before an SRAM pin leaves the pin without its diode
-add_macro_diodes
+add_macro_diodes {input clock load} 0
 
 # Legalize with the untouched cells locked, so that only new and resized cells move
 set locked {}

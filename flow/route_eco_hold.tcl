@@ -341,7 +341,7 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # A buffer or delay gate put before an SRAM pin leaves the pin without its diode
-add_macro_diodes
+add_macro_diodes {input clock load} 0
 # The nets that a split left with fewer sinks are rerouted too, and those of the moved diodes
 finish_round [concat $split_nets $::macro_diode_nets] 5
 
@@ -398,7 +398,7 @@ if {[llength $late_pins]} {
     puts "Capacitance or slew after the reroute at $name: [llength $loads] loads moved behind cap_late_$late_mended"
     incr late_mended
   }
-  add_macro_diodes
+  add_macro_diodes {input clock load} 0
   finish_round $::macro_diode_nets 5
 }
 puts "Capacitance and slew after the reroute: [llength $late_pins] drivers mended by a buffer"

@@ -62,9 +62,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/7_congesti
 check_placement -verbose
 
 # Give every SRAM input, and every cell input that an SRAM output drives, a diode beside it
+# A cell that the legalizer moves aside for a diode can leave its own diode behind, so up to three passes
 global_route -start_incremental
-add_macro_diodes
-detailed_placement
+for {set pass 0} {$pass < 3 && [llength [unprotected_macro_pins]]} {incr pass} {
+  add_macro_diodes
+  detailed_placement
+}
 global_route -end_incremental
 check_placement -verbose
 check_macro_diodes
