@@ -3,8 +3,8 @@ Design review
 
 The plan of ``acr`` was reviewed before any design work by readers who had only the requirements and the plan.
 They worked concrete cases through it and reported only the faults that they could show. The plan was then fixed,
-and the design carries each fix. Rows R1 to R9 come from that review. Rows S1 to S9 are cases found later (S6 to
-S9 after release 1.3), which were fixed and covered in the same way. Rows R10 to R15 are the cases that the spare-cell plan of release 1.1 had
+and the design carries each fix. Rows R1 to R9 come from that review. Rows S1 to S10 are cases found later (S6 to
+S9 after release 1.3, S10 after release 1.3.1), which were fixed and covered in the same way. Rows R10 to R15 are the cases that the spare-cell plan of release 1.1 had
 to answer, so that both late changes can be made in metal only. Rows R16 to R20 are the cases that the power
 recovery of release 1.2 had to answer. Rows R21 to R25 are the cases that the clock tree by plan of release 1.3 has
 to answer. Their fixes stand in ``flow/clock_plan.tcl`` and ``flow/cts.tcl``. Record 022 gives the trials at the
@@ -152,6 +152,18 @@ clock tree stage, and records 023 and 024 the routed runs that judged them.
      - Every flop of the port is reset only by its own domain. The core's up flag and the ring side's core-down
        flag cross through ``acr_sync``, and the core rises after a reset only once the ring side has seen it down.
      - ``requests_meet``, crossings check as for S3
+   * - S10
+     - A net into an SRAM broke the antenna rule in the GDS while the router's check and sign-off passed it:
+       ``u_xprod.u_xprod_ram.u_sram/A_ADDR[4]`` at 222 against 200 on Metal2, counted with the wire inside the
+       macro and with a driver or diode credited only from the metal that joins it. The router's check does not
+       count the macro's own wire, and the halo on the pin edge of the context and cross-product RAMs keeps every
+       cell at least 40 um from their pins.
+     - serious
+     - From global route on, each SRAM input has an antenna diode fixed beside its pin, or just beyond the halo,
+       and each cell input that an SRAM drives has one beside it. A later repair that leaves a pin's diode on
+       another net gives it back, or a new one (``flow/macro_diodes.tcl``).
+     - every routed stage fails on a pin without a diode within 20 um of it or of its first free row; the stricter
+       copy of the kit's antenna deck, run by hand on the GDS of both revisions (record 033)
    * - R10
      - A metal-only change reroutes nets, and a long one can break the antenna rule. Metal5 is the top signal
        layer, so no jumper can go above it, and a new diode would add a cell to the base layers.

@@ -379,6 +379,13 @@ A macro edge that does not share a pin channel has a halo of at least 40 um. Bec
 signal can cross a macro only from east to west. Vertical traffic uses the channels and the middle of the core, and
 the west and east ports reach the logic through the pin channels or over the macro columns on Metal5.
 
+Each SRAM input pin, and each cell input that an SRAM output drives, has an antenna diode (``sg13g2_antennanp``)
+of its own on its net, placed at global route (``flow/macro_diodes.tcl``): the diodes of the SRAM inputs are fixed
+in the nearest free places of the first rows beside their pins, or beyond the halo where the pin edge has one, and
+those of the cells that the SRAMs drive stand beside each cell. The router's antenna check does not count the wire
+inside a macro, so the diodes stand whatever it reports, and every routed stage fails if a pin has no diode within
+20 um of it or of its first free row.
+
 The macros set a lower bound on the core. The widest row holds the west column, the context RAM and the two score
 RAMs side by side, which with five halos is 2 x 784.48 + 2 x 416.64 + 5 x 40 = 2,602 um. At 1.6:1 the core is then
 1,626 um high, which holds the west column of 6 x 191.34 + 3 x 100 + 4 x 40 = 1,608 um. That core is 4.23 mm², so

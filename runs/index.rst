@@ -52,13 +52,15 @@ Run  Commit      Stage         WNS (ns)         TNS (ns)    Hold (ns)  Overflow 
 031  dd793b7     sign-off      met (slew 1)     met         met        0           not run    45.6%  38,070
 032  f1355bf     sign-off      +0.184           0.00        +0.052     0           0          45.6%  38,070
 032  f1355bf     ECO sign-off  +0.161           0.00        +0.052     0           0          45.6%  +0 (spares)
+033  1cb9191     global rte    +0.28            0.00        0.00       0           not run    45.6%  38,070
+033  1cb9191     ECO sign-off  -0.743           -7.565      met        0           not run    45.6%  +0 (spares)
 ===  ==========  ============  ===============  ==========  =========  ==========  ========  =====  ==============
 
 Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`, :doc:`004_clock_tree`,
 :doc:`005_global_route_overflow`, :doc:`006_channel_routing`, :doc:`007_first_signoff`,
 :doc:`008_routed_signoff`, :doc:`009_closure`, :doc:`010_closure_clock`, :doc:`011_eco_revision`,
 :doc:`012_closure_channels`, :doc:`013_closure_sram_clock`, :doc:`014_signed_off`, :doc:`015_spares_provisional`, :doc:`016_release_1_1`, :doc:`017_power_breakdown`, :doc:`018_gated_base`,
-:doc:`019_release_1_2`, :doc:`020_release_1_2`, :doc:`021_clock_tree_1_2`, :doc:`022_clock_plan_trials`, :doc:`023_plan_tree_first_run`, :doc:`024_release_1_3_runs`, :doc:`027_skew_third_attempt`, :doc:`030_repairs`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3, runs 006 to 008 the RTL of
+:doc:`019_release_1_2`, :doc:`020_release_1_2`, :doc:`021_clock_tree_1_2`, :doc:`022_clock_plan_trials`, :doc:`023_plan_tree_first_run`, :doc:`024_release_1_3_runs`, :doc:`027_skew_third_attempt`, :doc:`030_repairs`, :doc:`033_sram_diodes`. Runs 004 and 005 use the pipelined RTL of commit 03fdab3, runs 006 to 008 the RTL of
 commit c8e760c. Runs 006 and 007 used the flow of commit 0940e29 without the fixes that record 007 names, so their
 commit is that of the nearest committed flow. Runs 007 and 008 time the routed layout on extracted parasitics
 (sign-off's own extraction), run 006 on the global routes' estimate. The DRC column counts the kit deck's
@@ -104,4 +106,6 @@ entry's name of the ring side's core-down flag, and it was stopped during DRC. R
 a727f8a, moved to dd793b7 during detailed routing; its base failed one slew pin (2.594 ns) and it was stopped during
 DRC. Run 032 is ``make signoff`` of f1355bf in run 031's build, from the second timing round on; both revisions pass,
 and it is the release run of 1.3.1 (record 030). Runs 030 and 031 left no report, so their slack columns say only
-what their sign-off printed.
+what their sign-off printed. Run 033 is ``make signoff`` of 1cb9191 (antenna diodes at the SRAMs, fixed at
+the floorplan) in a build folder made empty that day; its base passed every sign-off check that it reached and was
+stopped in DRC, and its ECO revision failed setup (record 033).

@@ -1,0 +1,67 @@
+Runs 033 and 034: antenna diodes at the SRAMs
+=============================================
+
+The GDS of 5b1b341 (release 1.3.1, both revisions) breaks the antenna rule on one net into an SRAM:
+``u_xprod.u_xprod_ram.u_sram/A_ADDR[4]`` at 222 against 200 on Metal2, measured with the metal and gates inside
+the macros and with a driver or diode credited only from the metal that joins it. ``check_antennas`` and
+sign-off's antenna check passed it. The router's check does not count the wire inside a macro, and
+``repair_antennas`` puts diodes only where that check fails. The context and cross-product RAMs keep a 40 um halo
+on their pin edge, so every net into them runs at least 40 um to its first cell.
+
+``flow/macro_diodes.tcl`` gives every SRAM input pin, and every cell input that an SRAM output drives, an
+``sg13g2_antennanp`` of its own on its net: 3,152 SRAM inputs (12 of them clock pins) and 672 cell inputs,
+3,824 in all. A pin counts as protected by a diode on its net within 20 um of it, or, for an SRAM input, of the
+first row beside it that no blockage covers. Every routed stage checks this and fails otherwise; each repair
+stage that can leave a pin's diode on another net gives it back first (``rehome_macro_diodes``), and the
+metal-only rounds of the ECO revision do the same, or take the nearest free spare diode.
+
+Run 033: diodes at the floorplan
+--------------------------------
+
+Run 033 is ``make signoff`` of 1cb9191 in a build folder made empty at the start of the day. The floorplan fixed
+3,152 diodes beside the SRAM inputs before any cell was placed; global route gave 457 nets their diode back after
+repair and added 737. At global route: no overflow, setup +0.28 ns, hold 0.00 ns after repair.
+
+- The base's sign-off passed every check that it reached (design to LVS, with the antenna, timing, power and
+  routing checks); it was stopped in DRC, since the ECO revision had failed.
+- The ECO revision failed setup at slow: -0.743 ns on ``u_ring_port.access_address[0]_reg`` to
+  ``u_regs.access_read_data[2]_reg``, 27 endpoints. The whole placement had moved, and ECO 2 took its read-back
+  gates ``spare_d16_a21oi_0`` and ``spare_d38_o21ai_0`` at 1,900 and 1,718 um across a register at 1,439 um;
+  ``eco/eco2_repair.tcl`` found no spare buffer within half way of either net.
+- A trial from the working tree weighed ECO 2's spare choice by each connection's slack. The read-back gates
+  came within 81 um of the register, and the first timing of ECO 2 read -0.186 ns on a base path,
+  ``u_ring_port.access_address[13]_reg`` to ``u_regs.cfg_num_candidates[4]_reg``, whose decode nets took four
+  spare loads up to 190 um away, with no spare buffer within 150 um. The trial is not kept.
+
+The stricter antenna deck (below) on run 033's base flagged no SRAM pin. It flagged one gate, inside
+``u_code_gen.u_state_gate.u_gate`` (``sg13g2_slgcp_1``) at (1,189.1, 348.4 to 350.8) um, at 200.02 against 200
+(Metal2 31.9, Metal3 167.2); its ECO revision was not probed.
+
+c0d696b moves the SRAM input diodes to global route, after repair, so that every stage up to the tree is that of
+release 1.3.1, and a6244bf fixes the load diodes in a free place too, with up to three passes.
+
+Run 034: diodes at global route
+-------------------------------
+
+Run 034 is ``make signoff`` of a6244bf in run 033's build folder, whose stages from the floorplan to the tree
+were built again by c0d696b and are those of release 1.3.1 (the same legalizer displacements and tree latencies
+as a build of 5b1b341 that day). At global route the first pass fixed 3,824 diodes, 637 of them over a placed
+cell, and the second pass 3 more for cells that the legalizer had moved aside; the check then passed, with no
+overflow, setup +0.08 ns and hold +0.06 ns at slow after repair. The timing ECO stage gave 4 diodes back to their
+pins and added 8. The run had not ended when this record was written.
+
+Antenna probe
+-------------
+
+The stricter copy of the kit's antenna deck is made at run time with ``sed`` from the kit's ``antenna.drc``: it
+gives no credit for a diode that only a higher metal joins, and it counts a driver or diode only from the metal
+that joins it. It was run with KLayout on 4 threads on the GDS of each revision:
+
+::
+
+   D=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+   sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+       -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
+   klayout -b -r strict.drc -rd input=6_final.gds -rd topcell=acr -rd report=antenna.lyrdb -rd threads=4
+
+On run 033's base it took 16 minutes and flagged the one gate named above, and no SRAM pin.

@@ -54,8 +54,12 @@ Weaknesses that the sign-off does not judge:
 - The metal-only ECO round closes timing only with spares that stand near a path. In run 024 the round found no
   spare buffer within 150 um of a slow base buffer, and sign-off read -0.178 ns on that path; in run 029, with
   another tree, -0.107 ns on `u_search.best_index[9]` to `best_score[9]` (nearest spare 159.1 um away).
-- The stricter antenna probe of record 024 (without credit for a diode that only a higher metal joins) was not run
-  on this layout. On run 025's base it flagged one gate at a ratio of 203.1 against 200, under 220.
+- The layout of run 032 breaks the antenna rule at one SRAM pin, `u_xprod.u_xprod_ram.u_sram/A_ADDR[4]`, at 222
+  against 200 on Metal2, counted with the wire inside the macro and with a driver or diode credited only from the
+  metal that joins it; sign-off and the router's check do not count the macro's wire. From a6244bf the flow gives
+  every SRAM input, and every cell input that an SRAM drives, a diode of its own and checks it in every routed
+  stage (record 033). Run 033 (1cb9191, diodes at the floorplan) removed the fault in the base but failed setup in
+  the ECO revision; run 034 of a6244bf had not ended when this was written.
 - The utilization at start is 45.63%, 0.13 points inside the floorplan check's band.
 - The mutant check leaves the four survivors of release 1.2, each equivalent at the ports or unable to change
   while used (record 020 and `doc/design_review.rst`).
