@@ -48,7 +48,16 @@ were built again by c0d696b and are those of release 1.3.1 (the same legalizer d
 as a build of 5b1b341 that day). At global route the first pass fixed 3,824 diodes, 637 of them over a placed
 cell, and the second pass 3 more for cells that the legalizer had moved aside; the check then passed, with no
 overflow, setup +0.08 ns and hold +0.06 ns at slow after repair. The timing ECO stage gave 4 diodes back to their
-pins and added 8. The run had not ended when this record was written.
+pins and added 8, and every routed stage's check passed.
+
+The base's sign-off failed one check: ``electrical``, 17 of 19 items, with two pins over the slew limit at slow in
+both modes, ``_57834_/Y`` at 2.782 ns and ``_57835_/B1`` at 2.791 ns against 2.507 ns. The net, ``_20209_``, runs
+from a ``sg13g2_nand2_1`` at x = 1,351 um to an ``sg13g2_o21ai_1`` in a ring pin channel at x = 385 um. The flow's
+checks of the second timing round (capacitance over 0.270 pF, and, on the flow's own extraction after the
+reroute, capacitance over 0.285 pF or slew over 2.0 ns) did not list it; in run 033 the same driver was buffered
+by the first of them. Why the flow read the net below those bars was not found. Every other check of the base
+that had reported when this record was written passed (lock to LVS). The ECO revision and the antenna probe of
+run 034 had not ended then.
 
 Antenna probe
 -------------

@@ -58,8 +58,9 @@ Weaknesses that the sign-off does not judge:
   against 200 on Metal2, counted with the wire inside the macro and with a driver or diode credited only from the
   metal that joins it; sign-off and the router's check do not count the macro's wire. From a6244bf the flow gives
   every SRAM input, and every cell input that an SRAM drives, a diode of its own and checks it in every routed
-  stage (record 033). Run 033 (1cb9191, diodes at the floorplan) removed the fault in the base but failed setup in
-  the ECO revision; run 034 of a6244bf had not ended when this was written.
+  stage (record 033). Run 033 (1cb9191, diodes at the floorplan) failed setup in the ECO revision (-0.743 ns).
+  The base of run 034 (a6244bf, diodes at global route) failed sign-off on two pins over the slew limit at slow
+  (2.79 ns against 2.507 ns on net `_20209_`), so release 1.3.1 and its layout stand until a run passes.
 - The utilization at start is 45.63%, 0.13 points inside the floorplan check's band.
 - The mutant check leaves the four survivors of release 1.2, each equivalent at the ports or unable to change
   while used (record 020 and `doc/design_review.rst`).
