@@ -50,14 +50,29 @@ cell, and the second pass 3 more for cells that the legalizer had moved aside; t
 overflow, setup +0.08 ns and hold +0.06 ns at slow after repair. The timing ECO stage gave 4 diodes back to their
 pins and added 8, and every routed stage's check passed.
 
-The base's sign-off failed one check: ``electrical``, 17 of 19 items, with two pins over the slew limit at slow in
+The base's sign-off read ``SIGNOFF FAIL acr (not signed off): 28 passed; failed: electrical``, after 54 minutes of
+DRC that passed. Its figures: 28.70 mW at the typical corner, setup +0.187 ns at slow, hold +0.065 ns at fast,
+clock slew 136.3 ps, cell area 900,311 um² (878,756 in run 032; 3,835 diodes of 5.44 um² each are 20,900 um²).
+The clock report at slow reads insertion 2.510 ns and skew 0.462 ns. The failed check is ``electrical``, 17 of 19
+items, with two pins over the slew limit at slow in
 both modes, ``_57834_/Y`` at 2.782 ns and ``_57835_/B1`` at 2.791 ns against 2.507 ns. The net, ``_20209_``, runs
-from a ``sg13g2_nand2_1`` at x = 1,351 um to an ``sg13g2_o21ai_1`` in a ring pin channel at x = 385 um. The flow's
-checks of the second timing round (capacitance over 0.270 pF, and, on the flow's own extraction after the
-reroute, capacitance over 0.285 pF or slew over 2.0 ns) did not list it; in run 033 the same driver was buffered
-by the first of them. Why the flow read the net below those bars was not found. Every other check of the base
-that had reported when this record was written passed (lock to LVS). The ECO revision and the antenna probe of
-run 034 had not ended then.
+from a ``sg13g2_nand2_1`` at x = 1,351 um to an ``sg13g2_o21ai_1`` in a ring pin channel at x = 385 um. Its
+capacitance was 0.101 pF (nominal) in the flow's extraction before the second timing round and 0.253 pF in
+sign-off's extraction of the final layout. The second round's checks (capacitance over 0.270 pF before its
+reroute, and, on the flow's own extraction after it, capacitance over 0.285 pF or slew over 2.0 ns) did not list
+it, and no pin of the net was touched by the round's last reroute, which buffered nine drivers of the same ring
+write path (``cap_late_*``) and rerouted 18 nets; the detailed router also rips up neighbouring wires to clear its
+own violations, and the net was not checked again after that reroute. That the last reroute lengthened it is the
+likely cause, not a proven one. In run 033 the same driver was buffered by the round's first check. Every other
+check of the base passed. ``runs/signoff.csv`` keeps the figures of run 032, the release run of 1.3.1, since run
+034 signs nothing off.
+
+The ECO revision, built on that base, read ``SIGNOFF PASS acr_eco: 30 passed``: 28.77 mW, setup +0.137 ns, hold
++0.066 ns, clock slew 136.3 ps, ECO 1 and ECO 2 with 0 cells added or moved (1 and 90 spares reconnected). Its
+metal-only rounds rerouted the nets around ``_20209_``, and its electrical check passed. ECO 2's own first timing
+had read -0.037 ns at slow on ``u_regs.access_read_data[2]_reg`` (the read-back path of run 033), where
+``eco/eco2_repair.tcl`` found no free spare buffer within 150 um; sign-off's extraction reads that path as met.
+Since the base fails, run 034 signs off neither revision.
 
 Antenna probe
 -------------
@@ -73,4 +88,18 @@ that joins it. It was run with KLayout on 4 threads on the GDS of each revision:
        -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
    klayout -b -r strict.drc -rd input=6_final.gds -rd topcell=acr -rd report=antenna.lyrdb -rd threads=4
 
-On run 033's base it took 16 minutes and flagged the one gate named above, and no SRAM pin.
+On run 033's base it took 16 minutes and flagged the one gate named above, and no SRAM pin. On run 034's base it
+took 19 minutes and flagged no SRAM pin. It flagged two gates on the west edge, each the input of a delay gate of
+hold repair on a sample port: ``hold13565`` on ``smp_b_q[0]`` at 202.3 against 200 (Metal2 198.5) and
+``hold13594`` on ``smp_b_i[1]`` at 200.2 (Metal2 177.6, Metal3 18.7), both under the 220 that may stand, as in
+releases 1.2 and 1.3 (record 024: 203.1 on ``smp_b_q[1]``). The ECO revision of run 034 was not probed.
+
+Open
+----
+
+- No run with the diodes signs off both revisions, so release 1.3.1 (run 032) stands with the antenna fault at
+  ``A_ADDR[4]`` of the cross-product RAM.
+- The base of run 034 fails on net ``_20209_``. The second timing round does not check the nets again after its
+  last reroute; a check of the final extraction with one more round of buffers is the next change to try, and it
+  has not been written or run.
+- The stricter deck flags two delay gates on the sample ports of run 034's base at 202.3 and 200.2 against 200.

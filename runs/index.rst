@@ -54,6 +54,8 @@ Run  Commit      Stage         WNS (ns)         TNS (ns)    Hold (ns)  Overflow 
 032  f1355bf     ECO sign-off  +0.161           0.00        +0.052     0           0          45.6%  +0 (spares)
 033  1cb9191     global rte    +0.28            0.00        0.00       0           not run    45.6%  38,070
 033  1cb9191     ECO sign-off  -0.743           -7.565      met        0           not run    45.6%  +0 (spares)
+034  a6244bf     sign-off      +0.187 (slew 2)  0.00        +0.065     0           0          45.6%  38,070
+034  a6244bf     ECO sign-off  +0.137           0.00        +0.066     0           0          45.6%  +0 (spares)
 ===  ==========  ============  ===============  ==========  =========  ==========  ========  =====  ==============
 
 Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`, :doc:`004_clock_tree`,
@@ -108,4 +110,6 @@ DRC. Run 032 is ``make signoff`` of f1355bf in run 031's build, from the second 
 and it is the release run of 1.3.1 (record 030). Runs 030 and 031 left no report, so their slack columns say only
 what their sign-off printed. Run 033 is ``make signoff`` of 1cb9191 (antenna diodes at the SRAMs, fixed at
 the floorplan) in a build folder made empty that day; its base passed every sign-off check that it reached and was
-stopped in DRC, and its ECO revision failed setup (record 033).
+stopped in DRC, and its ECO revision failed setup (record 033). Run 034 is ``make signoff`` of a6244bf (the diodes at global
+route) in run 033's build, whose stages from the floorplan on were built again; its base failed sign-off on two
+slew pins and its ECO revision passed, and ``runs/signoff.csv`` keeps run 032's figures.
