@@ -72,7 +72,10 @@ The ECO revision, built on that base, read ``SIGNOFF PASS acr_eco: 30 passed``: 
 metal-only rounds rerouted the nets around ``_20209_``, and its electrical check passed. ECO 2's own first timing
 had read -0.037 ns at slow on ``u_regs.access_read_data[2]_reg`` (the read-back path of run 033), where
 ``eco/eco2_repair.tcl`` found no free spare buffer within 150 um; sign-off's extraction reads that path as met.
-Since the base fails, run 034 signs off neither revision.
+Since the base fails, run 034 signs off neither revision. The project's checks that ran after sign-off passed
+on both revisions (clock report at every corner, the base at slow 2.510 ns and 0.462 ns, typical 1.584 and 0.293,
+fast 1.058 and 0.194; via cuts, scan flush, four-state reset run, each bad input failing as it must), and ``make
+signoff`` ended with exit 2 after 184 minutes, from the base's sign-off.
 
 Antenna probe
 -------------
@@ -92,7 +95,8 @@ On run 033's base it took 16 minutes and flagged the one gate named above, and n
 took 19 minutes and flagged no SRAM pin. It flagged two gates on the west edge, each the input of a delay gate of
 hold repair on a sample port: ``hold13565`` on ``smp_b_q[0]`` at 202.3 against 200 (Metal2 198.5) and
 ``hold13594`` on ``smp_b_i[1]`` at 200.2 (Metal2 177.6, Metal3 18.7), both under the 220 that may stand, as in
-releases 1.2 and 1.3 (record 024: 203.1 on ``smp_b_q[1]``). The ECO revision of run 034 was not probed.
+releases 1.2 and 1.3 (record 024: 203.1 on ``smp_b_q[1]``). On run 034's ECO revision (13 minutes on 8 threads)
+it flags the same two gates at the same ratios, and no SRAM pin.
 
 Open
 ----

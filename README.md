@@ -63,7 +63,7 @@ Weaknesses that the sign-off does not judge:
   (2.79 ns against 2.507 ns on net `_20209_`, a net that the second timing round's last reroute likely lengthened
   after its check), so release 1.3.1 and its layout stand until a run passes. The stricter antenna deck on run
   034's base GDS flags no SRAM pin; it flags two delay gates of hold repair on the sample ports `smp_b_q[0]` and
-  `smp_b_i[1]` at 202.3 and 200.2 against 200, under 220. Run 034's ECO revision passes
+  `smp_b_i[1]` at 202.3 and 200.2 against 200, under 220, in both revisions. Run 034's ECO revision passes
   sign-off (30 passed), but it stands on the failing base.
 - The utilization at start is 45.63%, 0.13 points inside the floorplan check's band.
 - The mutant check leaves the four survivors of release 1.2, each equivalent at the ports or unable to change
