@@ -350,43 +350,61 @@ finish_round [concat $split_nets $::macro_diode_nets] 5
 # from 193 to 272 fF of wire at the typical corner, and sign-off read 331 fF against 300 fF at the slow corner. In
 # run 031 sign-off read 2.594 ns against 2.507 ns on the net of _57834_, a nand2_1 with one load 970 um away. So the
 # rerouted layout is extracted at the slow corner, and the outputs of registers, gates and buf_1 (all with a
-# limit of 300 fF) are held to 285 fF and 2.0 ns, clock buffers apart.
-write_db $::env(RESULTS)/6_final_check.odb
-set ::env(CORNER) slow
-set ::env(EXTRACT_ODB) $::env(RESULTS)/6_final_check.odb
-set ::env(EXTRACT_SPEF) $::env(RESULTS)/6_final_check_slow.spef
-exec [info nameofexecutable] -no_init -no_splash -exit flow/extract.tcl > $::env(REPORTS)/route_eco_hold_extract.log 2>@1
-read_spef -corner slow $::env(RESULTS)/6_final_check_slow.spef
-file delete $::env(RESULTS)/6_final_check.odb $::env(RESULTS)/6_final_check_slow.spef
-set late_report $::env(REPORTS)/route_eco_hold_capacitance_late.txt
-set late_slew_report $::env(REPORTS)/route_eco_hold_slew_late.txt
-set_max_capacitance 0.285 [current_design]
-report_check_types -max_capacitance -violators > $late_report
-set_max_capacitance 1000 [current_design]
-set_max_transition 2.0 [current_design]
-report_check_types -max_slew -violators > $late_slew_report
-set_max_transition 1000 [current_design]
-set late_pins {}
-foreach report [list $late_report $late_slew_report] {
-  set channel [open $report]
-  foreach line [split [read $channel] "\n"] {
-    if {![regexp {^(\S+/(Q|Y|X))\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]
-        || $name in $late_pins} {
-      continue
+# limit of 300 fF) are held to 285 fF and 2.0 ns, clock buffers apart. The reroute of such a round can lengthen
+# another net in turn, so the check follows every round, up to three rounds, and the stage stops if the check
+# after the last still finds a driver over the guard.
+
+# Drivers over the guards on the slow extraction of the layout as it stands; round names the reports
+proc late_drivers {round} {
+  write_db $::env(RESULTS)/6_final_check.odb
+  set ::env(CORNER) slow
+  set ::env(EXTRACT_ODB) $::env(RESULTS)/6_final_check.odb
+  set ::env(EXTRACT_SPEF) $::env(RESULTS)/6_final_check_slow.spef
+  exec [info nameofexecutable] -no_init -no_splash -exit flow/extract.tcl \
+    > $::env(REPORTS)/route_eco_hold_extract_$round.log 2>@1
+  read_spef -corner slow $::env(RESULTS)/6_final_check_slow.spef
+  file delete $::env(RESULTS)/6_final_check.odb $::env(RESULTS)/6_final_check_slow.spef
+  set late_report $::env(REPORTS)/route_eco_hold_capacitance_late_$round.txt
+  set late_slew_report $::env(REPORTS)/route_eco_hold_slew_late_$round.txt
+  set_max_capacitance 0.285 [current_design]
+  report_check_types -max_capacitance -violators > $late_report
+  set_max_capacitance 1000 [current_design]
+  set_max_transition 2.0 [current_design]
+  report_check_types -max_slew -violators > $late_slew_report
+  set_max_transition 1000 [current_design]
+  set late_pins {}
+  foreach report [list $late_report $late_slew_report] {
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {![regexp {^(\S+/(Q|Y|X))\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]
+          || $name in $late_pins} {
+        continue
+      }
+      set db_pin [sta::sta_to_db_pin [get_pins $name]]
+      set inst [$db_pin getInst]
+      if {[regexp {/X$} $name] && ([[$inst getMaster] getName] ne "sg13g2_buf_1"
+          || [[$db_pin getNet] getSigType] eq "CLOCK" || [string match clk* [$inst getName]])} {
+        continue
+      }
+      lappend late_pins $name
     }
-    set db_pin [sta::sta_to_db_pin [get_pins $name]]
-    set inst [$db_pin getInst]
-    if {[regexp {/X$} $name] && ([[$inst getMaster] getName] ne "sg13g2_buf_1"
-        || [[$db_pin getNet] getSigType] eq "CLOCK" || [string match clk* [$inst getName]])} {
-      continue
-    }
-    lappend late_pins $name
+    close $channel
   }
-  close $channel
+  return $late_pins
 }
-if {[llength $late_pins]} {
+
+set late_mended 0
+set late_rounds 3
+for {set round 0} {1} {incr round} {
+  set late_pins [late_drivers $round]
+  puts "Capacitance and slew after reroute $round: [llength $late_pins] drivers over the guard"
+  if {![llength $late_pins]} {
+    break
+  }
+  if {$round == $late_rounds} {
+    error "Capacitance or slew over the guard after $late_rounds rounds of buffers: $late_pins"
+  }
   start_round
-  set late_mended 0
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   foreach name $late_pins {
     set pin [get_pins $name]
@@ -395,13 +413,13 @@ if {[llength $late_pins]} {
     lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -buffer_name cap_late_$late_mended \
       -net_name cap_late_${late_mended}_net -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
-    puts "Capacitance or slew after the reroute at $name: [llength $loads] loads moved behind cap_late_$late_mended"
+    puts "Capacitance or slew after reroute $round at $name: [llength $loads] loads moved behind cap_late_$late_mended"
     incr late_mended
   }
   add_macro_diodes {input clock load} 0
   finish_round $::macro_diode_nets 5
 }
-puts "Capacitance and slew after the reroute: [llength $late_pins] drivers mended by a buffer"
+puts "Capacitance and slew after the reroutes: $late_mended drivers mended by a buffer in $round rounds"
 repair_via_bridges $::env(RESULTS)/6_final_vias
 check_macro_diodes
 check_supply_pins
