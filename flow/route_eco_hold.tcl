@@ -349,10 +349,11 @@ finish_round [concat $split_nets $::macro_diode_nets] 5
 # The reroute can lengthen a net that the guards above passed. In run 030 it took the net of place11018, a buf_1,
 # from 193 to 272 fF of wire at the typical corner, and sign-off read 331 fF against 300 fF at the slow corner. In
 # run 031 sign-off read 2.594 ns against 2.507 ns on the net of _57834_, a nand2_1 with one load 970 um away. So the
-# rerouted layout is extracted at the slow corner, and the outputs of registers, gates and buf_1 (all with a
-# limit of 300 fF) are held to 285 fF and 2.0 ns, clock buffers apart. The reroute of such a round can lengthen
-# another net in turn, so the check follows every round, up to three rounds, and the stage stops if the check
-# after the last still finds a driver over the guard.
+# rerouted layout is extracted at the slow corner and judged at that corner alone (the typical and fast corners
+# keep the first round's parasitics, which a rerouted net no longer has), and the outputs of registers, gates and
+# buf_1 (all with a limit of 300 fF) are held to 285 fF and 2.0 ns, clock buffers apart. The reroute of such a
+# round can lengthen another net in turn, so the check follows every round, up to three rounds, and the stage
+# stops if the check after the last still finds a driver over the guard.
 
 # Drivers over the guards on the slow extraction of the layout as it stands; round names the reports
 proc late_drivers {round} {
@@ -367,10 +368,10 @@ proc late_drivers {round} {
   set late_report $::env(REPORTS)/route_eco_hold_capacitance_late_$round.txt
   set late_slew_report $::env(REPORTS)/route_eco_hold_slew_late_$round.txt
   set_max_capacitance 0.285 [current_design]
-  report_check_types -max_capacitance -violators > $late_report
+  report_check_types -scenes slow -max_capacitance -violators > $late_report
   set_max_capacitance 1000 [current_design]
   set_max_transition 2.0 [current_design]
-  report_check_types -max_slew -violators > $late_slew_report
+  report_check_types -scenes slow -max_slew -violators > $late_slew_report
   set_max_transition 1000 [current_design]
   set late_pins {}
   foreach report [list $late_report $late_slew_report] {
