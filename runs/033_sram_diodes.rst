@@ -1,5 +1,5 @@
-Runs 033 and 034: antenna diodes at the SRAMs
-=============================================
+Runs 033 to 035: antenna diodes at the SRAMs
+============================================
 
 The GDS of 5b1b341 (release 1.3.1, both revisions) breaks the antenna rule on one net into an SRAM:
 ``u_xprod.u_xprod_ram.u_sram/A_ADDR[4]`` at 222 against 200 on Metal2, measured with the metal and gates inside
@@ -62,10 +62,10 @@ sign-off's extraction of the final layout. The second round's checks (capacitanc
 reroute, and, on the flow's own extraction after it, capacitance over 0.285 pF or slew over 2.0 ns) did not list
 it, and no pin of the net was touched by the round's last reroute, which buffered nine drivers of the same ring
 write path (``cap_late_*``) and rerouted 18 nets; the detailed router also rips up neighbouring wires to clear its
-own violations, and the net was not checked again after that reroute. That the last reroute lengthened it is the
-likely cause, not a proven one. In run 033 the same driver was buffered by the round's first check. Every other
-check of the base passed. ``runs/signoff.csv`` keeps the figures of run 032, the release run of 1.3.1, since run
-034 signs nothing off.
+own violations, and the net was not checked again after that reroute. The flow's own slow extraction of run 034's
+final layout reads 2.79 ns on ``_57834_/Y``, and in run 035 the check after the round's first late reroute found
+it at 2.79 ns (below), so a late reroute lengthened it. In run 033 the same driver was buffered by the round's first check. Every other check
+of the base passed. ``runs/signoff.csv`` was not taken from run 034, since it signs nothing off.
 
 The ECO revision, built on that base, read ``SIGNOFF PASS acr_eco: 30 passed``: 28.77 mW, setup +0.137 ns, hold
 +0.066 ns, clock slew 136.3 ps, ECO 1 and ECO 2 with 0 cells added or moved (1 and 90 spares reconnected). Its
@@ -76,6 +76,36 @@ Since the base fails, run 034 signs off neither revision. The project's checks t
 on both revisions (clock report at every corner, the base at slow 2.510 ns and 0.462 ns, typical 1.584 and 0.293,
 fast 1.058 and 0.194; via cuts, scan flush, four-state reset run, each bad input failing as it must), and ``make
 signoff`` ended with exit 2 after 184 minutes, from the base's sign-off.
+
+Run 035: a check after every late round
+---------------------------------------
+
+8e0480c changes only the second timing round (``flow/route_eco_hold.tcl``). After its reroute it extracts the
+layout at the slow corner and judges capacitance (over 0.285 pF) and slew (over 2.0 ns) at the slow corner alone,
+buffers each driver over a guard with a ``buf_8`` beside it, reroutes, and extracts and judges again, up to three
+rounds; the stage stops if the check after the third still finds a driver over a guard. The typical and fast
+corners keep the first round's parasitics, so a worst over all corners read the old wire of a net that a late
+buffer had already cut short.
+
+Run 035 is ``make signoff`` of 8e0480c in the build folder of runs 033 and 034, 8 threads. Make found the stamps of
+every stage up to the first timing round unchanged and redid the second round and every stage after it. The check
+after the round's main reroute buffered 4 drivers (ring write nets ``_57780_``, ``_57773_``, ``_57844_``,
+``_57878_``), the check after the first late reroute 4 (``place11076``; ``_57834_``, the driver of run 034's net
+``_20209_``, at 2.79 ns; ``_57817_``; ``_69014_``), the check after the second 1 (``_57840_``, 2.28 ns), and the
+check after the third found none.
+
+- ``SIGNOFF PASS acr: 29 passed``: 28.70 mW at the typical corner, setup +0.186 ns at slow, hold +0.065 ns at fast,
+  clock slew 136.3 ps, cell area 900,311 um². The electrical check passed all 19 items.
+- ``SIGNOFF PASS acr_eco: 30 passed``: 28.77 mW, setup +0.149 ns, hold +0.066 ns, clock slew 136.3 ps; ECO 1 and
+  ECO 2 with 0 cells added, removed, moved or resized, and 1 and 89 spares reconnected.
+- The project's checks after sign-off passed on both revisions, each bad input failing as it must. Clock report
+  of the base: insertion 2.510 ns and skew 0.462 ns at slow, 1.584 and 0.293 at typical, 1.058 and 0.194 at fast;
+  of the ECO revision 2.511 and 0.459, 1.584 and 0.291, 1.058 and 0.193.
+- ``make signoff`` took 127 minutes, and its log names no failed target.
+
+``runs/signoff.csv`` holds run 035's figures (both revisions, from ``--record``), ``runs/035_power_base.txt``,
+``runs/035_power_eco.txt`` and ``runs/035_clock_base.txt`` its power and clock tables, and
+``doc/images/acr_routed.png`` the picture of its routed base. Run 035 is the release run of 1.3.2.
 
 Antenna probe
 -------------
@@ -96,14 +126,15 @@ took 19 minutes and flagged no SRAM pin. It flagged two gates on the west edge, 
 hold repair on a sample port: ``hold13565`` on ``smp_b_q[0]`` at 202.3 against 200 (Metal2 198.5) and
 ``hold13594`` on ``smp_b_i[1]`` at 200.2 (Metal2 177.6, Metal3 18.7), both under the 220 that may stand, as in
 releases 1.2 and 1.3 (record 024: 203.1 on ``smp_b_q[1]``). On run 034's ECO revision (13 minutes on 8 threads)
-it flags the same two gates at the same ratios, and no SRAM pin.
+it flags the same two gates at the same ratios, and no SRAM pin. On run 035's GDS (4 threads; 19 minutes for the
+base, 18 for the ECO revision) it flags the same two gates, ``hold13565`` and ``hold13594``, at the same ratios
+(202.3 and 200.2) in both revisions, and no SRAM pin.
 
 Open
 ----
 
-- No run with the diodes signs off both revisions, so release 1.3.1 (run 032) stands with the antenna fault at
-  ``A_ADDR[4]`` of the cross-product RAM.
-- The base of run 034 fails on net ``_20209_``. The second timing round does not check the nets again after its
-  last reroute; a check of the final extraction with one more round of buffers is the next change to try, and it
-  has not been written or run.
-- The stricter deck flags two delay gates on the sample ports of run 034's base at 202.3 and 200.2 against 200.
+- The stricter deck flags two delay gates on the sample ports in run 035's GDS of both revisions, ``hold13565``
+  on ``smp_b_q[0]`` at 202.3 and ``hold13594`` on ``smp_b_i[1]`` at 200.2 against 200, under the 220 that may
+  stand. Neither sign-off nor the router's check lists them.
+- The second timing round needed three of its three rounds of late buffers in run 035; a layout whose reroutes
+  keep moving nets over the guards makes the stage stop.

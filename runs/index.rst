@@ -56,6 +56,8 @@ Run  Commit      Stage         WNS (ns)         TNS (ns)    Hold (ns)  Overflow 
 033  1cb9191     ECO sign-off  -0.743           -7.565      met        0           not run    45.6%  +0 (spares)
 034  a6244bf     sign-off      +0.187 (slew 2)  0.00        +0.065     0           0          45.6%  38,070
 034  a6244bf     ECO sign-off  +0.137           0.00        +0.066     0           0          45.6%  +0 (spares)
+035  8e0480c     sign-off      +0.186           0.00        +0.065     0           0          45.6%  38,070
+035  8e0480c     ECO sign-off  +0.149           0.00        +0.066     0           0          45.6%  +0 (spares)
 ===  ==========  ============  ===============  ==========  =========  ==========  ========  =====  ==============
 
 Records: :doc:`001_first_synthesis`, :doc:`003_first_placement`, :doc:`004_clock_tree`,
@@ -112,4 +114,6 @@ what their sign-off printed. Run 033 is ``make signoff`` of 1cb9191 (antenna dio
 the floorplan) in a build folder made empty that day; its base passed every sign-off check that it reached and was
 stopped in DRC, and its ECO revision failed setup (record 033). Run 034 is ``make signoff`` of a6244bf (the diodes at global
 route) in run 033's build, whose stages from the floorplan on were built again; its base failed sign-off on two
-slew pins and its ECO revision passed, and ``runs/signoff.csv`` keeps run 032's figures.
+slew pins and its ECO revision passed. Run 035 is ``make signoff`` of 8e0480c (a check after every late buffer
+round of the second timing round) in the same build, from the second timing round on; both revisions pass, it is
+the release run of 1.3.2, and ``runs/signoff.csv`` holds its figures (record 033).
