@@ -163,7 +163,8 @@ clock tree stage, and records 023 and 024 the routed runs that judged them.
        and each cell input that an SRAM drives has one beside it. A later repair that leaves a pin's diode on
        another net gives it back, or a new one (``flow/macro_diodes.tcl``).
      - every routed stage fails on a pin without a diode within 20 um of it or of its first free row; the stricter
-       copy of the kit's antenna deck, run by hand on the GDS of both revisions (record 033)
+       copy of the kit's antenna deck, run by hand on the GDS of both revisions of runs 034 and 035, flags no SRAM
+       pin (record 033)
    * - R10
      - A metal-only change reroutes nets, and a long one can break the antenna rule. Metal5 is the top signal
        layer, so no jumper can go above it, and a new diode would add a cell to the base layers.
@@ -264,9 +265,10 @@ clock tree stage, and records 023 and 024 the routed runs that judged them.
      - serious
      - Free registers get a ``buf_1`` at the gate's level, which matches the gate to within 41 ps at every corner,
        and each level is sized to balance its loads at the slow corner; the insertion target counts the gate.
-     - the clock report at every corner: passes within 0.6 ns, but 0.533 ns at the slow corner misses the aim of
-       0.50 ns (runs 025 and 027, listed in ``signoff/pending``); delay cells on light stages gave 0.450 ns in
-       run 029, whose layout failed LVS and ECO setup, and were taken back (record 027)
+     - the clock report at every corner: passes within 0.6 ns; at the slow corner 0.462 ns in run 035 (release
+       1.3.2) meets the aim of 0.50 ns, which runs 025 and 027 (0.533 ns) and run 032 (0.507 ns) missed; delay
+       cells on light stages gave 0.450 ns in run 029, whose layout failed LVS and ECO setup, and were taken back
+       (record 027)
    * - R23
      - A leaf-level gate breaks fanout 8 or the gate count: the mixer's 96 flops need 16 leaves of 6.
      - serious

@@ -48,14 +48,14 @@ logic.
 
 The insertion delay of ``clk_core``, from the pin to the registers of the block, is capped by the clock tree plan
 of :doc:`specification` to let you balance it with the tree of the tracking engine. The Liberty view gives the
-actual insertion at each corner. On the extracted base of run 032 (release 1.3.1) it is:
+actual insertion at each corner. On the extracted base of run 035 (release 1.3.2) it is:
 
 =======  ==================  ========  ============================
 Corner   Latest register     Skew      Mean at the port registers
 =======  ==================  ========  ============================
-slow     2.538 ns            0.507 ns  2.184 ns
-typical  1.596 ns            0.316 ns  1.374 ns
-fast     1.060 ns            0.203 ns  0.913 ns
+slow     2.510 ns            0.462 ns  2.180 ns
+typical  1.584 ns            0.293 ns  1.371 ns
+fast     1.058 ns            0.194 ns  0.911 ns
 =======  ==================  ========  ============================
 
 The means at the port registers are sign-off's, over the registers behind the ``clk_core`` ports. The skew counts
@@ -100,8 +100,8 @@ Power
 
 On the workload of the testbench (the ``workload`` case: four segments of 38,400 cycles with 32 channels and a
 search of 1,024 candidates, 2.50 ms at 115.2 MHz with ``clk_smp`` at 19.2 MHz and ``clk_ring`` at 20 MHz), the
-block draws 28.68 mW at the typical corner (run 032, release 1.3.1), and the ECO revision 28.75 mW (run 032). Of
-the base's figure 9.00 mW is the clock network, 11.11 mW the registers, 5.13 mW the SRAMs, 3.44 mW the logic and
+block draws 28.70 mW at the typical corner (run 035, release 1.3.2), and the ECO revision 28.77 mW (run 035). Of
+the base's figure 9.02 mW is the clock network, 11.11 mW the registers, 5.13 mW the SRAMs, 3.44 mW the logic and
 0.02 mW leakage. No channel is processed in 47% of that run's core cycles, and the clock gates stop the
 correlator's data path in those cycles, so a workload that keeps the correlator busy in more of its cycles draws
 more. That share was not measured on other workloads.

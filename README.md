@@ -4,73 +4,76 @@
 115.2 MHz. It buffers 2-bit I/Q samples of antennas A and B in a ring of six SRAMs, correlates up to 32 L1 C/A
 channels one at a time with six half-chip taps per antenna, forms A times the conjugate of B per tap, turns the
 10 ms sums into differential carrier phase with a CORDIC, and scores 1,024 candidate baselines to report the
-heading. It is one flat level of about 38,100 cells (about 50,000 placed, with buffers and 1,491 spare cells) and
-12 SRAM macros, with 148 clock gates and 84 gate clones.
+heading. It is one flat level of about 38,100 cells (about 53,400 placed, with buffers, 1,491 spare cells and 4,209
+antenna diodes) and 12 SRAM macros, with 148 clock gates and 84 gate clones.
 
 <img src="doc/images/acr_routed.png" alt="Routed block" width="480">
 
-The picture is the routed base of release 1.3.1 (run 032), drawn from its GDS: ring banks in the west column,
+The picture is the routed base of release 1.3.2 (run 035), drawn from its GDS: ring banks in the west column,
 candidate and score RAMs in the east column, context and cross-product RAMs along the south. Each facing pair of SRAMs shares a
 pin channel that holds its own registers.
 
-## Release 1.3.1
+## Release 1.3.2
 
-Release 1.3.1 mends four defects of the RTL, with the targets, outline, pins and limits of 1.3 (record 030).
+Release 1.3.2 mends the antenna fault of release 1.3.1 at an SRAM pin, with the RTL, targets, outline, pins and
+limits of 1.3.1 (record 033). Every SRAM input, and every cell input that an SRAM output drives, has an antenna
+diode of its own beside it from global route on (`flow/macro_diodes.tcl`), and every routed stage checks that.
 
-**Release 1.3.1 is signed off by run 032**: `SIGNOFF PASS acr: 29 passed` at 28.68 mW and `SIGNOFF PASS acr_eco: 30 passed` at 28.75 mW,
-every project check passing on both revisions, exit 0 after 93 minutes. Run 032 is `make signoff` of f1355bf in the build of run 031, a clean clone of a727f8a (build
-folder empty, empty `HOME`) moved to dd793b7 during detailed routing and to f1355bf after its sign-off read one slew
-violation. Between a727f8a and f1355bf only `flow/route_eco_hold.tcl` changed among the layout's inputs, and make
-redid that stage and all after it; every earlier stage kept its stamp. Records: `runs/030_repairs.rst`.
+**Release 1.3.2 is signed off by run 035**: `SIGNOFF PASS acr: 29 passed` at 28.70 mW and `SIGNOFF PASS acr_eco: 30
+passed` at 28.77 mW, every project check passing on both revisions, `make signoff` ending without an error after 127
+minutes. Run 035 is `make signoff` of 8e0480c in the build folder of runs 033 and 034, which started empty; make
+found the stamps of every stage up to the first timing round unchanged (run 034, a6244bf), and redid the second
+timing round (`flow/route_eco_hold.tcl`, the only input that changed) and every stage after it. Record:
+`runs/033_sram_diodes.rst`.
 
-| Target | Limit or aim | Release 1.3 (run 027) | Base, run 032 | ECO revision, run 032 |
+| Target | Limit or aim | Release 1.3.1 (run 032) | Base, run 035 | ECO revision, run 035 |
 |---|---|---|---|---|
-| Power on the workload, typical | at most 35.0 mW | 27.86 mW | 28.68 mW | 28.75 mW |
-| Insertion of `clk_core`, slow, clock report | at most 2.60 ns (aim 2.45) | 2.431 ns | **2.538 ns (aim missed)** | 2.539 ns |
-| Skew, slow, clock report | at most 0.50 ns base, 0.55 ns ECO (aims) | 0.533 ns | **0.507 ns (missed)** | 0.502 ns |
-| Skew, every corner | at most 0.6 ns | 0.533 / 0.326 / 0.201 ns | 0.507 / 0.316 / 0.203 ns (slow, typical, fast) | 0.502 / 0.314 / 0.202 ns |
-| Clock slew, sign-off | 150 ps (aim 125 ps) | 121.5 ps | **137.5 ps (aim missed)** | 137.5 ps |
-| Setup, slow, sign-off | met, aim at least 50 ps | +0.094 ns | +0.184 ns | +0.161 ns |
-| Hold, fast, sign-off | base at least 20 ps, ECO at least 0 | +47.4 ps | +51.8 ps | +52.0 ps |
+| Power on the workload, typical | at most 35.0 mW | 28.68 mW | 28.70 mW | 28.77 mW |
+| Insertion of `clk_core`, slow, clock report | at most 2.60 ns (aim 2.45) | 2.538 ns | **2.510 ns (aim missed)** | 2.511 ns |
+| Skew, slow, clock report | at most 0.50 ns base, 0.55 ns ECO (aims) | 0.507 ns | 0.462 ns | 0.459 ns |
+| Skew, every corner | at most 0.6 ns | 0.507 / 0.316 / 0.203 ns | 0.462 / 0.293 / 0.194 ns (slow, typical, fast) | 0.459 / 0.291 / 0.193 ns |
+| Clock slew, sign-off | 150 ps (aim 125 ps) | 137.5 ps | **136.3 ps (aim missed)** | 136.3 ps |
+| Setup, slow, sign-off | met, aim at least 50 ps | +0.184 ns | +0.186 ns | +0.149 ns |
+| Hold, fast, sign-off | base at least 20 ps, ECO at least 0 | +51.8 ps | +65.1 ps | +65.7 ps |
 | Capacitance, slew and fanout, sign-off | Liberty limits, fanout 8 | met | met | met |
-| Clock gates and clones | reported | 148 and 85 | 148 and 84 | same tree |
-| Outline, utilization at start | 2,906.40 x 1,818.18 um core, 45.5% to 46.5% | kept, 45.53% | kept, 45.63% | kept |
+| Clock gates and clones | reported | 148 and 84 | 148 and 84 | same tree |
+| Outline, utilization at start | 2,906.40 x 1,818.18 um core, 45.5% to 46.5% | kept, 45.63% | kept, 45.63% | kept |
 | DRC, LVS, antennas, IR drop | clean, 3% | pass | pass | pass |
 | Cycles, segment / search | 38,400 / 16,394 or fewer | 38,400 / 16,394 | 38,400 / 16,394 | 38,400 / 16,394 |
-| Cells, synthesis (without buffers) | ceiling of the limits | 48,202 (37,759) | 48,650 (38,070) | 48,507 |
-| ECO 1 and ECO 2 in metal only | 0 cells added, 0 moved, `frozen` passes | 0 added, 0 moved, 94 spares | | 0 added, 0 moved, 91 spares reconnected (1 and 90); `frozen` passes |
+| Cells, synthesis (without buffers) | ceiling of the limits | 48,650 (38,070) | 48,650 (38,070) | 48,507 |
+| ECO 1 and ECO 2 in metal only | 0 cells added, 0 moved, `frozen` passes | | | 0 added, 0 moved, 90 spares reconnected (1 and 89); `frozen` passes |
 
-Open in release 1.3.1:
+Open in release 1.3.2:
 
-- The skew of `clk_core` at the slow corner, 0.507 ns, misses the aim of 0.50 ns by 7 ps, the insertion,
-  2.538 ns, misses its aim of 2.45 ns, and the clock slew at sign-off, 137.5 ps, misses its aim of 125 ps; each is
-  within its limit (0.6 ns, 2.60 ns, 150 ps). The tree is the plan of 1.3
-  on a new placement, and its early end is again at `u_search` (`score_enable[0]` at 2.031 ns). The item stands in
-  `signoff/pending`. Record 027 gives the one change that met the skew aim (delay cells on light stages, run 029); it
-  was not tried again in this release.
+- The insertion of `clk_core` at the slow corner, 2.510 ns, misses its aim of 2.45 ns, and the clock slew at
+  sign-off, 136.3 ps, misses its aim of 125 ps; each is within its limit (2.60 ns, 150 ps). The tree is the plan of
+  1.3. Both items stand in `signoff/pending`.
 
 Weaknesses that the sign-off does not judge:
 
+- The stricter copy of the kit's antenna deck (record 033), which counts the wire inside the SRAMs and credits a
+  driver or diode only from the metal that joins it, flags no SRAM pin in run 035's GDS of either revision. It
+  flags two gates, each the input of a delay gate of hold repair on a sample port at the west edge: `hold13565` on
+  `smp_b_q[0]` at 202.3 against 200 (Metal2 198.5) and `hold13594` on `smp_b_i[1]` at 200.2 (Metal2 177.6, Metal3
+  18.7), in both revisions. Both are under the 220 that may stand, and neither sign-off nor the router's check
+  lists them.
 - The metal-only ECO round closes timing only with spares that stand near a path. In run 024 the round found no
   spare buffer within 150 um of a slow base buffer, and sign-off read -0.178 ns on that path; in run 029, with
-  another tree, -0.107 ns on `u_search.best_index[9]` to `best_score[9]` (nearest spare 159.1 um away).
-- The layout of run 032 breaks the antenna rule at one SRAM pin, `u_xprod.u_xprod_ram.u_sram/A_ADDR[4]`, at 222
-  against 200 on Metal2, counted with the wire inside the macro and with a driver or diode credited only from the
-  metal that joins it; sign-off and the router's check do not count the macro's wire. From a6244bf the flow gives
-  every SRAM input, and every cell input that an SRAM drives, a diode of its own and checks it in every routed
-  stage (record 033). Run 033 (1cb9191, diodes at the floorplan) failed setup in the ECO revision (-0.743 ns).
-  The base of run 034 (a6244bf, diodes at global route) failed sign-off on two pins over the slew limit at slow
-  (2.79 ns against 2.507 ns on net `_20209_`, a net that the second timing round's last reroute likely lengthened
-  after its check), so release 1.3.1 and its layout stand until a run passes. The stricter antenna deck on run
-  034's base GDS flags no SRAM pin; it flags two delay gates of hold repair on the sample ports `smp_b_q[0]` and
-  `smp_b_i[1]` at 202.3 and 200.2 against 200, under 220, in both revisions. Run 034's ECO revision passes
-  sign-off (30 passed), but it stands on the failing base.
+  another tree, -0.107 ns on `u_search.best_index[9]` to `best_score[9]` (nearest spare 159.1 um away). In run 033,
+  with another placement, the ECO revision failed setup at -0.743 ns on a read-back path of ECO 2.
+- The second timing round buffers drivers that its own reroutes take over its guards, and checks again after each
+  round; in run 035 it took three rounds (4, 4 and 1 drivers) before its check found none. The stage stops if a
+  fourth check still finds one.
 - The utilization at start is 45.63%, 0.13 points inside the floorplan check's band.
 - The mutant check leaves the four survivors of release 1.2, each equivalent at the ports or unable to change
   while used (record 020 and `doc/design_review.rst`).
 
 ## Earlier releases
 
+- **Release 1.3.1**: commit 5b1b341, run 032 (record `runs/030_repairs.rst`). Four defects of the RTL mended; both
+  revisions signed off at 28.68 and 28.75 mW. Its GDS breaks the antenna rule at one SRAM pin,
+  `u_xprod.u_xprod_ram.u_sram/A_ADDR[4]`, at 222 against 200 on Metal2, counted with the wire inside the macro,
+  which sign-off does not count (record 033).
 - **Release 1.3**: commit 8588316, run 027 (records `runs/024_release_1_3_runs.rst` and
   `runs/027_skew_third_attempt.rst`). The clock tree by plan; both revisions signed off at 27.86 and 27.93 mW, with
   the skew at the slow corner (0.533 ns) over its aim of 0.50 ns.
