@@ -122,7 +122,7 @@ wrong plan and on a wrong spare plan, the ECO 2 check on spare plans with a cell
 scan pin, the spare, chain and leaf checks on their good and bad cases, the via cut check on two cuts 0.29 and 0.22 um
 apart, and bench case `requests_meet` on the RTL with each of its four repairs taken back, each bad input failing as
 it must. It ends with a line `N passed, M failed`. CI runs it through `.ci/run` on a clean clone with an empty
-`HOME`; on 32e7d0b it gave 14 passed, 0 failed in 8 minutes on this machine.
+`HOME`; on a7bfd7b it gave 14 passed, 0 failed in 13 minutes on this machine.
 
 `make signoff` builds the base from the RTL to the routed database, the timing ECO stage, GDS, picture and
 hand-off views, runs `signoff run signoff/acr.toml --record`, and then the project's own checks: the clock report
