@@ -20,8 +20,8 @@ limits of 1.3.1 (record 033). Every SRAM input, and every cell input that an SRA
 diode of its own beside it from global route on (`flow/macro_diodes.tcl`), and every routed stage checks that.
 
 **Release 1.3.2 is signed off by run 035**: `SIGNOFF PASS acr: 29 passed` at 28.70 mW and `SIGNOFF PASS acr_eco: 30
-passed` at 28.77 mW, every project check passing on both revisions, `make signoff` ending without an error after 127
-minutes. Run 035 is `make signoff` of 8e0480c in the build folder of runs 033 and 034, which started empty; make
+passed` at 28.77 mW, every project check passing on both revisions, and no failed target in the log of `make
+signoff`, which took 127 minutes. Run 035 is `make signoff` of 8e0480c in the build folder of runs 033 and 034, which started empty; make
 found the stamps of every stage up to the first timing round unchanged (run 034, a6244bf), and redid the second
 timing round (`flow/route_eco_hold.tcl`, the only input that changed) and every stage after it. Record:
 `runs/033_sram_diodes.rst`.
